@@ -1,0 +1,598 @@
+Hickory-LCAL specification
+==========================
+
+Hickory-LCAL is the per-lane adaptive LLR calibration block of a 1.6T PAM4 optical DSP.
+It sits between the slicer and the inner soft-decision decoder, an extended Hamming (128,120) code, of one 212.5 Gb/s line-side lane.
+Every clk_sym cycle it maps 72 seven-bit soft symbols to two 6-bit LLRs each.
+It also gathers histograms of the soft codes and of the decoder's corrections, and steps its own mapping tables so that the predicted flip rate of each table segment follows the measured one.
+
+This document is the plan of the block: function, formats, clocks, reset, scan, floorplan and budgets.
+The Hickory-LCAL requirements stand over it.
+The port-level behaviour that a user or a testbench needs is repeated in the interface description.
+
+1. Sizing
+---------
+
+The block has one sizing parameter, ``H``, the number of histogram lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``H``
+     - 32
+     - histogram lanes; 8 to 40 in steps of 8
+   * - ``L``
+     - H / 8 = 4
+     - lanes of each interleave phase
+   * - bank macros
+     - H = 32
+     - ``fakeregfile_128x64``, one per lane
+   * - delay macros
+     - H / 8 = 4
+     - ``fakeregfile_64x64``
+
+``H`` is a parameter of ``lcal`` and is overridden nowhere.
+
+2. Symbols, phases and ports
+----------------------------
+
+2.1 Symbol order
+~~~~~~~~~~~~~~~~
+
+- A clk_sym word holds 72 symbols, ``i`` = 0 to 71. Symbol 0 is the earliest.
+- Symbol ``i`` has interleave phase ``p = i mod 8``. Each phase has 9 symbols in a word.
+- Symbol ``i`` arrives on ``slc_soft[7i+6:7i]`` as an unsigned soft code from 0 to 127.
+- Its two LLRs leave on ``llr_out[12i+11:12i]``: the MSB LLR on ``[12i+11:12i+6]`` and the LSB LLR on ``[12i+5:12i]``, both 6-bit two's complement.
+- A frame is two consecutive words, 144 symbols ``s = 72w + i``. The earlier word has ``w = 0``.
+- The decoder's flip mask of frame symbol ``s`` arrives on ``dec_flip[2s+1:2s]``: the MSB flip on ``[2s+1]`` and the LSB flip on ``[2s]``.
+- A flip bit is 1 when the decoder corrected the hard decision of that bit.
+
+2.2 Ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Clock
+     - Budget
+   * - ``clk_sym``
+     - in
+     - 1
+     - S
+     - reference, 677.5 ps
+     -
+   * - ``clk_ring``
+     - in
+     - 1
+     - S
+     - 10 ns, asynchronous
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - S
+     - asynchronous, active low
+     - synchronised
+   * - ``slc_soft``
+     - in
+     - 504
+     - W
+     - clk_sym
+     - input delay 440 ps (65%)
+   * - ``llr_out``
+     - out
+     - 864
+     - E
+     - clk_sym
+     - output delay 440 ps (65%)
+   * - ``dec_flip``
+     - in
+     - 288
+     - E
+     - clk_half
+     - input delay 610 ps
+   * - ``sync_pulse``
+     - in
+     - 1
+     - S
+     - clk_sym
+     - input delay 340 ps
+   * - ``eq_frz_req``, ``eq_upd_ack``
+     - in
+     - 2
+     - S
+     - clk_qtr
+     - input delay 1,355 ps
+   * - ``eq_frz_ack``, ``eq_upd_req``
+     - out
+     - 2
+     - S
+     - clk_qtr
+     - output delay 1,355 ps
+   * - ``ring_i_vld``, ``ring_i_dat[15:0]``
+     - in
+     - 17
+     - S
+     - clk_ring
+     - input delay 4.0 ns
+   * - ``ring_o_vld``, ``ring_o_dat[15:0]``
+     - out
+     - 17
+     - S
+     - clk_ring
+     - output delay 4.0 ns
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 2
+     - S
+     - static in func
+     -
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 32
+     - S
+     - clk_sym in shift
+     - 4.0 ns
+
+Every output leaves a register and every input except the clocks and ``rst_n`` enters one.
+The pins on the west and east edges run phase-major: the symbols of phase 0 lie at the north end, then phase 1, and so on.
+
+3. Mapping tables and LLR mapper
+--------------------------------
+
+3.1 Table format
+~~~~~~~~~~~~~~~~
+
+Each phase ``p`` has one table for each bit ``b`` (0 = MSB, 1 = LSB) and each segment ``g`` (0 to 7).
+An entry holds two 8-bit two's complement fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Unit
+     - Range
+   * - ``offset``
+     - 1/4 LLR step
+     - -32.0 to +31.75 LLR steps
+   * - ``slope``
+     - 1/16 LLR step per code
+     - -8.0 to +7.9375 steps per code
+
+One segment can therefore span the whole LLR range (15 codes at 7.9 steps per code cover 119 steps).
+A phase's table is 256 bits. Entry ``(b, g)`` occupies bits ``[16(8b+g)+15 : 16(8b+g)]``, slope in the upper byte.
+
+3.2 LLR function
+~~~~~~~~~~~~~~~~
+
+For a code ``c``, segment ``g = c[6:4]`` and fraction ``f = c[3:0]``:
+
+- ``acc = 4 * offset + slope * f`` (13-bit signed; range -2,432 to +2,413)
+- ``llr = clamp((acc + 8) >>> 4, -32, +31)`` (arithmetic shift, so rounding is half up)
+
+A positive LLR favours the bit value 1.
+With the Gray map 00, 01, 11, 10 from the lowest PAM4 level up, the MSB LLR is negative below code 64 and positive above it.
+
+3.3 Default table
+~~~~~~~~~~~~~~~~~
+
+Reset loads the same default into every phase, active and shadow.
+It is the ideal map for four equally spaced levels at codes 16, 48, 80 and 112 (decision thresholds 32, 64, 96).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Segment g
+     - slope
+     - offset
+   * - MSB
+     - 0 to 7
+     - +8
+     - 32g - 128
+   * - LSB
+     - 0 to 3
+     - +8
+     - 32g - 64
+   * - LSB
+     - 4 to 7
+     - -8
+     - 192 - 32g
+
+For example, the MSB LLR of code 127 is clamp((4*96 + 8*15 + 8) >>> 4) = 31, and the LSB LLR of code 64 is (4*64 + 8) >>> 4 = 16.
+
+3.4 Mapper pipeline
+~~~~~~~~~~~~~~~~~~~
+
+There are 72 mappers, one for each symbol of a word.
+None stalls and none has a valid signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Work
+   * - S1
+     - slicer port flops
+     - capture ``slc_soft``
+   * - S2
+     - segment select
+     - ``g``, ``f``, and slope and offset of both bits for segment ``g`` of the active table of the symbol's phase
+   * - S3
+     - product
+     - ``slope * f`` for both bits
+   * - S4
+     - LLR
+     - ``acc``, rounding and clamp
+   * - S5
+     - LLR port flops
+     - drive ``llr_out``
+
+A word on the slicer pins in the clk_sym cycle ending at edge ``k`` is captured into S1 at edge ``k`` and leaves S5 at edge ``k+4``.
+The latency is 5 clk_sym cycles from pin to pin, against a limit of 6.
+The S2 stage of the word reads the active table as it stands before edge ``k+1``.
+
+4. Histogram path
+-----------------
+
+4.1 Sampler
+~~~~~~~~~~~
+
+- The sampler holds the word captured into S1 at the clk_sym edge that lies between two clk_half edges.
+- At each clk_half edge ``E`` it forms the frame of the two words captured at the two clk_sym edges before ``E``. The earlier one is ``w = 0``.
+- Lane ``h`` belongs to phase ``p = h div L`` and has index ``j = h mod L`` within the phase.
+- Slot ``k`` (0 to 17) of phase ``p`` is frame symbol ``s = 8k + p``.
+- Lane ``h`` takes slot ``k = (floor(18 j / L) + c) mod 18``.
+- ``c`` is the slot counter. It is 0 for the first frame written in a window and steps by one (mod 18) for each later frame.
+- Over 18 frames every lane visits every slot of its phase.
+
+4.2 Delay line
+~~~~~~~~~~~~~~
+
+- The delay line holds frames for ``D`` clk_half cycles, ``D`` from 1 to 64 (register DELAY).
+- An entry packs the ``H`` lane codes and the slot counter: bits ``[7h+6:7h]`` hold lane ``h``'s code and ``[7H+4:7H]`` hold ``c``. At ``H`` = 32 that is 229 of the 256 bits of the four macros.
+- Macro ``m`` holds entry bits ``[64m+63:64m]``.
+- One write and one read take place at every clk_half edge. The 64 entries form a circular buffer.
+- A register behind the read port holds the output. For ``D`` of 2 or more the read address trails the write address by ``D - 1``. For ``D`` = 1 the register takes the write data directly.
+- No clk_half edge therefore reads and writes the same macro address.
+- Each entry has a valid flip-flop outside the macros. Valid flip-flops are all cleared in every state except SAMPLE and DRAIN (section 5).
+- A frame written at clk_half edge ``E`` leaves the delay line, and is paired with the mask flops, at the ``D``-th clk_half edge after ``E``.
+
+4.3 Flip mask
+~~~~~~~~~~~~~
+
+- ``dec_flip`` is captured by 288 mask flops at every clk_half edge.
+- The mask captured at the ``D``-th clk_half edge after edge ``E`` must hold the flips of the frame written at ``E``.
+- The decoder aligns its mask to that rule by the value of DELAY. The mask is ignored outside SAMPLE and DRAIN.
+
+4.4 Histogram lanes
+~~~~~~~~~~~~~~~~~~~
+
+- Each lane owns one ``fakeregfile_128x64`` bank with one entry for each soft code.
+- Bank entry: ``count`` on ``[63:40]`` (24 bits), ``msb_flips`` on ``[39:20]`` (20 bits), ``lsb_flips`` on ``[19:0]`` (20 bits). Every field saturates at its maximum.
+- A valid frame from the delay line gives each lane one update: its code, and the two flip bits of its slot from the mask flops.
+- Update: count + 1, msb_flips + MSB flip, lsb_flips + LSB flip, each saturating.
+- Read-modify-write: the bank is read at clk_half edge ``k`` with the code as address, the sum is formed in cycle ``k``, and it is written at edge ``k+1``.
+- Forwarding: when updates ``k`` and ``k+1`` are both valid and have the same code, update ``k+1`` takes the sum of update ``k`` from a register instead of the bank. The bank read of that cycle is discarded, since it meets the write of the same address.
+- FLUSH and DUMP clear the forwarding register's valid flag, so a sum is never forwarded across windows.
+- Each lane takes at most one update per clk_half cycle, without stalls.
+
+5. Window sequencer
+-------------------
+
+The sequencer runs on clk_qtr.
+Its counts below are clk_qtr cycles; a state change takes effect at a clk_qtr edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Length
+     - Work
+   * - WAIT_SYNC
+     - until the first sync pulse after reset
+     - as FLUSH; ``eq_upd_req`` and ``eq_frz_ack`` are held low; ``eq_frz_req``, ``eq_upd_ack`` and ``dec_flip`` are ignored
+   * - FLUSH
+     - 64
+     - writes 0 to bank entries 0 to 127 of every lane, two per cycle, with reads off; takes pending DELAY and WINDOW
+   * - SAMPLE
+     - 128 x WINDOW
+     - the sampler writes valid frames; lanes update
+   * - DRAIN
+     - 33
+     - the sampler writes invalid frames; the last valid frames leave the delay line and their updates complete
+   * - DUMP
+     - 136
+     - entry ``e`` of every bank is read and cleared in cycle ``e`` (0 to 127); the LMS engine sums and steps; 8 cycles for its pipeline
+   * - UPDATE
+     - 1, or until the load
+     - raises ``eq_upd_req`` when a load is due; then SAMPLE, or FLUSH if a sync pulse or freeze was latched
+
+- The window's frames are exactly the first ``256 x WINDOW`` frames written in SAMPLE, so a window counts ``256 x WINDOW`` updates in each lane.
+- WINDOW and DELAY take their pending values on entry to FLUSH and on entry to SAMPLE.
+- The windows-done counter steps at the end of every DUMP.
+
+5.1 Events
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - In WAIT_SYNC, FLUSH or SAMPLE
+     - In DRAIN, DUMP or UPDATE
+   * - sync pulse
+     - FLUSH from its start
+     - latched; FLUSH when UPDATE ends
+   * - ``eq_frz_req`` high
+     - FLUSH (window discarded); FLUSH repeats while it stays high
+     - latched; FLUSH when UPDATE ends
+   * - reset
+     - WAIT_SYNC
+     - WAIT_SYNC
+
+A sync pulse during WAIT_SYNC leads to FLUSH once the dividers have the new phase (section 7.3).
+
+6. LMS engine and table load
+----------------------------
+
+6.1 Sums
+~~~~~~~~
+
+During DUMP the engine takes entry ``e`` of every bank and sums it over the ``L`` lanes of each phase.
+For phase ``p``, bit ``b`` and half-segment ``h`` (codes ``8h`` to ``8h+7``, so ``h = 2g`` is the lower half of segment ``g``):
+
+- ``F = sum of the bit's flips`` over the codes of ``h`` and the lanes of ``p``.
+- ``P = sum of count(c) * q(|llr_b(c)|)`` over the codes ``c`` of ``h``, where ``count(c)`` is summed over the lanes and ``llr_b`` is the LLR that the shadow table gives for bit ``b`` and code ``c``.
+- ``e_h = sign(65536 * F - P)``, which is -1, 0 or +1.
+
+``q(n)`` is ``floor(65536 / (1 + exp(n / 4)) + 0.5)``, the flip probability of an LLR of ``n`` steps with a step of 1/4 nat, in units of 2^-16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - q(n)
+   * - 0 to 7
+     - 32768, 28693, 24743, 21025, 17625, 14595, 11955, 9702
+   * - 8 to 15
+     - 7812, 6249, 4971, 3938, 3108, 2446, 1921, 1506
+   * - 16 to 23
+     - 1179, 922, 720, 562, 439, 342, 267, 208
+   * - 24 to 32
+     - 162, 126, 98, 77, 60, 47, 36, 28, 22
+
+6.2 Step
+~~~~~~~~
+
+Once the dump has passed the 16 codes of segment ``g``, the engine steps that segment of every phase and bit in the shadow table.
+With gain ``G`` (CONTROL), ``acc(f)`` the unrounded sum of section 3.2 for the segment's unstepped entry, and ``sgn`` giving -1, 0 or +1:
+
+- ``d_lo = -sgn(acc(4)) * e_(2g) * G``
+- ``d_hi = -sgn(acc(12)) * e_(2g+1) * G``
+- ``offset' = clamp(offset + d_lo, -128, 127)``
+- ``slope' = clamp(slope + sgn(d_hi - d_lo) * G, -128, 127)``
+
+An LLR whose segment sees more flips than it predicts moves toward zero, and one that sees fewer moves away from it.
+Predictions use the unstepped entries, since a segment is stepped only after its own codes.
+The engine steps nothing when CONTROL's enable is 0 or ``G`` is 0; both are taken at the start of DUMP.
+A step that is clamped sets the sticky saturation flag.
+
+6.3 Load
+~~~~~~~~
+
+A load copies all eight shadow tables into the active tables on one clk_sym edge, so all 72 mappers switch on the same word.
+
+- A load is due at UPDATE when the LMS changed any entry, or when the ring requested one (CONTROL bit 4).
+- ``eq_upd_req`` rises at the clk_qtr edge that enters UPDATE, unless ``eq_frz_req`` is high. Then UPDATE waits, with ``eq_upd_req`` low, until the freeze is released.
+- ``eq_upd_req`` never rises while ``eq_upd_ack`` is high.
+- Let ``A`` be the first clk_qtr edge at which the ``eq_upd_ack`` input flop holds 1. The load is issued at edge ``A+1`` (clk_qtr), and the active tables change at the second clk_sym edge after ``A+1``.
+- The first word that uses the new table is the one captured into S1 at that clk_sym edge.
+- ``eq_upd_req`` falls at clk_qtr edge ``A+2``, and UPDATE ends there.
+- An acknowledged update always loads, whether a freeze arrived or not.
+- The shadow and active tables are therefore equal at the start of every window.
+
+6.4 Freeze
+~~~~~~~~~~
+
+- ``eq_frz_ack`` is high when the ``eq_frz_req`` input flop is high, ``eq_upd_req`` is low, and no acknowledged load is pending. It is a registered output.
+- A freeze discards the window in progress (section 5.1) and blocks a new request. It never blocks an acknowledged load.
+- Both handshakes are four-phase: req rises, ack rises, req falls, ack falls.
+
+7. Clocks, reset and scan
+-------------------------
+
+7.1 Clocks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_sym``
+     - pin
+     - 677.5 ps
+     - mapper, tables (active), sampler, clock generation
+   * - ``clk_half``
+     - divide by 2 of clk_sym
+     - 1,355 ps
+     - mask flops, delay line, histogram lanes
+   * - ``clk_qtr``
+     - divide by 4 of clk_sym
+     - 2,710 ps
+     - sequencer, LMS engine, shadow tables, control registers, eq handshakes
+   * - ``clk_ring``
+     - pin
+     - 10 ns
+     - ring node
+
+- Two divider flops on clk_sym, placed near the clock root, make clk_half and clk_qtr. Each drives one clock mux.
+- Divider state ``s`` = 0, 1, 2, 3 gives (clk_half, clk_qtr) levels (1,1), (0,1), (1,0), (0,0). Both clocks rise on the clk_sym edge that enters ``s = 0``, and clk_half rises again on the edge that enters ``s = 2``.
+- The clk_sym logic takes the divided phase from a phase counter on the balanced clk_sym tree, never from the divider flops.
+- In shift mode (``scan_mode`` = 1) each clock mux selects clk_sym, so every domain except clk_ring shifts on clk_sym. clk_ring shifts on its own pin.
+
+7.2 Crossings
+~~~~~~~~~~~~~
+
+- clk_sym, clk_half and clk_qtr are synchronous and every path between them is timed in a single cycle of the faster clock.
+- The shadow-to-active load is a single-cycle path from clk_qtr to about 2,048 clk_sym flops.
+- clk_ring is asynchronous to the others. Requests cross by a held word and a toggle through a two-flop synchroniser, and so do replies.
+- ``rst_n`` enters through two-flop synchronisers into clk_sym and clk_ring.
+
+7.3 Sync pulse and divider phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``sync_pulse`` is captured by a port flop on the balanced clk_sym tree. Let ``E0`` be the clk_sym edge at which that flop takes a 1.
+- The phase counter goes to 1 at edge ``E0+1`` and counts on modulo 4. The first common rising edge of clk_half and clk_qtr after the pulse is ``E0+4``, and then every fourth edge.
+- The divider reaches the counter's phase by holding its state for up to three clk_sym cycles. It never skips a state, so a phase is stretched and never shortened.
+- The decoder and the equalizer align to the same sync pulse by this rule.
+- A sync pulse that agrees with the current phase changes no clock edge. It still restarts the window through FLUSH.
+
+7.4 Reset
+~~~~~~~~~
+
+- Every flip-flop has a synchronous reset or none, since ASAP7's scan flops have no asynchronous one.
+- ``rst_n`` reaches only the two reset synchronisers.
+- When the clk_sym reset asserts, the clk_half and clk_qtr resets assert at once, and the dividers keep running for 16 clk_sym cycles, so that the clk_half and clk_qtr registers and the eq outputs clear.
+- The dividers then hold ``s = 0`` until the clk_sym reset releases.
+- After release the dividers start at ``s = 0``, and the clk_half and clk_qtr resets release 16 clk_sym cycles later, on a common rising edge.
+- The sequencer then waits in WAIT_SYNC for a sync pulse.
+- In reset, ``llr_out`` is 0 and the slicer port flops hold 0. The mapper stages in between are not reset and hold defined values from the fourth reset cycle on.
+- Registers, tables and counters take their reset values. The banks and the delay line are not reset; FLUSH clears the banks before use.
+
+7.5 Scan
+~~~~~~~~
+
+- Every flip-flop is a scan flop, in 16 chains, each within one clock tree.
+- Clock gates are ICG cells with the test enable on ``scan_en``.
+- Macro read and write enables are held off while ``scan_en`` is 1.
+- No chain ends on a synchroniser's first stage.
+
+8. Ring node and registers
+--------------------------
+
+8.1 Frames
+~~~~~~~~~~
+
+The ring is a 16-bit bus at 100 MHz.
+A frame is two consecutive words with ``ring_i_vld`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0 (header)
+     - [15:14]
+     - op: 00 write, 01 read, 10 read reply, 11 error reply
+   * -
+     - [13:10]
+     - hop count
+   * -
+     - [9:0]
+     - register address
+   * - 1
+     - [15:0]
+     - write data, reply data, or 0 in a read
+
+- The node registers every word, so a word leaves one clk_ring cycle after it enters.
+- A write or read with a hop count above 0 passes with the count lowered by one. Replies pass unchanged.
+- A write or read with a hop count of 0 is taken: both words leave as idle (``ring_o_vld`` = 0, data 0).
+- The reply to a read (op 10, hop count 0, the same address) leaves as two words once the core has answered.
+- The controller keeps one read outstanding on the whole ring: after a read it sends nothing until the reply has come back. A word that arrives while the node sends a reply is lost, and the sticky overrun flag is set.
+- While the core is in reset, a read taken by the node gets an error reply (op 11, data 0), and a write taken is dropped.
+
+8.2 Register map
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x000
+     - CONTROL
+     - [0] adaptation enable, [3:1] gain G, [4] load request
+     - enable 0, G 1
+     - read/write; bit 4 reads 1 until the requested load is done
+   * - 0x001
+     - WINDOW
+     - [7:0] window length in units of 256 clk_half cycles; 0 acts as 1
+     - 1
+     - read/write; a write waits in a pending register
+   * - 0x002
+     - DELAY
+     - [6:0] delay ``D``; 0 acts as 1, above 64 as 64
+     - 16
+     - read/write; a write waits in a pending register
+   * - 0x003
+     - STATUS
+     - [7:0] windows done, [8] frozen, [9] saturation, [10] write pending, [11] seed refused, [12] load pending, [13] update request, [14] synced, [15] ring overrun
+     - 0
+     - read; writing 1 clears bits 9, 11 and 15
+   * - 0x200 to 0x3FF
+     - tables
+     - address [8] 1 shadow, 0 active; [7:5] phase; [4] bit (0 MSB); [3:1] segment; [0] 0 offset, 1 slope
+     - section 3.3
+     - read returns the field sign-extended; a write to a shadow field is a seed write
+
+- Reads of WINDOW and DELAY return the last value written.
+- Other addresses read 0 and ignore writes.
+- A seed write is accepted only while the enable is 0, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
+- Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
+
+9. Floorplan
+------------
+
+The outline is a rectangle, north-south 1.2 times east-west, at 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
+Four bands, north to south, serve phases (0,1), (2,3), (4,5) and (6,7).
+Each band holds a mapper strip across the full width, its two phase tables, and a row of ``2L`` banks and one delay macro, with each lane's logic west of its bank.
+A south strip holds clock generation, resets, the LMS engine, the sequencer and the ring node.
+Port flops lie within 10 um of their pins, and no macro lies within 20 um of the west or east edge.
+Signals route on M1 to M7, M8 and M9 carry power.
+
+10. Budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock
+     - Room
+   * - slicer pin to S1, S5 to LLR pin
+     - clk_sym
+     - 216 ps
+   * - S1 to S2, active table to S2
+     - clk_sym
+     - 657 ps
+   * - shadow to active
+     - clk_qtr to clk_sym
+     - 657 ps
+   * - ``dec_flip`` pin to mask flop
+     - clk_half
+     - 704 ps
+   * - read-modify-write with forwarding
+     - clk_half
+     - 1,314 ps
+   * - sync pin to port flop
+     - clk_sym
+     - 317 ps
+   * - eq pins
+     - clk_qtr
+     - 1,274 ps
