@@ -261,7 +261,7 @@ The S2 stage of the word reads the active table as it stands before edge ``k+1``
 - An entry packs the ``H`` lane codes and the slot counter: bits ``[7h+6:7h]`` hold lane ``h``'s code and ``[7H+4:7H]`` hold ``c``. At ``H`` = 32 that is 229 of the 256 bits of the four macros.
 - Macro ``m`` holds entry bits ``[64m+63:64m]``.
 - One write and one read take place at every clk_half edge. The 64 entries form a circular buffer.
-- A register behind the read port holds the output. For ``D`` of 2 or more the read address trails the write address by ``D - 1``. For ``D`` = 1 the register takes the write data directly.
+- A register behind the read port holds the output. For ``D`` of 2 or more the read address trails the write address by ``D - 1``. For ``D`` = 1 a bypass register takes the write data, and the output register takes it from there one edge later.
 - No clk_half edge therefore reads and writes the same macro address.
 - Each entry has a valid flip-flop outside the macros. Valid flip-flops are all cleared in every state except SAMPLE and DRAIN (section 5).
 - A frame written at clk_half edge ``E`` leaves the delay line, and is paired with the mask flops, at the ``D``-th clk_half edge after ``E``.
@@ -341,6 +341,34 @@ Its counts below are clk_qtr cycles; a state change takes effect at a clk_qtr ed
 
 A sync pulse during WAIT_SYNC leads to FLUSH once the dividers have the new phase (section 7.3).
 
+5.2 Cycle relations
+~~~~~~~~~~~~~~~~~~~
+
+``E0`` is the clk_sym edge at which the sync port flop takes a 1, ``Q`` a clk_qtr edge, and ``A`` the first clk_qtr edge at which the ``eq_upd_ack`` input flop holds 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relation
+     - Cycles
+   * - sync pulse to FLUSH entry
+     - FLUSH starts at the clk_qtr edge ``E0+4`` (from WAIT_SYNC, FLUSH or SAMPLE)
+   * - SAMPLE entry at ``Q`` to first valid frame
+     - written at the clk_half edge ``Q+2`` clk_sym cycles; the last is written at the edge that enters DRAIN
+   * - UPDATE entry to ``eq_upd_req``
+     - rises at the entry edge when a load is due and the freeze and acknowledge input flops are 0; otherwise one clk_qtr edge after both read 0
+   * - ``A`` to the active-table change
+     - load issued at ``A+1``; ``load_strobe`` high from clk_sym edge ``(A+1)+1`` to ``(A+1)+2``; tables change at ``(A+1)+2``
+   * - ``A`` to ``eq_upd_req`` falling
+     - ``A+2``, where UPDATE ends
+   * - ``rst_n`` release to the first divided edge
+     - ``rst_sym`` falls 2 clk_sym edges after ``rst_n`` is sampled high (edge ``R``); the first clk_half and clk_qtr edge is the common edge ``R+16``, where the sequencer starts in WAIT_SYNC
+   * - ``rst_n`` assertion to the dividers stopping
+     - all three core resets assert 2 clk_sym edges after ``rst_n`` is sampled low (edge ``R0``); the dividers run to ``R0+16`` and park at ``s = 0`` by ``R0+20``
+
+At power-up ``rst_n`` must be held low for at least 22 clk_sym cycles.
+The sync port flop is held in reset until the divided domains leave reset, so sync pulses are taken from edge ``R+16`` on.
+
 6. LMS engine and table load
 ----------------------------
 
@@ -384,7 +412,7 @@ With gain ``G`` (CONTROL), ``acc(f)`` the unrounded sum of section 3.2 for the s
 An LLR whose segment sees more flips than it predicts moves toward zero, and one that sees fewer moves away from it.
 Predictions use the unstepped entries, since a segment is stepped only after its own codes.
 The engine steps nothing when CONTROL's enable is 0 or ``G`` is 0; both are taken at the start of DUMP.
-A step that is clamped sets the sticky saturation flag.
+A step whose unclamped result lies outside -128 to 127 sets the sticky saturation flag, even where the field was already at its limit and does not change.
 
 6.3 Load
 ~~~~~~~~
@@ -513,6 +541,9 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - The reply to a read (op 10, hop count 0, the same address) leaves as two words once the core has answered.
 - The controller keeps one read outstanding on the whole ring: after a read it sends nothing until the reply has come back. A word that arrives while the node sends a reply is lost, and the sticky overrun flag is set.
 - While the core is in reset, a read taken by the node gets an error reply (op 11, data 0), and a write taken is dropped.
+- The node decides on a taken request at its data word, and takes at most one request at a time. A request that arrives while the previous one is still with the core is dropped and sets the overrun flag.
+- A reply starts only at a frame boundary. A frame that arrives during a reply is lost whole and sets the overrun flag.
+- Frames to one node need at least one idle word between them, since a write is acknowledged by the core through the synchronisers.
 
 8.2 Register map
 ~~~~~~~~~~~~~~~~
@@ -553,7 +584,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 
 - Reads of WINDOW and DELAY return the last value written.
 - Other addresses read 0 and ignore writes.
-- A seed write is accepted only while the enable is 0, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
+- A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
 - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
 
 9. Floorplan

@@ -20,7 +20,10 @@ module lcal #(
     output wire [15:0]   ring_o_dat,
     input  wire          scan_mode,
     input  wire          scan_en,
+    // scan_in is read only by the chains that placement stitches.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0]   scan_out
 );
 
@@ -92,7 +95,6 @@ module lcal #(
         .rst_n      (rst_n),
         .sync_pulse (sync_pulse),
         .scan_mode  (scan_mode),
-        .scan_en    (scan_en),
         .clk_half   (clk_half),
         .clk_qtr    (clk_qtr),
         .rst_sym    (rst_sym),
@@ -158,7 +160,6 @@ module lcal #(
     lcal_sampler #(.H(H)) u_sampler (
         .clk_sym     (clk_sym),
         .clk_half    (clk_half),
-        .rst_sym     (rst_sym),
         .rst_half    (rst_half),
         .phase       (phase),
         .s1_code     (s1_code),
@@ -224,7 +225,7 @@ module lcal #(
         .saturated      (lms_saturated)
     );
 
-    lcal_ctrl #(.H(H)) u_ctrl (
+    lcal_ctrl u_ctrl (
         .clk_sym           (clk_sym),
         .clk_half          (clk_half),
         .clk_qtr           (clk_qtr),
