@@ -178,7 +178,7 @@ For a code ``c``, segment ``g = c[6:4]`` and fraction ``f = c[3:0]``:
 - ``llr = clamp((acc + 8) >>> 4, -32, +31)`` (arithmetic shift, so rounding is half up)
 
 A positive LLR favours the bit value 1.
-With the Gray map 00, 01, 11, 10 from the lowest PAM4 level up, the MSB LLR is negative below code 64 and positive above it.
+With the Gray map 00, 01, 11, 10 from the lowest PAM4 level up, the MSB LLR is at most 0 below code 64 and at least 0 from code 64 up (codes 63 and 64 both map to 0).
 
 3.3 Default table
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,507 @@
+# Testbench vector generation
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lcal_model as model
+from lcal_model import (DUMP, SAMPLE, UPDATE, Scenario, ScenarioError,
+                        ADDRESS_CONTROL, ADDRESS_DELAY, ADDRESS_STATUS, ADDRESS_WINDOW)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tb", "vectors")
+
+# Ring latencies, in clk_sym cycles, under which every run must give the same file
+RING_LATENCY_SWEEP = (24, 60, 120, 200, model.RING_LATENCY)
+
+# Common run start
+RESET_RELEASE = 40
+CONFIGURE_START = 140
+SYNC_CYCLE = 760
+INITIAL_EXPECT = 24
+WINDOW_END_MARGIN = 300
+
+KIND_ORDER = ["RST", "SYNC", "FRZ", "ACK", "DEC", "RW", "RR", "TABLE", "LOAD", "OUT", "EXPECT", "END"]
+
+
+def control_word(enable, gain, load_request=0):
+    return enable | (gain << 1) | (load_request << 4)
+
+
+def table_address(shadow, phase, bit, segment, field):
+    return 0x200 | (shadow << 8) | (phase << 5) | (bit << 4) | (segment << 1) | field
+
+
+def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=20000):
+    """Reset, configure the registers over the ring and give the first sync pulse."""
+    scenario = Scenario(name, seed, noise, cycles)
+    scenario.add(0, "RST", 0)
+    scenario.add(RESET_RELEASE, "RST", 1)
+    scenario.add(0, "DEC", delay)
+    scenario.ring_write(CONFIGURE_START, ADDRESS_CONTROL, control_word(enable, gain))
+    scenario.ring_write(CONFIGURE_START + model.RING_WRITE_SPACING, ADDRESS_WINDOW, window)
+    scenario.ring_write(CONFIGURE_START + 2 * model.RING_WRITE_SPACING, ADDRESS_DELAY, delay)
+    scenario.add(SYNC_CYCLE, "SYNC")
+    return scenario
+
+
+def probe(scenario):
+    return model.run_scenario(scenario)
+
+
+def finish(scenario, end_cycle):
+    scenario.cycles = end_cycle
+
+
+# Runs
+
+def build_workload():
+    scenario = start_run("workload", 0x1CA1F00D, enable=1, gain=1)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    updates = result.entries(UPDATE)
+    scenario.measure = (samples[0], updates[3])
+    scenario.ring_read(samples[4] + 20, ADDRESS_STATUS)
+    finish(scenario, samples[4] + 20 + 2 * model.RING_LATENCY + 50)
+    scenario.notes.append("four windows with adaptation, one load each; MEASURE over them")
+    return scenario
+
+
+def build_forwarding():
+    scenario = start_run("forwarding", 0x0F0A0D5E, enable=1, gain=1, window=2, noise=8)
+    result = probe(scenario)
+    updates = result.entries(UPDATE)
+    finish(scenario, updates[3] + WINDOW_END_MARGIN)
+    scenario.notes.append("WINDOW 2, NOISE 8: same-code updates in a lane on consecutive clk_half "
+                          "cycles; the file differs under the model's no_forward mutant")
+    return scenario
+
+
+def build_delay():
+    scenario = start_run("delay", 0x00DE1A70, enable=1, gain=1, delay=1)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+
+    # Change DELAY mid-window; the decoder follows during the dump
+    scenario.ring_write(samples[0] + 20, ADDRESS_DELAY, 2)
+    scenario.ring_read(samples[0] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
+    result = probe(scenario)
+    dumps = result.entries(DUMP)
+    scenario.add(dumps[0] + 200, "DEC", 2)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    scenario.ring_write(samples[1] + 20, ADDRESS_DELAY, 64)
+    result = probe(scenario)
+    dumps = result.entries(DUMP)
+    scenario.add(dumps[1] + 200, "DEC", 64)
+    result = probe(scenario)
+    updates = result.entries(UPDATE)
+    finish(scenario, updates[3] + WINDOW_END_MARGIN)
+    scenario.notes.append("windows at DELAY 1, 2, 64 and 64; DELAY written mid-window; "
+                          "the two DELAY 64 windows each follow a table load")
+    return scenario
+
+
+def build_freeze():
+    scenario = start_run("freeze", 0x00F4EE2E, enable=1, gain=1)
+
+    # Freeze before, on and after the acknowledge edge of the first three requests
+    scenario.freeze_rules.append((0, 3, 300))
+    scenario.freeze_rules.append((1, scenario.ack_rise_delay, 300))
+    scenario.freeze_rules.append((2, scenario.ack_rise_delay + 4, 300))
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+
+    # Freeze in the middle of the fourth window
+    fourth = samples[3]
+    scenario.add(fourth + 200, "FRZ", 1)
+    scenario.add(fourth + 600, "FRZ", 0)
+    result = probe(scenario)
+    dumps = result.entries(DUMP)
+
+    # Freeze across the fifth window's update entry
+    fifth_dump = dumps[4]
+    scenario.add(fifth_dump + 300, "FRZ", 1)
+    result = probe(scenario)
+    updates = result.entries(UPDATE)
+    update_entry = [cycle for cycle in updates if cycle > fifth_dump][0]
+    scenario.add(update_entry + 200, "FRZ", 0)
+    result = probe(scenario)
+    samples = [cycle for cycle in result.entries(SAMPLE) if cycle > update_entry]
+    finish(scenario, samples[0] + 100)
+    scenario.notes.append("freeze before, on and after the ack edge; mid-window freeze; "
+                          "freeze across the update entry (request held until release)")
+    return scenario
+
+
+def divider_state_cycle(common_edge, state):
+    """A pulse cycle whose capture edge E0 sees the divider in the given state."""
+    return common_edge + state - 1
+
+
+def build_sync():
+    scenario = start_run("sync", 0x5C0FFEE5, enable=1, gain=1)
+    result = probe(scenario)
+    dumps = result.entries(DUMP)
+
+    # Re-phase in the middle of the second dump, stretching the divider by two cycles
+    middle = dumps[1] + 4 * 60
+    scenario.add(divider_state_cycle(middle, 2), "SYNC")
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+
+    # A sync pulse in phase with the clocks in the middle of a window restarts it
+    window = samples[3]
+    scenario.add(divider_state_cycle(window + 4 * 50, 0), "SYNC")
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+
+    # A sync pulse three cycles out of phase during a window
+    window = samples[4]
+    last_sync = divider_state_cycle(window + 4 * 40, 3)
+    scenario.add(last_sync, "SYNC")
+    result = probe(scenario)
+    updates = [cycle for cycle in result.entries(UPDATE) if cycle > last_sync]
+    finish(scenario, updates[0] + WINDOW_END_MARGIN)
+    scenario.notes.append("sync in DUMP with the divider stretched two cycles (latched, FLUSH after "
+                          "the load); in-phase sync mid-window; sync stretching three cycles mid-window")
+    return scenario
+
+
+def reconfigure(scenario, start, enable, gain, delay):
+    scenario.ring_write(start, ADDRESS_CONTROL, control_word(enable, gain))
+    scenario.ring_write(start + model.RING_WRITE_SPACING, ADDRESS_DELAY, delay)
+    return start + model.RING_WRITE_SPACING
+
+
+def build_reset():
+    scenario = start_run("reset", 0x2E5E7000, enable=1, gain=1)
+
+    # Hold back the second request's acknowledge, so a reset meets eq_upd_req high
+    scenario.ack_rise_overrides[1] = None
+    result = probe(scenario)
+    rises = result.request_rises
+    reset_start = rises[1] + 100
+    reset_end = reset_start + 40
+    scenario.add(reset_start, "RST", 0)
+    scenario.add(reset_end, "RST", 1)
+
+    # Read in the ring node's first cycle out of reset, while the core still is in reset
+    error_read = model.first_ring_cycle_after_reset(reset_end)
+    scenario.ring_read(error_read, ADDRESS_STATUS, at_ring_reset=True)
+    after = error_read + model.RING_READ_SPACING
+    last = reconfigure(scenario, after, 1, 1, 16)
+    second_sync = last + model.RING_LATENCY + 40
+    scenario.add(second_sync, "SYNC")
+    result = probe(scenario)
+    samples = [cycle for cycle in result.entries(SAMPLE) if cycle > second_sync]
+
+    # Reset alone in the middle of the second window after the sync, with no sync after it
+    lone_start = samples[1] + 200
+    lone_end = lone_start + 40
+    scenario.add(lone_start, "RST", 0)
+    scenario.add(lone_end, "RST", 1)
+    ready = model.first_ring_cycle_after_reset(lone_end) + 60
+    scenario.ring_write(ready, ADDRESS_CONTROL, control_word(1, 1))
+    scenario.ring_read(ready + model.RING_WRITE_SPACING, ADDRESS_STATUS)
+    finish(scenario, lone_end + 2000)
+    scenario.notes.append("reset while eq_upd_req is high; error reply to a read in the ring node's "
+                          "first cycle out of reset; first window after reset; reset alone with no "
+                          "sync after it (WAIT_SYNC holds with adaptation enabled)")
+    return scenario
+
+
+def build_ring():
+    scenario = start_run("ring", 0x0217C0DE, enable=0, gain=1)
+    spacing = model.RING_WRITE_SPACING
+    read_gap = model.RING_READ_SPACING
+    seed_offset = table_address(1, 3, 0, 2, 0)
+    seed_slope = table_address(1, 3, 0, 2, 1)
+    refused_field = table_address(1, 6, 1, 5, 0)
+
+    # Read CONTROL, seed two fields with adaptation off, read a seed back
+    cycle = CONFIGURE_START + 3 * spacing
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    cycle += read_gap
+    scenario.ring_write(cycle, seed_offset, 0xD8)
+    scenario.ring_write(cycle + spacing, seed_slope, 0x0C)
+    cycle += 2 * spacing
+    scenario.ring_read(cycle, seed_offset)
+    cycle += read_gap
+    result = probe(scenario)
+    samples = [entry for entry in result.entries(SAMPLE) if entry > cycle]
+
+    # Write WINDOW and DELAY mid-window; STATUS shows the pending write
+    window = samples[0]
+    scenario.ring_write(window + 20, ADDRESS_WINDOW, 2)
+    scenario.ring_write(window + 20 + spacing, ADDRESS_DELAY, 20)
+    scenario.ring_read(window + 20 + 2 * spacing, ADDRESS_STATUS)
+    result = probe(scenario)
+    dumps = [entry for entry in result.entries(DUMP) if entry > window]
+    scenario.add(dumps[0] + 200, "DEC", 20)
+
+    # Ask for a load; the acknowledge is held so a seed write meets eq_upd_req high
+    samples = [entry for entry in result.entries(SAMPLE) if entry > window]
+    window = samples[0]
+    scenario.ring_write(window + 20, ADDRESS_CONTROL, control_word(0, 1, load_request=1))
+    scenario.ring_read(window + 20 + spacing, ADDRESS_CONTROL)
+    scenario.ack_rise_overrides[0] = 650
+    result = probe(scenario)
+    rise = result.request_rises[0]
+    scenario.ring_write(rise + 50, refused_field, 0x1E)
+    scenario.ring_read(rise + 50 + spacing, ADDRESS_STATUS)
+    result = probe(scenario)
+    fall = result.request_falls[0]
+
+    # One outstanding read: a frame for another node listed at once is held back
+    cycle = max(fall + 100, rise + 50 + spacing + read_gap)
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    scenario.ring_write(cycle + 1, ADDRESS_CONTROL, control_word(1, 3), hop=2, queued=True)
+    cycle += read_gap + spacing
+
+    # After the load the refused field is unchanged and the seeds are active
+    scenario.ring_read(cycle, refused_field)
+    cycle += read_gap
+    scenario.ring_read(cycle, table_address(0, 3, 0, 2, 1))
+    cycle += read_gap
+
+    # Clear the seed-refused flag, seed again and load
+    scenario.ring_write(cycle, ADDRESS_STATUS, 1 << 11)
+    scenario.ring_write(cycle + spacing, refused_field, 0x1E)
+    scenario.ring_write(cycle + 2 * spacing, ADDRESS_CONTROL, control_word(0, 1, load_request=1))
+    scenario.ring_read(cycle + 3 * spacing, ADDRESS_STATUS)
+    cycle += 3 * spacing + read_gap
+    result = probe(scenario)
+    fall = result.request_falls[-1]
+    scenario.ring_read(max(cycle, fall + 100), table_address(0, 6, 1, 5, 0))
+    finish(scenario, max(cycle, fall + 100) + read_gap)
+    scenario.notes.append("register and table readback; seeds accepted with adaptation off; "
+                          "seed refused while eq_upd_req is high; ring load requests; mid-window "
+                          "WINDOW and DELAY writes; one outstanding read")
+    return scenario
+
+
+def build_saturation():
+    scenario = start_run("saturation", 0x5A7E5A7E, enable=1, gain=7)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    spacing = model.RING_WRITE_SPACING
+
+    # Read STATUS and a clamped entry, clear the flag and read again in one window
+    third = samples[2]
+    scenario.ring_read(third + 20, ADDRESS_STATUS)
+    scenario.ring_read(third + 40 + model.RING_READ_SPACING, table_address(0, 0, 0, 0, 0))
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    fourth = samples[3]
+    scenario.ring_write(fourth + 80, ADDRESS_STATUS, 1 << 9)
+    scenario.ring_read(fourth + 80 + spacing, ADDRESS_STATUS)
+    scenario.ring_read(samples[4] + 20, ADDRESS_STATUS)
+    finish(scenario, samples[4] + 20 + model.RING_READ_SPACING + 100)
+    scenario.notes.append("gain 7: offsets and slopes clamp at -128 and 127; STATUS saturation "
+                          "flag set, cleared by a write of 1, set again by the next dump")
+    return scenario
+
+
+def build_gain0():
+    scenario = start_run("gain0", 0x6A1200, enable=1, gain=0)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    scenario.ring_read(samples[2] + 20, ADDRESS_STATUS)
+    finish(scenario, samples[2] + 20 + 2 * model.RING_LATENCY + 50)
+    scenario.notes.append("adaptation enabled with gain 0: no step, no request, default tables")
+    return scenario
+
+
+BUILDERS = [build_workload, build_forwarding, build_delay, build_freeze, build_sync,
+            build_reset, build_ring, build_saturation, build_gain0]
+
+
+# Checks of a scenario against the bench's rules
+
+def check_alignment(scenario, result):
+    """Every counted frame must meet its own flips in the mask, as the bench drives them."""
+    block = model.Block(scenario)
+    sync_edges = sorted(cycle + 1 for cycle, kind, _, _ in scenario.events if kind == "SYNC")
+    reset_cycles = sorted(cycle for cycle, kind, arguments, _ in scenario.events
+                          if kind == "RST" and arguments[0] == 0)
+    dec_cycles = [cycle for cycle, kind, _, _ in scenario.events if kind == "DEC" and cycle > 0]
+    for write_edge, pair_edge, delay in result.valid_frames:
+        for cycle in (write_edge - 1, write_edge):
+            if block.decoder_latency(cycle) != delay:
+                raise ScenarioError("%s: frame at edge %d has DELAY %d but DEC %d"
+                                    % (scenario.name, write_edge, delay, block.decoder_latency(cycle)))
+        if pair_edge != write_edge + 2 * delay:
+            raise ScenarioError("%s: frame at edge %d paired at irregular edge %d"
+                                % (scenario.name, write_edge, pair_edge))
+        earlier = [edge for edge in sync_edges if edge + model.SYNC_COMMON_EDGE <= write_edge]
+        if not earlier:
+            raise ScenarioError("%s: frame at edge %d before any sync" % (scenario.name, write_edge))
+        grid_start = earlier[-1] + model.SYNC_COMMON_EDGE
+        if (write_edge - grid_start) % 2:
+            raise ScenarioError("%s: frame at edge %d off the bench's clk_half grid"
+                                % (scenario.name, write_edge))
+        for edge in sync_edges + [cycle + 1 for cycle in reset_cycles]:
+            if grid_start < edge <= pair_edge:
+                raise ScenarioError("%s: frame at edge %d crosses a sync or reset"
+                                    % (scenario.name, write_edge))
+        for cycle in dec_cycles:
+            if write_edge - 2 * 64 - 8 <= cycle <= pair_edge + 8:
+                raise ScenarioError("%s: DEC change at %d near the counted frame at edge %d"
+                                    % (scenario.name, cycle, write_edge))
+
+
+def check_ring_spacing(scenario):
+    """Listed ring accesses never wait for one another, except those marked queued."""
+    accesses = sorted((cycle, kind, options) for cycle, kind, _, options in scenario.events
+                      if kind in ("RW", "RR"))
+    resets = []
+    release = None
+    for cycle, kind, arguments, _ in sorted(scenario.events, key=lambda event: event[0]):
+        if kind == "RST" and arguments[0] == 0:
+            start = cycle
+        if kind == "RST" and arguments[0] == 1:
+            resets.append((start, cycle))
+    busy_until = 0
+    for cycle, kind, options in accesses:
+        if cycle < busy_until and not options.get("queued"):
+            raise ScenarioError("%s: ring access at %d listed before the ring is free at %d"
+                                % (scenario.name, cycle, busy_until))
+        gap = model.RING_READ_SPACING if kind == "RR" else model.RING_WRITE_SPACING
+        busy_until = max(busy_until, cycle) + gap
+        for start, end in resets:
+            if options.get("at_ring_reset"):
+                continue
+            if start - 2 * model.RING_LATENCY <= cycle and \
+                    cycle < model.first_ring_cycle_after_reset(end) + 30:
+                raise ScenarioError("%s: ring access at %d meets the reset at %d"
+                                    % (scenario.name, cycle, start))
+
+
+# File rendering
+
+def format_event(cycle, kind, arguments, options=None, reply=None):
+    if kind == "RST":
+        return "%d RST %d" % (cycle, arguments[0])
+    if kind == "SYNC":
+        return "%d SYNC" % cycle
+    if kind in ("FRZ", "ACK", "DEC"):
+        return "%d %s %d" % (cycle, kind, arguments[0])
+    if kind == "RW":
+        return "%d RW %d %03x %04x" % (cycle, arguments[0], arguments[1], arguments[2])
+    if kind == "RR":
+        operation, data = reply
+        return "%d RR %d %03x %d %04x" % (cycle, arguments[0], arguments[1], operation, data)
+    if kind == "TABLE":
+        return "%d TABLE %d %s" % (cycle, arguments[0], arguments[1])
+    if kind == "LOAD":
+        return "%d LOAD" % cycle
+    if kind == "OUT":
+        return "%d OUT LLR %s" % (cycle, arguments[0])
+    if kind == "EXPECT":
+        return "%d EXPECT %s %d" % (cycle, arguments[0], arguments[1])
+    raise ValueError(kind)
+
+
+def output_windows(scenario):
+    """llr_out checking windows around every reset."""
+    events = []
+    stages = model.RESET_SYNC_STAGES
+    for cycle, kind, arguments, _ in scenario.events:
+        if kind != "RST":
+            continue
+        if arguments[0] == 0:
+            events.append((cycle, "OUT", ("0",)))
+            events.append((cycle + stages + 1, "OUT", ("Z",)))
+        else:
+            events.append((cycle + stages + 1, "OUT", ("0",)))
+            events.append((cycle + stages + model.LLR_LATENCY, "OUT", ("1",)))
+    return events
+
+
+def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
+    result = model.run_scenario(scenario, ring_latency=ring_latency, mutant=mutant)
+    if result.unanswered and any(record["hop"] == 0 and record["effective"] is not None
+                                 for record in result.unanswered):
+        raise ScenarioError("%s: ring access after the end of the run" % scenario.name)
+    replies = {}
+    for record in result.replies:
+        replies[id(record["options"])] = record.get("reply")
+
+    lines = []
+    for cycle, kind, arguments, options in scenario.events:
+        if kind == "RR":
+            if options.get("at_ring_reset"):
+                reply = (3, 0)
+            else:
+                reply = replies.get(id(options))
+                if reply is None:
+                    if arguments[0] != 0:
+                        raise ScenarioError("%s: read for another node" % scenario.name)
+                    raise ScenarioError("%s: read at %d not answered" % (scenario.name, cycle))
+            lines.append((cycle, kind, format_event(cycle, kind, arguments, options, reply)))
+        else:
+            lines.append((cycle, kind, format_event(cycle, kind, arguments, options)))
+    for phase in range(8):
+        lines.append((0, "TABLE", format_event(0, "TABLE", (phase, model.table_hex(model.default_phase_table())))))
+    for cycle, kind, arguments in output_windows(scenario):
+        lines.append((cycle, kind, format_event(cycle, kind, arguments)))
+    lines.append((INITIAL_EXPECT, "EXPECT", format_event(INITIAL_EXPECT, "EXPECT", ("REQ", 0))))
+    lines.append((INITIAL_EXPECT, "EXPECT", format_event(INITIAL_EXPECT, "EXPECT", ("FACK", 0))))
+    for cycle, kind, arguments in result.lines:
+        if cycle >= scenario.cycles:
+            continue
+        lines.append((cycle, kind, format_event(cycle, kind, arguments)))
+    lines.append((scenario.cycles, "END", "%d END" % scenario.cycles))
+    lines.sort(key=lambda line: (line[0], KIND_ORDER.index(line[1])))
+
+    check_from = RESET_RELEASE + model.RESET_SYNC_STAGES + model.LLR_LATENCY
+    header = ["# Generated by model/gen_vectors.py from the reference model; do not edit.",
+              "# Run %s: %s" % (scenario.name, "; ".join(scenario.notes)),
+              "SEED %d" % scenario.seed,
+              "NOISE %d" % scenario.noise,
+              "CYCLES %d" % scenario.cycles,
+              "CHECK_FROM %d" % check_from]
+    if scenario.measure is not None:
+        header.append("MEASURE %d %d" % scenario.measure)
+    text = "\n".join(header + [line for _, _, line in lines]) + "\n"
+    return text, result
+
+
+def generate(scenario):
+    """Render a run and prove it does not depend on the ring latency."""
+    check_ring_spacing(scenario)
+    text, result = render(scenario)
+    check_alignment(scenario, result)
+    for latency in RING_LATENCY_SWEEP:
+        other, other_result = render(scenario, ring_latency=latency)
+        check_alignment(scenario, other_result)
+        if other != text:
+            raise ScenarioError("%s: file changes with a ring latency of %d cycles"
+                                % (scenario.name, latency))
+    return text, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files")
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.output, exist_ok=True)
+    for builder in BUILDERS:
+        scenario = builder()
+        if arguments.only and scenario.name not in arguments.only:
+            continue
+        text, result = generate(scenario)
+        path = os.path.join(arguments.output, scenario.name + ".txt")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print("gen_vectors: %-10s %6d cycles %3d loads %3d requests %5d lines" % (
+            scenario.name, scenario.cycles, len(result.loads), len(result.request_rises),
+            text.count("\n")))
+
+
+if __name__ == "__main__":
+    main()

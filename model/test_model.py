@@ -1,0 +1,324 @@
+# Reference model unit tests
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lcal_model as model
+from lcal_model import DRAIN, DUMP, FLUSH, SAMPLE, UPDATE
+
+
+def scenario_with_sync(sync_cycle, cycles, window=1, seed=0x12345678, noise=6):
+    scenario = model.Scenario("test", seed, noise, cycles)
+    scenario.add(0, "RST", 0)
+    scenario.add(40, "RST", 1)
+    scenario.add(sync_cycle, "SYNC")
+    return scenario
+
+
+def run_with_registers(scenario, enable, gain, window=1, tables=None, phase=0):
+    """Run a scenario with registers set directly after reset, optionally from given tables."""
+    block = model.Block(scenario)
+    for cycle in range(scenario.cycles):
+        if cycle == 100:
+            block.enable = enable
+            block.gain = gain
+            block.window_written = window
+            if tables is not None:
+                block.shadow = list(tables)
+                block.active = list(tables)
+        block._drive_pins(cycle)
+        block.step(cycle)
+    return block
+
+
+class MapperTest(unittest.TestCase):
+
+    def test_examples(self):
+        print("mapper: MSB LLR of code 127 and LSB LLR of code 64 from the default table")
+        table = model.default_phase_table()
+        self.assertEqual(model.llr_of_code(table, 0, 127), 31)
+        self.assertEqual(model.llr_of_code(table, 1, 64), 16)
+
+    def test_formula(self):
+        print("mapper: rounding half up and clamping")
+        self.assertEqual(model.llr_value(0, 1, 8), 1)
+        self.assertEqual(model.llr_value(0, -1, 8), 0)
+        self.assertEqual(model.llr_value(-2, 0, 0), 0)
+        self.assertEqual(model.llr_value(-3, 0, 0), -1)
+        self.assertEqual(model.llr_value(-128, -128, 15), -32)
+        self.assertEqual(model.llr_value(127, 127, 15), 31)
+
+    def test_default_table(self):
+        print("default table: segment rows and MSB sign around code 64")
+        table = model.default_phase_table()
+        for segment in range(8):
+            self.assertEqual(table[model.entry_index(0, segment)], (32 * segment - 128, 8))
+        self.assertEqual(table[model.entry_index(1, 3)], (32, 8))
+        self.assertEqual(table[model.entry_index(1, 4)], (64, -8))
+        self.assertEqual(table[model.entry_index(1, 7)], (-32, -8))
+        # Codes 63 and 64 round to 0
+        for code in range(128):
+            msb = model.llr_of_code(table, 0, code)
+            if code < 63:
+                self.assertLess(msb, 0)
+            elif code > 64:
+                self.assertGreater(msb, 0)
+            else:
+                self.assertEqual(msb, 0)
+
+    def test_table_layout(self):
+        print("table layout: entry (b, g) at bits 16(8b+g), slope in the upper byte")
+        table = list(model.default_phase_table())
+        text = model.table_hex(tuple(table))
+        value = int(text, 16)
+        self.assertEqual(value & 0xFFFF, 0x0880)
+        self.assertEqual((value >> (16 * 15)) & 0xFFFF, 0xF8E0)
+        self.assertEqual(len(text), 64)
+
+    def test_flip_probability(self):
+        print("q(n): table of the specification equals its formula")
+        for n, value in enumerate(model.FLIP_PROBABILITY):
+            self.assertEqual(model.flip_probability_formula(n), value)
+
+
+class StimulusTest(unittest.TestCase):
+
+    def test_first_values(self):
+        print("PRNG: first xorshift values from seed 1")
+        state = 1
+        values = []
+        for _ in range(3):
+            state = model.xorshift_next(state)
+            values.append(state)
+        self.assertEqual(values, [270369, 67634689, 2647435461])
+
+    def test_first_codes(self):
+        print("PRNG: first codes and flips from seed 1, NOISE 6")
+        stimulus = model.Stimulus(1, 6, 2)
+        state = 270369
+        level = state & 3
+        noise = ((((state >> 2) & 31) + ((state >> 7) & 31) - 31) * 6) >> 3
+        self.assertEqual(stimulus.levels[0][0], level)
+        self.assertEqual(stimulus.codes[0][0], max(0, min(127, 16 + 32 * level + noise)))
+        self.assertEqual(stimulus.codes[0][0], 30)
+
+    def test_gray(self):
+        print("Gray map 00, 01, 11, 10")
+        self.assertEqual([model.gray(level) for level in range(4)], [(0, 0), (0, 1), (1, 1), (1, 0)])
+
+
+class ClockTest(unittest.TestCase):
+
+    def trace(self, sync_state):
+        """Run a sync pulse whose capture edge finds the divider in sync_state."""
+        scenario = scenario_with_sync(300, 700)
+        first = scenario_with_sync(300, 700)
+        block = model.Block(first)
+        common = None
+        for cycle in range(600):
+            block._drive_pins(cycle)
+            block.step(cycle)
+            if cycle + 1 > 320 and block.divider == 0 and common is None:
+                common = cycle + 1
+        pulse = common + sync_state - 1 + 40
+        scenario.add(pulse, "SYNC")
+        block = model.Block(scenario)
+        dividers = []
+        qtr_edges = []
+        for cycle in range(scenario.cycles):
+            old = block.divider
+            block._drive_pins(cycle)
+            block.step(cycle)
+            dividers.append(block.divider)
+            if block.divider == 0 and old != 0:
+                qtr_edges.append(cycle + 1)
+        return pulse + 1, dividers, qtr_edges
+
+    def test_rephase_from_each_state(self):
+        for state in range(4):
+            capture, dividers, qtr_edges = self.trace(state)
+            print("divider: re-phase from state %d holds %d cycles" % (state, state))
+            self.assertEqual(dividers[capture - 1], state)
+
+            # Never skip a state
+            for before, after in zip(dividers, dividers[1:]):
+                self.assertIn((after - before) % 4, (0, 1))
+
+            # First common rising edge at E0+4, then every fourth edge
+            later = [edge for edge in qtr_edges if edge > capture]
+            self.assertEqual(later[0], capture + model.SYNC_COMMON_EDGE)
+            self.assertEqual(later[1], later[0] + 4)
+            held = sum(1 for cycle in range(capture, capture + 4)
+                       if dividers[cycle] == dividers[cycle - 1])
+            self.assertEqual(held, state)
+
+    def test_reset_release(self):
+        print("reset: dividers start after release, slow resets release at a common edge")
+        scenario = scenario_with_sync(5000, 200)
+        block = model.Block(scenario)
+        states = []
+        for cycle in range(200):
+            block._drive_pins(cycle)
+            block.step(cycle)
+            states.append((cycle + 1, block.divider, block.rst_slow))
+        release = [edge for edge, divider, slow in states if not slow][0]
+        self.assertEqual(release, 40 + model.RESET_SYNC_STAGES + model.SLOW_RESET_RELEASE_EDGES)
+
+        # The slow resets fall on the edge entering s = 3; the next edge is a common one
+        self.assertEqual(states[release - 1][1], 3)
+        self.assertEqual(states[release][1], 0)
+        start = [edge for edge, divider, slow in states if edge > 40 and divider == 1][0]
+        self.assertEqual(start, 40 + model.RESET_SYNC_STAGES + 1)
+
+
+class SequencerTest(unittest.TestCase):
+
+    def test_state_lengths(self):
+        print("sequencer: FLUSH 64, SAMPLE 128 x WINDOW, DRAIN 33, DUMP 136 clk_qtr cycles")
+        for window in (1, 2):
+            scenario = scenario_with_sync(300, 300 + 4 * (64 + 128 * window + 33 + 136 + 10) + 200)
+            block = run_with_registers(scenario, enable=0, gain=1, window=window)
+            entries = block.result.state_entries
+            names = [name for _, name in entries]
+            self.assertEqual(names[:6], [FLUSH, SAMPLE, DRAIN, DUMP, UPDATE, SAMPLE])
+            lengths = [later - earlier for (earlier, _), (later, _) in zip(entries, entries[1:])]
+            self.assertEqual(entries[0][0], 301 + model.SYNC_COMMON_EDGE)
+            self.assertEqual(lengths[:5], [4 * 64, 4 * 128 * window, 4 * 33, 4 * 136, 4])
+
+    def test_update_with_load(self):
+        print("sequencer: UPDATE with a load lasts from the request to A+2")
+        scenario = scenario_with_sync(300, 300 + 4 * 400)
+        block = run_with_registers(scenario, enable=1, gain=1)
+        rise = block.result.request_rises[0]
+        fall = block.result.request_falls[0]
+        load = block.result.loads[0]
+        ack_capture = rise + 8
+        self.assertEqual(load, ack_capture + 4)
+        self.assertEqual(fall, ack_capture + 8)
+        self.assertEqual(block.result.table_history[0][0], load + model.LOAD_STROBE_EDGES)
+        self.assertIn((fall, SAMPLE), block.result.state_entries)
+
+    def test_gain_zero(self):
+        print("sequencer: gain 0 steps nothing and raises no request")
+        scenario = scenario_with_sync(300, 300 + 4 * 800)
+        block = run_with_registers(scenario, enable=1, gain=0)
+        self.assertEqual(block.result.request_rises, [])
+        self.assertEqual(block.active, model.default_tables())
+        self.assertGreaterEqual(block.windows_done, 2)
+
+    def test_window_counts(self):
+        print("histogram: a window counts 256 x WINDOW updates in each lane")
+        scenario = scenario_with_sync(300, 300 + 4 * 700)
+        block = run_with_registers(scenario, enable=1, gain=1, window=2)
+        self.assertEqual(block.result.update_counts[0], 256 * 2 * model.LANES)
+
+
+class StepTest(unittest.TestCase):
+
+    def test_sign_below_code_64(self):
+        print("LMS: MSB segment below code 64 with F > P moves toward zero (D7)")
+        offset, slope, _ = model.lms_step_entry(-64, 8, 1, 1, 1)
+        self.assertEqual(offset, -63)
+        offset, slope, _ = model.lms_step_entry(-64, 8, -1, -1, 1)
+        self.assertEqual(offset, -65)
+
+    def test_sign_above_code_64(self):
+        print("LMS: MSB segment above code 64 with F > P moves toward zero")
+        offset, slope, _ = model.lms_step_entry(64, 8, 1, 1, 1)
+        self.assertEqual(offset, 63)
+
+    def test_slope_rotation(self):
+        print("LMS: slope steps by sgn(d_hi - d_lo) x G")
+        offset, slope, _ = model.lms_step_entry(0, 8, 1, -1, 2)
+        self.assertEqual((offset, slope), (-2, 10))
+
+    def test_saturation(self):
+        print("LMS: a clamped step reports saturation")
+        offset, slope, saturated = model.lms_step_entry(-128, 8, -1, -1, 7)
+        self.assertEqual(offset, -128)
+        self.assertTrue(saturated)
+
+    def test_table_step_from_histogram(self):
+        print("LMS: measured flips above prediction in segment 2 shrink the MSB LLR there")
+        tables = model.default_tables()
+        counts = [[0] * 128 for _ in range(8)]
+        flips = [[[0] * 128 for _ in range(2)] for _ in range(8)]
+        for code in range(32, 48):
+            counts[0][code] = 100
+            flips[0][0][code] = 50
+        new_tables, changed, _ = model.lms_step_tables(tables, counts, flips, 1)
+        self.assertTrue(changed)
+        old_offset = tables[0][model.entry_index(0, 2)][0]
+        new_offset = new_tables[0][model.entry_index(0, 2)][0]
+        self.assertEqual(new_offset, old_offset + 1)
+        for code in range(32, 48):
+            self.assertLessEqual(abs(model.llr_of_code(new_tables[0], 0, code)),
+                                 abs(model.llr_of_code(tables[0], 0, code)))
+
+
+class ConvergenceTest(unittest.TestCase):
+
+    def centre_llrs(self, perturbation, windows):
+        """LLR at the centre of codes 64 to 71 (MSB, phase 0) after each window, in steps."""
+        scenario = scenario_with_sync(300, 300 + 270 + windows * 1210, seed=0x13579BDF, noise=8)
+        tables = model.default_tables()
+        entries = list(tables[0])
+        offset, slope = entries[model.entry_index(0, 4)]
+        entries[model.entry_index(0, 4)] = (offset + perturbation, slope)
+        tables[0] = tuple(entries)
+        block = run_with_registers(scenario, enable=1, gain=2, tables=tables)
+        values = []
+        for _, history in block.result.table_history:
+            offset, slope = history[0][model.entry_index(0, 4)]
+            values.append((4 * offset + 4 * slope) / 16)
+        return values
+
+    def test_perturbed_segment_converges(self):
+        windows = 14
+        reference = self.centre_llrs(0, windows)
+        perturbed = self.centre_llrs(24, windows)
+        errors = [abs(a - b) for a, b in zip(perturbed, reference)]
+        print("LMS convergence, NOISE 8, gain 2, MSB segment 4 of phase 0, offset +24 (6 LLR steps):")
+        print("  reference centre LLR %s" % reference)
+        print("  perturbed centre LLR %s" % perturbed)
+        print("  error per window     %s (6.0 before the first window)" % errors)
+        self.assertEqual(len(errors), windows)
+        self.assertLessEqual(max(errors[-4:]), 2.0)
+        self.assertLess(sum(errors[-4:]), sum(errors[:4]) / 2)
+
+
+class GeneratorCheckTest(unittest.TestCase):
+
+    def test_ring_latency_sensitivity_is_caught(self):
+        print("generator: a CONTROL write that can land on either side of a dump start is rejected")
+        import gen_vectors
+        scenario = gen_vectors.start_run("sensitive", 0x600D5EED, enable=1, gain=1, cycles=3000)
+        result = gen_vectors.probe(scenario)
+        dump = result.entries(DUMP)[0]
+        scenario.ring_write(dump - 150, model.ADDRESS_CONTROL, 0)
+        scenario.cycles = dump + 1500
+        with self.assertRaisesRegex(model.ScenarioError, "ring latency"):
+            gen_vectors.generate(scenario)
+
+    def test_decoder_mismatch_is_caught(self):
+        print("generator: a decoder latency that differs from DELAY is rejected")
+        import gen_vectors
+        scenario = gen_vectors.start_run("mismatch", 0x600D5EED, enable=1, gain=1, cycles=2400)
+        scenario.add(500, "DEC", 20)
+        with self.assertRaisesRegex(model.ScenarioError, "DEC"):
+            gen_vectors.generate(scenario)
+
+    def test_forwarding_run_sees_lost_forward(self):
+        print("generator: the forwarding run's file changes when forwarding is lost")
+        import gen_vectors
+        scenario = gen_vectors.build_forwarding()
+        correct, _ = gen_vectors.render(scenario)
+        broken, _ = gen_vectors.render(scenario, mutant="no_forward")
+        self.assertNotEqual(correct, broken)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=1)
