@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading only, against the Hickory-LCAL requirements.
 A second review of the plan added six cases (R1 to R6).
+Rows P1 onwards are faults that the project's own runs found later.
 Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that shows it.
 Bench runs are named by their ``+test`` argument.
 
@@ -100,3 +101,8 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - One outstanding read on the whole ring; a word that meets a reply is lost and flagged (8.1).
      - ``ring``
+   * - P1
+     - A sync pulse that ends SAMPLE starts FLUSH while the last update of the discarded window is still being written. The first clear (entry 0) met that write and stored the update's sum, so codes 0 to 15 carried discarded counts into the next window.
+     - high
+     - A clear wins over an update in flight and writes 0 (4.4).
+     - ``sync`` (failed with 509 LLR mismatches before the fix)

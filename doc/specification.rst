@@ -283,6 +283,7 @@ The S2 stage of the word reads the active table as it stands before edge ``k+1``
 - Read-modify-write: the bank is read at clk_half edge ``k`` with the code as address, the sum is formed in cycle ``k``, and it is written at edge ``k+1``.
 - Forwarding: when updates ``k`` and ``k+1`` are both valid and have the same code, update ``k+1`` takes the sum of update ``k`` from a register instead of the bank. The bank read of that cycle is discarded, since it meets the write of the same address.
 - FLUSH and DUMP clear the forwarding register's valid flag, so a sum is never forwarded across windows.
+- A FLUSH clear that meets the write of an update still in flight wins and writes 0. Such an update belongs to a window that a sync pulse or freeze discarded.
 - Each lane takes at most one update per clk_half cycle, without stalls.
 
 5. Window sequencer

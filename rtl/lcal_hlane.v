@@ -77,20 +77,27 @@ module lcal_hlane #(
         .gated_clk (gated_clock)
     );
 
+    // drop an update that meets a clear
+    // FLUSH starts on the edge after a sync pulse or freeze ends SAMPLE, so the last update of the
+    // discarded window is still being written when the first clear arrives. The clear must win
+    // with a word of 0, or that entry keeps the discarded count.
+    wire rmw_write;
+    assign rmw_write = rmw_valid && !clear_we;
+
     // select the old entry
     // A forwarded cycle reads the address that the same edge writes, so its bank word is corrupt and is dropped.
     // With neither select the old entry is 0, which makes a clear write 0.
     wire [63:0] old_entry;
-    assign old_entry = ({64{forward_select}} & last_sum) | ({64{read_select}} & bank_data);
+    assign old_entry = ({64{forward_select && !clear_we}} & last_sum) | ({64{read_select && !clear_we}} & bank_data);
 
     // add and saturate each field
     wire [24:0] count_sum;
     wire [20:0] msb_sum;
     wire [20:0] lsb_sum;
     wire [63:0] new_entry;
-    assign count_sum = {1'b0, old_entry[63:40]} + {24'd0, rmw_valid};
-    assign msb_sum = {1'b0, old_entry[39:20]} + {20'd0, rmw_flips[1]};
-    assign lsb_sum = {1'b0, old_entry[19:0]} + {20'd0, rmw_flips[0]};
+    assign count_sum = {1'b0, old_entry[63:40]} + {24'd0, rmw_write};
+    assign msb_sum = {1'b0, old_entry[39:20]} + {20'd0, rmw_flips[1] && rmw_write};
+    assign lsb_sum = {1'b0, old_entry[19:0]} + {20'd0, rmw_flips[0] && rmw_write};
     assign new_entry[63:40] = count_sum[23:0] | {24{count_sum[24]}};
     assign new_entry[39:20] = msb_sum[19:0] | {20{msb_sum[20]}};
     assign new_entry[19:0] = lsb_sum[19:0] | {20{lsb_sum[20]}};

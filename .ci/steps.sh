@@ -1,0 +1,58 @@
+#!/bin/bash
+# Landing check steps
+set -u
+mkdir -p build/ci
+passed=0
+failed=0
+open=0
+
+# Tell whether signoff/pending lists a project key
+is_pending() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# Run one step; a failure counts unless signoff/pending lists its key
+step() {
+    local key=$1
+    shift
+    local log=build/ci/$key.log
+    local start=$(date +%s)
+    echo "ci: $key: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $key passed in $(( $(date +%s) - start )) s"
+    elif is_pending "$key"; then
+        open=$((open + 1))
+        echo "ci: $key failed and is listed in signoff/pending; last lines:"
+        tail -n 5 "$log"
+    else
+        failed=$((failed + 1))
+        echo "ci: $key FAILED in $(( $(date +%s) - start )) s; last lines:"
+        tail -n 30 "$log"
+    fi
+}
+
+# Judge a sign-off verdict: PASS, OPEN and PARTIAL land, FAIL and ERROR don't
+signoff_verdict() {
+    local log=$1
+    shift
+    "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 40 "$log"
+    grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ $status -eq 0 ]
+}
+
+step lock signoff lock
+step model make model-test
+step vectors make vectors-check
+step lint make lint
+step function signoff_verdict build/ci/function.signoff make function
+step synth make synth
+step place make place
+step floorplan_targets make checks
+step early signoff_verdict build/ci/early.signoff make early
+step timing make timing
+
+echo "ci: $open open (listed in signoff/pending)"
+echo "$passed passed, $failed failed"
+test $failed -eq 0

@@ -1,0 +1,43 @@
+# Hickory-LCAL build
+
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG = signoff/lcal.toml
+SIGNOFF_OUT = build/signoff
+PYTHON ?= python3
+RTL_LINT_FILES = $(sort $(wildcard rtl/*.v)) $(wildcard macros/*.v) tb/kit_cells.v
+
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+.PHONY: help lint lock function early ci signoff
+
+help:
+	@echo "make ci         the checks that run on every landing (model, lint, bench, sign-off function and early, flow)"
+	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make bench      the top-level testbench, every run"
+	@echo "make place      synthesis, floorplan, scan and placement"
+
+# Lint the RTL as the bench builds it
+lint:
+	@echo "lint: verilator -Wall on rtl/"
+	@mkdir -p build
+	@verilator --lint-only -Wall -Wno-fatal --top-module lcal $(RTL_LINT_FILES) > build/lint.log 2>&1 || { cat build/lint.log; exit 1; }
+	@grep -c '%Warning' build/lint.log | xargs echo "lint: warnings:"
+
+# Compare the locked limits with the project's copy
+lock:
+	signoff lock
+
+# Sign-off's function group on the sources
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Sign-off's early checks on the placed design
+early: $(FLOW_BUILD)/place_detail.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place_detail.def --out $(SIGNOFF_OUT)/early
+
+# Every check that runs on a landing, with one summary line
+ci:
+	@bash .ci/steps.sh
