@@ -4,7 +4,6 @@
     "rtl/lcal_bank_ram.v",
     "rtl/lcal_clkgen.v",
     "rtl/lcal_clock_gate.v",
-    "rtl/lcal_clock_mux.v",
     "rtl/lcal_ctrl.v",
     "rtl/lcal_delay.v",
     "rtl/lcal_delay_ram.v",

@@ -106,3 +106,8 @@ Bench runs are named by their ``+test`` argument.
      - high
      - A clear wins over an update in flight and writes 0 (4.4).
      - ``sync`` (failed with 509 LLR mismatches before the fix)
+   * - P2
+     - Divided clocks taken from divider flop outputs rise one delta after clk_sym in a zero-delay simulation, so clk_half and clk_qtr flops sampled clk_sym data after its update at common edges. The RTL as Yosys reads it failed the ``workload`` run with 123,818 errors in sign-off's mutant check, and netlist simulation would fail alike.
+     - high
+     - clk_half and clk_qtr are clk_sym through clock gates whose enables the divider state drives (7.1).
+     - every bench run on the RTL as Yosys reads it (sign-off mutants)

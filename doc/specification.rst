@@ -466,10 +466,12 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
      - 10 ns
      - ring node
 
-- Two divider flops on clk_sym, placed near the clock root, make clk_half and clk_qtr. Each drives one clock mux.
-- Divider state ``s`` = 0, 1, 2, 3 gives (clk_half, clk_qtr) levels (1,1), (0,1), (1,0), (0,0). Both clocks rise on the clk_sym edge that enters ``s = 0``, and clk_half rises again on the edge that enters ``s = 2``.
+- A two-bit divider state ``s`` on clk_sym, placed near the clock root, steps 0, 1, 2, 3.
+- clk_half is clk_sym through a clock gate that passes the edges entering ``s = 0`` and ``s = 2``. clk_qtr is clk_sym through a clock gate that passes the edge entering ``s = 0``. Both clocks therefore rise together on the clk_sym edge that enters ``s = 0``.
+- Each divided clock is high for half a clk_sym period after each of its rising edges. Only rising edges are used.
+- Because the divided clocks are clk_sym gated, they rise in the same simulation step as clk_sym, so a zero-delay simulation of the RTL or of a netlist samples data at a common edge as the silicon does.
 - The clk_sym logic takes the divided phase from a phase counter on the balanced clk_sym tree, never from the divider flops.
-- In shift mode (``scan_mode`` = 1) each clock mux selects clk_sym, so every domain except clk_ring shifts on clk_sym. clk_ring shifts on its own pin.
+- In shift mode (``scan_mode`` = 1) both divider clock gates pass every clk_sym edge, so every domain except clk_ring shifts on clk_sym. clk_ring shifts on its own pin.
 
 7.2 Crossings
 ~~~~~~~~~~~~~
@@ -484,7 +486,7 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 
 - ``sync_pulse`` is captured by a port flop on the balanced clk_sym tree. Let ``E0`` be the clk_sym edge at which that flop takes a 1.
 - The phase counter goes to 1 at edge ``E0+1`` and counts on modulo 4. The first common rising edge of clk_half and clk_qtr after the pulse is ``E0+4``, and then every fourth edge.
-- The divider reaches the counter's phase by holding its state for up to three clk_sym cycles. It never skips a state, so a phase is stretched and never shortened.
+- The divider reaches the counter's phase by holding its state for up to three clk_sym cycles. It never skips a state, so a divided clock cycle is stretched and never shortened.
 - The decoder and the equalizer align to the same sync pulse by this rule.
 - A sync pulse that agrees with the current phase changes no clock edge. It still restarts the window through FLUSH.
 

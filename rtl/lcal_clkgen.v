@@ -74,13 +74,10 @@ module lcal_clkgen (
     end
 
     // Divide clk_sym
-    // The flops hold the clock levels, s = {~qtr_level, ~half_level}. The
-    // divider steps only when its next state equals the phase counter's next
-    // value, so after a sync pulse it holds a state for up to three cycles and
-    // never skips one.
-    reg        half_level;
-    reg        qtr_level;
-    wire [1:0] divider_state = {~qtr_level, ~half_level};
+    // The divider state s steps only when its next value equals the phase
+    // counter's next value, so after a sync pulse it holds a state for up to
+    // three cycles and never skips one.
+    reg  [1:0] divider_state;
     reg        divider_step;
 
     always @(*) begin
@@ -93,36 +90,35 @@ module lcal_clkgen (
         end
     end
 
-    // Step the dividers
-    // Blocking assignments on purpose: the divided clocks then rise in the
-    // same simulation step as clk_sym, before any clk_sym flop updates, so a
-    // zero-delay simulation samples clk_sym data at a common edge as the
-    // silicon does. No other block reads these two flops.
-    /* verilator lint_off BLKSEQ */
     always @(posedge clk_sym) begin
         if (park_load) begin
-            half_level = 1'b1;
-            qtr_level = 1'b1;
+            divider_state <= 2'd0;
         end else if (divider_step) begin
-            qtr_level = qtr_level ^ ~half_level;
-            half_level = ~half_level;
+            divider_state <= divider_state + 2'd1;
         end
     end
-    /* verilator lint_on BLKSEQ */
 
-    // Bypass the dividers in shift mode
-    lcal_clock_mux u_half_mux (
-        .clk_sym     (clk_sym),
-        .clk_divided (half_level),
-        .scan_mode   (scan_mode),
-        .clk_out     (clk_half)
+    // Enable the divided clock edges
+    // clk_half rises on the edges that enter s = 0 and s = 2, clk_qtr on the
+    // edge that enters s = 0. Each divided clock is clk_sym through a clock
+    // gate, so both rise in the same simulation step as clk_sym and every
+    // simulator samples data at a common edge as the silicon does.
+    wire half_enable = divider_step & divider_state[0];
+    wire qtr_enable = divider_step & (divider_state == 2'd3);
+
+    // Gate clk_sym, or pass it in shift mode
+    lcal_clock_gate u_half_gate (
+        .clk       (clk_sym),
+        .enable    (half_enable),
+        .scan_en   (scan_mode),
+        .gated_clk (clk_half)
     );
 
-    lcal_clock_mux u_qtr_mux (
-        .clk_sym     (clk_sym),
-        .clk_divided (qtr_level),
-        .scan_mode   (scan_mode),
-        .clk_out     (clk_qtr)
+    lcal_clock_gate u_qtr_gate (
+        .clk       (clk_sym),
+        .enable    (qtr_enable),
+        .scan_en   (scan_mode),
+        .gated_clk (clk_qtr)
     );
 
     // Reset the divided domains

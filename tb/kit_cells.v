@@ -1,6 +1,6 @@
 // Kit cell models for simulation
 
-// One file holds the three cells, and the clock gate holds a latch.
+// The file is named for its use, and the clock gate holds a latch.
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off LATCH */
 
@@ -21,26 +21,5 @@ module ICGx2_ASAP7_75t_L (
     end
 
     assign GCLK = CLK & enable_latch;
-
-endmodule
-
-module AO22x2_ASAP7_75t_L (
-    output wire Y,
-    input  wire A1,
-    input  wire A2,
-    input  wire B1,
-    input  wire B2
-);
-
-    assign Y = (A1 & A2) | (B1 & B2);
-
-endmodule
-
-module INVx1_ASAP7_75t_L (
-    output wire Y,
-    input  wire A
-);
-
-    assign Y = ~A;
 
 endmodule
