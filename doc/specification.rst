@@ -363,12 +363,12 @@ A sync pulse during WAIT_SYNC leads to FLUSH once the dividers have the new phas
    * - ``A`` to ``eq_upd_req`` falling
      - ``A+2``, where UPDATE ends
    * - ``rst_n`` release to the first divided edge
-     - ``rst_sym`` falls 2 clk_sym edges after ``rst_n`` is sampled high (edge ``R``); the first clk_half and clk_qtr edge is the common edge ``R+16``, where the sequencer starts in WAIT_SYNC
+     - ``R`` is the first clk_sym edge at which the reset synchroniser samples ``rst_n`` high; ``rst_sym`` falls at ``R+2``, the dividers leave ``s = 0`` at ``R+3``, and the first clk_half and clk_qtr edge out of reset is ``R+18``, where the sequencer starts in WAIT_SYNC
    * - ``rst_n`` assertion to the dividers stopping
-     - all three core resets assert 2 clk_sym edges after ``rst_n`` is sampled low (edge ``R0``); the dividers run to ``R0+16`` and park at ``s = 0`` by ``R0+20``
+     - ``R0`` is the first edge at which the synchroniser samples ``rst_n`` low; all three core resets assert at ``R0+2``; the dividers run to ``R0+18`` and park at ``s = 0`` by ``R0+21``
 
 At power-up ``rst_n`` must be held low for at least 22 clk_sym cycles.
-The sync port flop is held in reset until the divided domains leave reset, so sync pulses are taken from edge ``R+16`` on.
+The sync port flop is held in reset until the divided domains leave reset, so sync pulses are taken from edge ``R+18`` on.
 
 6. LMS engine and table load
 ----------------------------
@@ -497,7 +497,7 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 - ``rst_n`` reaches only the two reset synchronisers.
 - When the clk_sym reset asserts, the clk_half and clk_qtr resets assert at once, and the dividers keep running for 16 clk_sym cycles, so that the clk_half and clk_qtr registers and the eq outputs clear.
 - The dividers then hold ``s = 0`` until the clk_sym reset releases.
-- After release the dividers start at ``s = 0``, and the clk_half and clk_qtr resets release 16 clk_sym cycles later, on a common rising edge.
+- After release the dividers start at ``s = 0``, and the clk_half and clk_qtr resets release about 16 clk_sym cycles later, so that the first divided edge out of reset is a common rising edge.
 - The sequencer then waits in WAIT_SYNC for a sync pulse.
 - In reset, ``llr_out`` is 0 and the slicer port flops hold 0. The mapper stages in between are not reset and hold defined values from the fourth reset cycle on.
 - Registers, tables and counters take their reset values. The banks and the delay line are not reset; FLUSH clears the banks before use.
@@ -527,7 +527,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
      - Content
    * - 0 (header)
      - [15:14]
-     - op: 00 write, 01 read, 10 read reply, 11 error reply
+     - op: 00 write, 01 read, 10 read reply, 11 reserved
    * -
      - [13:10]
      - hop count
@@ -543,7 +543,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - A write or read with a hop count of 0 is taken: both words leave as idle (``ring_o_vld`` = 0, data 0).
 - The reply to a read (op 10, hop count 0, the same address) leaves as two words once the core has answered.
 - The controller keeps one read outstanding on the whole ring: after a read it sends nothing until the reply has come back. A word that arrives while the node sends a reply is lost, and the sticky overrun flag is set.
-- While the core is in reset, a read taken by the node gets an error reply (op 11, data 0), and a write taken is dropped.
+- The node takes no frame while the core is in reset. It drops every word then, and after its own reset or the core's it drops words until an idle word has passed, so that a frame cut by a reset is never read from its data word. A controller sends frames once the reset has ended.
 - The node decides on a taken request at its data word, and takes at most one request at a time. A request that arrives while the previous one is still with the core is dropped and sets the overrun flag.
 - A reply starts only at a frame boundary. A frame that arrives during a reply is lost whole and sets the overrun flag.
 - Frames to one node need at least one idle word between them, since a write is acknowledged by the core through the synchronisers.

@@ -188,10 +188,8 @@ def build_reset():
     scenario.add(reset_start, "RST", 0)
     scenario.add(reset_end, "RST", 1)
 
-    # Read in the ring node's first cycle out of reset, while the core still is in reset
-    error_read = model.first_ring_cycle_after_reset(reset_end)
-    scenario.ring_read(error_read, ADDRESS_STATUS, at_ring_reset=True)
-    after = error_read + model.RING_READ_SPACING
+    # Configure again once the ring node and the core are out of reset
+    after = model.first_ring_cycle_after_reset(reset_end) + 60
     last = reconfigure(scenario, after, 1, 1, 16)
     second_sync = last + model.RING_LATENCY + 40
     scenario.add(second_sync, "SYNC")
@@ -207,8 +205,7 @@ def build_reset():
     scenario.ring_write(ready, ADDRESS_CONTROL, control_word(1, 1))
     scenario.ring_read(ready + model.RING_WRITE_SPACING, ADDRESS_STATUS)
     finish(scenario, lone_end + 2000)
-    scenario.notes.append("reset while eq_upd_req is high; error reply to a read in the ring node's "
-                          "first cycle out of reset; first window after reset; reset alone with no "
+    scenario.notes.append("reset while eq_upd_req is high; first window after reset; reset alone with no "
                           "sync after it (WAIT_SYNC holds with adaptation enabled)")
     return scenario
 
@@ -372,8 +369,6 @@ def check_ring_spacing(scenario):
         gap = model.RING_READ_SPACING if kind == "RR" else model.RING_WRITE_SPACING
         busy_until = max(busy_until, cycle) + gap
         for start, end in resets:
-            if options.get("at_ring_reset"):
-                continue
             if start - 2 * model.RING_LATENCY <= cycle and \
                     cycle < model.first_ring_cycle_after_reset(end) + 30:
                 raise ScenarioError("%s: ring access at %d meets the reset at %d"
@@ -433,14 +428,11 @@ def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
     lines = []
     for cycle, kind, arguments, options in scenario.events:
         if kind == "RR":
-            if options.get("at_ring_reset"):
-                reply = (3, 0)
-            else:
-                reply = replies.get(id(options))
-                if reply is None:
-                    if arguments[0] != 0:
-                        raise ScenarioError("%s: read for another node" % scenario.name)
-                    raise ScenarioError("%s: read at %d not answered" % (scenario.name, cycle))
+            reply = replies.get(id(options))
+            if reply is None:
+                if arguments[0] != 0:
+                    raise ScenarioError("%s: read for another node" % scenario.name)
+                raise ScenarioError("%s: read at %d not answered" % (scenario.name, cycle))
             lines.append((cycle, kind, format_event(cycle, kind, arguments, options, reply)))
         else:
             lines.append((cycle, kind, format_event(cycle, kind, arguments, options)))

@@ -274,12 +274,15 @@ def ring_edge_after_ps(time_ps):
 
 
 def first_ring_cycle_after_reset(release_cycle):
-    """Listed cycle of a ring access whose header reaches the node in its first cycle out of reset."""
+    """Listed cycle of a ring access whose header reaches the node in its second cycle out of reset.
+
+    The node drops words until it has seen an idle word after its reset, so the header follows one idle word.
+    """
     release_ps = release_cycle * SYM_PERIOD_PS + 100.0
     first_edge = ring_edge_after_ps(release_ps)
 
-    # Start the frame on the edge after which the node leaves reset
-    start_edge = first_edge + (RING_RESET_STAGES - 1) * RING_PERIOD_PS
+    # Start the frame one edge after the node leaves reset
+    start_edge = first_edge + RING_RESET_STAGES * RING_PERIOD_PS
 
     # An access listed at cycle n starts at the first ring edge after clk_sym edge n.
     return int(math.floor((start_edge - RING_PERIOD_PS) / SYM_PERIOD_PS)) + 1
@@ -385,15 +388,11 @@ class Block:
         busy_until = 0
         for cycle, kind, arguments, options in accesses:
             start = max(cycle, busy_until)
-            if options.get("at_ring_reset"):
-                effective = None
-            else:
-                effective = start + self.ring_latency
+            effective = start + self.ring_latency
             record = {"cycle": cycle, "kind": kind, "hop": arguments[0], "address": arguments[1],
                       "data": arguments[2] if kind == "RW" else 0, "effective": effective,
                       "options": options}
-            if effective is not None:
-                self.ring_pending.append(record)
+            self.ring_pending.append(record)
             if kind == "RR":
                 busy_until = start + 2 * self.ring_latency
             else:

@@ -188,19 +188,6 @@ module lcal_ctrl (
         end
     end
 
-    // Note whether this dump steps the shadow tables
-    // The LMS engine takes the enable at lms_start; seed writes are refused
-    // during a dump that steps, so that they never meet its table writes.
-    reg dump_stepping;
-
-    always @(posedge clk_qtr) begin
-        if (rst_qtr) begin
-            dump_stepping <= 1'b0;
-        end else if (lms_start) begin
-            dump_stepping <= adapt_enable;
-        end
-    end
-
     // Update request
     wire update_entry = state == DUMP && dump_end;
     wire update_waiting = state == UPDATE && !eq_upd_req;
@@ -333,7 +320,8 @@ module lcal_ctrl (
     // Seed write rule
     wire load_pending = load_request || (state == UPDATE && lms_changed) || eq_upd_req;
     wire seed_write = write_now && to_table && to_shadow;
-    wire seed_allowed = !adapt_enable && !load_pending && !(state == DUMP && dump_stepping);
+    // Refuse seeds during every dump, since the LMS engine took the enable at its start.
+    wire seed_allowed = !adapt_enable && !load_pending && state != DUMP;
 
     always @(posedge clk_qtr) begin
         if (rst_qtr) begin

@@ -57,9 +57,24 @@ module lcal_ring (
         .q   (ready)
     );
 
+    // Find the frame boundary while the core is ready
+    // Words are dropped while the core is in reset, so that no request is
+    // taken there, and after it until the first idle word, since a reset can
+    // end in the middle of a passing frame whose data word would then read as
+    // a header.
+    reg framed;
+
+    always @(posedge clk_ring) begin
+        if (ring_reset || !ready) begin
+            framed <= 1'b0;
+        end else if (!ring_i_vld) begin
+            framed <= 1'b1;
+        end
+    end
+
     // Classify the input word
     reg        in_second;
-    wire       header = ring_i_vld && !in_second;
+    wire       header = ring_i_vld && !in_second && framed;
     wire       data_word = ring_i_vld && in_second;
     wire [1:0] in_op = ring_i_dat[15:14];
     wire [3:0] in_hop = ring_i_dat[13:10];
@@ -68,7 +83,6 @@ module lcal_ring (
 
     // Reply and request state
     reg  reply_pending;
-    reg  reply_error;
     reg  reply_second;
     reg  read_waiting;
     reg  data_pass;
@@ -91,7 +105,7 @@ module lcal_ring (
     wire frame_end = data_word && data_take;
     wire request_dropped = frame_end && busy;
     wire request_accept = frame_end && !busy;
-    wire issue = request_accept && ready;
+    wire issue = request_accept;
 
     // Track the frame
     always @(posedge clk_ring) begin
@@ -166,19 +180,13 @@ module lcal_ring (
     end
 
     // Queue a reply
-    // A read taken while the core is in reset gets an error reply at once.
     always @(posedge clk_ring) begin
         if (ring_reset) begin
             reply_pending <= 1'b0;
-            reply_error <= 1'b0;
             reply_second <= 1'b0;
         end else begin
             if (read_waiting && !toggle_pending) begin
                 reply_pending <= 1'b1;
-                reply_error <= 1'b0;
-            end else if (request_accept && !ready && frame_read) begin
-                reply_pending <= 1'b1;
-                reply_error <= 1'b1;
             end else if (reply_start) begin
                 reply_pending <= 1'b0;
             end
@@ -202,8 +210,8 @@ module lcal_ring (
     end
 
     // Drive the output word
-    wire [15:0] reply_header = {1'b1, reply_error, 4'd0, req_addr};
-    wire [15:0] reply_data = reply_error ? 16'd0 : (rsp_data | {req_addr == 10'h003 && overrun, 15'd0});
+    wire [15:0] reply_header = {2'b10, 4'd0, req_addr};
+    wire [15:0] reply_data = rsp_data | {req_addr == 10'h003 && overrun, 15'd0};
 
     always @(posedge clk_ring) begin
         if (ring_reset) begin

@@ -1,0 +1,168 @@
+Hickory-LCAL integration notes
+==============================
+
+Hickory-LCAL sits between the slicer and the inner soft-decision decoder of one 212.5 Gb/s line-side lane, and the chip carries eight of them.
+Each instance is a hard block with its own clock dividers, reset synchronisers and register ring node.
+It needs the lane clock, the ring clock, one reset, a lane sync pulse that it shares with the decoder and the equalizer, and a place on the register ring.
+The port list, the cycle rules and the register map are in the Hickory-LCAL interface description, and these notes refer to its sections.
+
+1. Clocks
+---------
+
+============  ==================  ========  ================================================
+Clock         Source              Period    What you provide
+============  ==================  ========  ================================================
+``clk_sym``   pin                 677.5 ps  the lane clock, at the centre of the south edge
+``clk_ring``  pin                 10 ns     the ring clock, asynchronous to the lane clock
+``clk_half``  divide by 2 inside  1,355 ps  nothing, its phase follows ``sync_pulse``
+``clk_qtr``   divide by 4 inside  2,710 ps  nothing, its phase follows ``sync_pulse``
+============  ==================  ========  ================================================
+
+- The decoder and the equalizer must make their own clk_half and clk_qtr from the same clk_sym and the same sync pulse, by the phase rule of the interface description, section 3. ``dec_flip`` and the ``eq_*`` pins are then single-cycle synchronous paths.
+- Deliver ``sync_pulse`` to the block, the decoder and the equalizer so that all three take it on the same clk_sym edge.
+- The port budgets count from the mean clock arrival at the block's port registers. Balance the clock at the neighbours' port flops to that arrival.
+- The block's targets are at most 380 ps of insertion delay for clk_sym and clk_ring, at most 450 ps for clk_half and clk_qtr, and at most 60 ps of skew within a domain and between clk_sym and each divided clock at crossing registers. No routed figure exists yet.
+- In shift mode you run both clock pins at 100 MHz, and the block's clock muxes pass clk_sym to every domain except clk_ring.
+- The dividers stop with both divided clocks high during a reset longer than 19 clk_sym cycles, and start again at the reset release.
+
+2. Reset
+--------
+
+- ``rst_n`` is active low. It may assert at any time, and the block synchronises it into clk_sym and clk_ring.
+- Hold it low for at least 22 clk_sym cycles with both clocks running (interface description, section 6).
+- One pin resets every domain. The block has no reset of one domain alone at its ports.
+- After every reset, send a sync pulse. Until then the block ignores ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` and holds ``eq_frz_ack`` and ``eq_upd_req`` low.
+- Start ring traffic to the block no earlier than 5 clk_ring cycles after ``rst_n`` rises. The node drops every word until the core is out of reset and an idle word has passed, so an earlier frame is lost without a reply.
+
+3. Placement and pins
+---------------------
+
+- The outline is a rectangle whose north-south side is 1.2 times its east-west side, sized for 63% utilisation at the start of placement. The floorplan run gives its size.
+- ``slc_soft`` lies on the west edge, and ``llr_out`` and ``dec_flip`` on the east edge. Every other pin lies on the south edge, with ``clk_sym`` at its centre.
+- On both long edges the pins run phase-major. The nine symbols of phase 0 lie at the north end, then phase 1, and so on to phase 7 at the south.
+- Long-edge pins are on M4 and M6, south-edge pins on M5, and ``clk_sym`` and ``clk_ring`` on M7.
+- Signals route on M1 to M7. M8 and M9 carry power, and the supply pins are the M9 straps.
+- The slicer and LLR budgets leave about 216 ps inside the block, so place the slicer's output flops and the decoder's input flops at the block's edges.
+
+4. DELAY and the decoder's flip mask
+-------------------------------------
+
+The block pairs every frame of two ``llr_out`` words with the flip mask that the decoder returns for it.
+The decoder returns masks for every frame, and the block picks those of its window.
+
+- A frame is the two LLR words that the decoder captures at the clk_sym edge before a clk_half rising edge (``w`` = 0) and at that clk_half edge (``w`` = 1).
+- Flip bit ``2s+1`` of the mask is the MSB correction and bit ``2s`` the LSB correction of frame symbol ``s = 72w + i``.
+- Let ``Ld`` be the decoder's latency in clk_half cycles, from the clk_half edge at which it captures a frame's ``w`` = 1 word to the clk_half edge at which it launches that frame's mask on ``dec_flip``.
+- Write DELAY = ``Ld`` + 3 over the ring. DELAY runs from 1 to 64, so ``Ld`` can be at most 61 clk_half cycles.
+- For example, the reset value of DELAY (16) suits a decoder with ``Ld`` = 13.
+- Launch ``dec_flip`` from a clk_half flop within the 610 ps input budget.
+- A new DELAY takes effect at the next FLUSH or window start, and a window in progress keeps its value.
+- The decoder re-frames its masks on every sync pulse, as the block does.
+
+To change the decoder's latency in operation, keep the block from pairing frames while you do it:
+
+1. Raise ``eq_frz_req`` and wait for ``eq_frz_ack``, then 33 clk_qtr cycles more, so that a window in DRAIN has finished pairing.
+2. Change the decoder's latency and write the new DELAY.
+3. Read DELAY back, so that the write has reached the core.
+4. Lower ``eq_frz_req``. The next window pairs its frames with the new DELAY.
+
+5. Equalizer handshakes
+------------------------------------------
+
+Both handshakes are four-phase and run on clk_qtr, with each pin registered on both sides.
+Interface description, section 5, gives the cycle rules and timing diagrams.
+
+- ``eq_upd_req`` high means that the block has new shadow tables and asks to load them into its 72 mappers. Acknowledge it when your adaptation engine can accept a change of LLR statistics.
+- The mappers change tables two clk_sym cycles after the clk_qtr edge that follows the block's capture of your acknowledge. Lower ``eq_upd_ack`` after ``eq_upd_req`` falls. The block raises no new request while your acknowledge is high.
+- Raise ``eq_frz_req`` to stop table changes. Once ``eq_frz_ack`` is high, no load takes place until you lower ``eq_frz_req``.
+- A freeze that arrives while the block samples discards that window, so the next adaptation uses counts taken after the release. A window that has finished sampling is still dumped and stepped, and its load waits for the release.
+- Always acknowledge a pending update, even while you freeze. The block withholds ``eq_frz_ack`` until that update is done, so an engine that waits for ``eq_frz_ack`` first stops both handshakes.
+- Neither handshake answers before the first sync pulse after reset.
+
+6. Ring configuration after reset
+---------------------------------
+
+Use this sequence on every lane after reset.
+WINDOW and DELAY are taken when the sync pulse starts FLUSH, so the first window runs with them.
+Leave two idle words between a write frame and the next frame to the same node (interface description, section 7.3).
+
+1. Release ``rst_n`` and wait 5 clk_ring cycles.
+2. Read STATUS until the reply has op 10. Bit 14 (synced) reads 0.
+3. If you seed the tables, write the shadow fields now, while the enable is still 0 (interface description, section 8).
+4. Write CONTROL with the enable, the gain ``G`` and, after seeding, bit 4 to load the seeds at the first UPDATE. For example, 0x0003 enables adaptation with ``G`` = 1.
+5. Write WINDOW with the window length.
+6. Write DELAY as section 4 derives it.
+7. Send the lane sync pulse to the block, the decoder and the equalizer.
+8. Read STATUS. Bit 14 reads 1 and bit 10 (write pending) reads 0. Bits 7 to 0 then count the finished windows.
+
+7. Scan
+-------
+
+====================  ===  =========================================================
+Pin                   Dir  Use
+====================  ===  =========================================================
+``scan_mode``         in   0 in functional mode, 1 in test, which bypasses the dividers
+``scan_en``           in   1 shifts the chains, opens every clock gate and holds the macro enables off
+``scan_in[15:0]``     in   chain inputs
+``scan_out[15:0]``    out  chain outputs
+====================  ===  =========================================================
+
+======================  =============  ===========  ==========================================
+Mode                    ``scan_mode``  ``scan_en``  Clocks
+======================  =============  ===========  ==========================================
+functional              0              0            clk_sym and clk_ring at speed, dividers on
+shift                   1              1            clk_sym and clk_ring at 100 MHz
+capture                 1              0            clk_sym and clk_ring at 100 MHz
+======================  =============  ===========  ==========================================
+
+- Every flip-flop is a scan flop. The 16 chains each stay within one clock tree. Chain 15 holds the clk_ring flops, and chains 0 to 14 shift on clk_sym.
+- The flow stitches the chains by placement, so their lengths are known only after the placement run. In the RTL ``scan_out`` is tied to 0.
+- No chain ends on the first stage of a synchroniser.
+- The macros keep their contents through shift and are not on any chain. The block has no memory test of its own.
+- In shift mode every scan pin has 4.0 ns of the 10 ns period on each side, and transfers between clk_ring and clk_sym are bounded to one shift period.
+
+8. Hand-off views
+-----------------
+
+The Makefile will build every view from the routed database.
+The flow ends at detailed placement today, so the routed database and these views do not exist yet.
+
+=========  ==========================================================================
+View       Content
+=========  ==========================================================================
+GDS        the block's layout, with the two register-file macros as cells without layout
+LEF        the abstract, with signal pins on M4 to M7 and supply pins on M9
+Liberty    port timing of the routed block at the sign-off corners
+netlist    the routed Verilog netlist, with the scan chains stitched
+SPEF       the parasitics extracted from the routed database
+SDC        the functional and shift constraints at the block's ports
+=========  ==========================================================================
+
+- The kit gives the macros a LEF and a typical Liberty view only, and no GDS. The flow derates the macros' timing by 10%.
+- Merge the macros' layout, or keep them as black boxes, in the chip's DRC and LVS decks.
+
+9. Power and IR drop
+--------------------
+
+=====================  ======  =========  ========
+Item                   Count   Each       Total
+=====================  ======  =========  ========
+histogram bank macro   32      1.4 mW     44.8 mW
+delay-line macro       4       0.9 mW     3.6 mW
+all macros                                48.4 mW
+=====================  ======  =========  ========
+
+- The macro figures are the assumptions of the Hickory-LCAL requirements, section 4. Cell power will come from the activity of the testbench's workload run, applied to the routed database.
+- The block's grid runs M1 and M2 rails, M5 and M6 straps (also over the macros), and M7 to M9 straps. You connect the chip grid to the M9 straps.
+- Static IR drop must be at most 2% of the supply per rail. The drop of the chip grid down to the M9 straps and the drop inside the block add, so the 2% is shared between the two levels.
+- The block's sign-off feeds each supply net at its M9 pins, computes the drop inside the block at the workload's power, and checks it against the whole 2%. Until the chip team and the block agree a split, neither level has its own share.
+
+10. Open items
+--------------
+
+- Routing, the routed database and the hand-off views are not built.
+- The full sign-off run, every level to GDS, has not been made, and the block is not signed off.
+- The IR-drop split between the chip grid and the block is not agreed.
+- Scan chain lengths are unknown until the placement run stitches them.
+- The floorplan size, the cell count and the insertion delays are targets or estimates until the flow runs at full size.
+- The macros have no layout, so the chip must close their DRC and LVS as black boxes.

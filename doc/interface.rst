@@ -1,0 +1,325 @@
+Hickory-LCAL interface description
+==================================
+
+Hickory-LCAL maps the 72 soft symbols of every clk_sym word from the slicer to two LLRs each for the decoder.
+Behind the mapper it counts soft codes and decoder corrections, steps its shadow tables once per window, and loads them into the mappers through a handshake with the equalizer.
+A register ring node gives you the settings, the status and the tables.
+You can verify the block from what is given here together with the table format, the window sequencer and the LMS rules of the Hickory-LCAL specification, sections 3, 5 and 6.
+
+In the timing rules below, edge ``k`` is a rising clk_sym edge, and a value on an input pin in the cycle that ends at edge ``k`` is captured at ``k``.
+
+1. Ports and clocks
+-------------------
+
+==============================  =======  ====  ========  ===============  ======================================
+Port                            Dir      Bits  Clock     Delay outside    Register at the pin
+==============================  =======  ====  ========  ===============  ======================================
+``clk_sym``                     in       1     pin       period 677.5 ps  reference clock
+``clk_ring``                    in       1     pin       period 10 ns     asynchronous to the others
+``rst_n``                       in       1     none      asynchronous     two-flop synchronisers
+``slc_soft``                    in       504   clk_sym   440 ps           S1 port flops
+``llr_out``                     out      864   clk_sym   440 ps           S5 port flops
+``dec_flip``                    in       288   clk_half  610 ps           mask flops
+``sync_pulse``                  in       1     clk_sym   340 ps           sync port flop
+``eq_frz_req eq_upd_ack``       in       2     clk_qtr   1,355 ps         freeze and acknowledge flops
+``eq_frz_ack eq_upd_req``       out      2     clk_qtr   1,355 ps         handshake registers
+``ring_i_vld ring_i_dat``       in       17    clk_ring  4.0 ns           node registers
+``ring_o_vld ring_o_dat``       out      17    clk_ring  4.0 ns           node output registers
+``scan_mode``                   in       1     none      static           clock muxes
+``scan_en``                     in       1     none      static           scan flops, clock gates, macro enables
+``scan_in[14:0]``               in       15    clk_sym   40% of period    chains 0 to 14
+``scan_out[14:0]``              out      15    clk_sym   40% of period    chains 0 to 14
+``scan_in[15] scan_out[15]``    in, out  2     clk_ring  40% of period    chain 15
+==============================  =======  ====  ========  ===============  ======================================
+
+- An input delay is the latest arrival after the launching edge. An output delay is the part of the period that the neighbour keeps. The least delay is 0 ps on every port.
+- Delays count from the mean arrival of the clock at the block's port registers.
+- In shift mode every port has 4.0 ns of the 10 ns shift period on each side.
+- clk_half (1,355 ps) and clk_qtr (2,710 ps) are made inside the block. Your clk_half and clk_qtr must have the phase that section 3 sets.
+
+2. Words and LLRs
+-----------------
+
+- A word holds symbols ``i`` = 0 to 71, symbol 0 the earliest. Symbol ``i`` has interleave phase ``i mod 8``.
+- Symbol ``i`` arrives on ``slc_soft[7i+6:7i]`` as an unsigned soft code from 0 to 127.
+- Its MSB LLR leaves on ``llr_out[12i+11:12i+6]`` and its LSB LLR on ``llr_out[12i+5:12i]``.
+- An LLR is 6-bit two's complement, -32 to +31 steps of 1/4 nat. A positive LLR favours the bit value 1, with the Gray map 00, 01, 11, 10 from the lowest PAM4 level up.
+- The word captured at edge ``k`` is driven on ``llr_out`` from edge ``k+4``. There is no valid signal and no stall.
+- The LLR values follow the active table of the symbol's phase (Hickory-LCAL specification, sections 3.2 and 3.3).
+- All 72 mappers change tables on the same word. The first word mapped with a new table is the one captured at the edge that changes the active table (section 5.1).
+
+3. Sync pulse and divided clocks
+--------------------------------
+
+Let ``E0`` be the clk_sym edge at which the sync port flop takes a 1.
+clk_half and clk_qtr rise together at edge ``E0+4`` and at every fourth edge after it, and clk_half also rises two edges after each of these.
+The re-phase latency is therefore four clk_sym cycles from ``E0``.
+To reach the new phase the divider holds its state for up to three extra clk_sym cycles, so a divided clock phase can be stretched but is never shortened.
+A pulse that agrees with the current phase is captured on a common rising edge and changes no clock edge.
+
+The example below has the divider one state ahead of the new phase.
+
+.. code-block:: text
+
+                  E0-2  E0-1  E0    +1    +2    +3    E0+4  +5    +6    +7    E0+8
+                  |     |     |     |     |     |     |     |     |     |     |
+   sync_pulse     ______/-----\_____________________________________________________
+   sync port flop ____________/-----\_______________________________________________
+   phase counter  =0====X1====X2====X1====X2====X3====X0====X1====X2====X3====X0====
+   divider state  =0====X1====X2================X3====X0====X1====X2====X3====X0====
+   clk_half       ------\_____/-----------------\_____/-----\_____/-----\_____/-----
+   clk_qtr        ------------\_______________________/-----------\___________/-----
+
+- Drive ``sync_pulse`` high for one clk_sym cycle. A longer pulse acts as its last cycle, and a second pulse before ``E0+4`` starts the count again.
+- Every pulse restarts the window. In WAIT_SYNC, FLUSH or SAMPLE the sequencer enters FLUSH at the clk_qtr edge ``E0+4``. In DRAIN, DUMP or UPDATE the pulse is latched, and FLUSH follows when UPDATE ends.
+- The first pulse after reset sets STATUS bit 14 (synced).
+
+4. Frame and mask alignment
+---------------------------
+
+- A frame is the word captured at a clk_half edge ``K`` (``w`` = 0) and the word captured at ``K+1`` (``w`` = 1). Frame symbol ``s = 72w + i``.
+- The slicer word on the pins in the same clk_sym cycle as ``sync_pulse`` is a ``w`` = 0 word.
+- The frame enters the delay line at the clk_half edge ``K+2``, and its mask must be on ``dec_flip`` in the clk_half cycle that ends at clk_sym edge ``K + 2 + 2D`` (``D`` clk_half cycles later, ``D`` from DELAY).
+- Measured from the edge that launches the frame's first word on ``llr_out`` (``K+4``), the mask is captured ``2D - 2`` clk_sym cycles later.
+- ``dec_flip[2s+1]`` is the MSB flip and ``dec_flip[2s]`` the LSB flip of frame symbol ``s``. A 1 means the decoder corrected that bit's hard decision.
+- The mask flops capture ``dec_flip`` at every clk_half edge, and the lanes use it only for frames of a window. Keep the alignment at all times, since no port shows which frames are sampled.
+
+5. Equalizer handshakes
+-----------------------
+
+Both handshakes are four-phase on clk_qtr: the request rises, the acknowledge rises, the request falls, the acknowledge falls.
+The block acts on its two input flops, which take ``eq_frz_req`` and ``eq_upd_ack`` at every clk_qtr edge.
+In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin is drawn at the edge that launches it in the equalizer.
+
+5.1 Table update
+~~~~~~~~~~~~~~~~
+
+- A load is due at UPDATE when the LMS engine changed a shadow entry or CONTROL bit 4 asks for one.
+- ``eq_upd_req`` rises at the clk_qtr edge that enters UPDATE, unless the freeze flop or the acknowledge flop holds 1. It then rises at the first edge after both hold 0.
+- Let ``A`` be the first clk_qtr edge at which the acknowledge flop holds 1. The block starts the load at ``A+1``. The active tables change at the second clk_sym edge after ``A+1``, and ``eq_upd_req`` falls at ``A+2``.
+- An acknowledge that is high for one clk_qtr cycle still loads. An acknowledge without a request is ignored.
+
+.. code-block:: text
+
+                  U-1     U       U+1     A       A+1     A+2     A+3     A+4     A+5
+                  |       |       |       |       |       |       |       |       |
+   eq_upd_req     ________/-------------------------------\_______________________________
+   eq_upd_ack pin ________________/-------------------------------\_______________________
+   ack input flop ________________________/-------------------------------\_______________
+   load_strobe    __________________________________/-\___________________________________
+   active table   =old================================Xnew================================
+
+5.2 Freeze
+~~~~~~~~~~
+
+- Let ``F`` be the clk_qtr edge at which the freeze flop takes 1. ``eq_frz_ack`` rises at ``F+1`` when ``eq_upd_req`` is low.
+- In FLUSH or SAMPLE the window is discarded and FLUSH starts at ``F+1``. FLUSH starts again at every edge while the freeze flop holds 1.
+- In DRAIN, DUMP or UPDATE the dump completes and the LMS engine steps. A load that falls due waits with ``eq_upd_req`` low until the freeze ends, and FLUSH follows when UPDATE ends.
+- Let ``G`` be the edge at which the freeze flop takes 0. ``eq_frz_ack`` falls at ``G+1``, and SAMPLE starts 64 clk_qtr cycles after ``G``.
+- While ``eq_frz_ack`` is high no request rises and the active tables do not change.
+- In WAIT_SYNC the freeze is not acknowledged. ``eq_frz_ack`` can rise from the clk_qtr edge after the one that enters FLUSH.
+
+.. code-block:: text
+
+                  F-2     F-1     F       F+1     F+2     G-1     G       G+1     G+2
+                  |       |       |       |       |       |       |       |       |
+   eq_frz_req pin ________/-------------------------------\_______________________________
+   freeze flop    ________________/-------------------------------\_______________________
+   eq_frz_ack     ________________________/-------------------------------\_______________
+   sequencer      =SAMPLE=================XFLUSH==========================================
+
+5.3 Freeze against a pending update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A request that is high is never withdrawn, and ``eq_frz_ack`` stays low until it falls. You must acknowledge it while you freeze.
+- The acknowledged load always takes place. ``eq_frz_ack`` rises at ``A+3``, one edge after ``eq_upd_req`` falls, and FLUSH starts at ``A+2``.
+- An equalizer that waits for ``eq_frz_ack`` before it acknowledges stops both handshakes until reset.
+
+.. code-block:: text
+
+                  U-1     U       U+1     A       A+1     A+2     A+3     A+4     A+5
+                  |       |       |       |       |       |       |       |       |
+   eq_upd_req     ________/-------------------------------\_______________________________
+   eq_frz_req pin ________/---------------------------------------------------------------
+   freeze flop    ________________/-------------------------------------------------------
+   eq_upd_ack pin ________________/-------------------------------\_______________________
+   ack input flop ________________________/-------------------------------\_______________
+   load_strobe    __________________________________/-\___________________________________
+   eq_frz_ack     ________________________________________________/-----------------------
+   sequencer      =UPDATE=================================XFLUSH==========================
+
+6. Reset
+--------
+
+``rst_n`` is asynchronous and active low.
+Hold it low for at least 22 clk_sym cycles with clk_sym and clk_ring running.
+The dividers are loaded with ``s`` = 0 only after 19 cycles of the clk_sym reset, and a four-state simulation needs that load to give them a value.
+The 22 cycles (14.9 ns) also give the clk_ring synchroniser one clean sample.
+``R0`` is the first clk_sym edge at which the reset synchroniser samples ``rst_n`` low, and ``R`` the first at which it samples it high.
+
+=========  ====================================================================================
+Edge       Event
+=========  ====================================================================================
+``R0+2``   the clk_sym, clk_half and clk_qtr resets assert
+``R0+3``   ``llr_out`` and the S1 flops go to 0, and the sync port flop is held at 0
+``R0+6``   latest first clk_qtr edge in reset, at which ``eq_upd_req`` and ``eq_frz_ack`` go low
+``R0+18``  last divider step of the free run into reset
+``R0+21``  latest edge by which the dividers park at ``s`` = 0, with clk_half and clk_qtr high
+``R+2``    the clk_sym reset releases, and S1 takes ``slc_soft`` from ``R+3``
+``R+3``    the dividers leave ``s`` = 0, so clk_half and clk_qtr rise together at ``R+6`` and every fourth edge after it
+``R+17``   the clk_half and clk_qtr resets release, on an edge that is no divided clock edge
+``R+18``   first clk_half and clk_qtr edge out of reset, with the sequencer in WAIT_SYNC
+=========  ====================================================================================
+
+=============================  =============================================  ===========================================
+Port                           While the logic behind it is in reset          First transfer after reset
+=============================  =============================================  ===========================================
+``slc_soft``                   not taken, S1 holds 0                          word captured at ``R+3``
+``llr_out``                    0                                              ``0x830`` per symbol from ``R+3`` to ``R+6``
+``dec_flip``                   ignored                                        used from the first window's frames
+``sync_pulse``                 ignored, no re-phase                           pulse captured at ``R+18``
+``eq_frz_req eq_upd_ack``      ignored                                        flops take them at ``R+18``
+``eq_frz_ack eq_upd_req``      0                                              low until the sequencer leaves WAIT_SYNC
+``ring_i_*`` (node in reset)   words dropped, ``ring_o_*`` idle               header at ``N0+5``
+``ring_i_*`` (core in reset)   words dropped until an idle word after reset   as the line above
+=============================  =============================================  ===========================================
+
+- ``0x830`` is the LLR pair of code 0 in the default table (MSB -32, LSB -16). The word captured at ``R+3`` is the first on ``llr_out``, from ``R+7``.
+- After reset the sequencer waits in WAIT_SYNC, as FLUSH, with ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` ignored, until a sync pulse (section 3).
+- ``N0`` is the first clk_ring edge at which the node's synchroniser samples ``rst_n`` high. The node leaves reset at ``N0+2``. Its view of the core's readiness passes a second synchroniser, and it drops every word until that view is ready and an idle word has passed, so its first frame has its header at ``N0+5`` at the earliest.
+- The node enters reset two clk_ring edges after its synchroniser samples ``rst_n`` low. A frame that is passing at that time is cut.
+- Registers, tables and counters take the reset values of section 8. The banks and the delay line are cleared by FLUSH before the first window.
+
+7. Ring
+-------
+
+7.1 Frame format
+~~~~~~~~~~~~~~~~
+
+A frame is two consecutive words with ``ring_i_vld`` high, at 16 bits and 100 MHz.
+
+======  =======  ========================================================
+Word    Bits     Content
+======  =======  ========================================================
+header  [15:14]  op (00 write, 01 read, 10 read reply, 11 reserved)
+header  [13:10]  hop count
+header  [9:0]    register address
+data    [15:0]   write data, reply data, or 0 in a read (ignored)
+======  =======  ========================================================
+
+7.2 Node
+~~~~~~~~
+
+- Every word leaves one clk_ring cycle after it enters. An idle word leaves with ``ring_o_vld`` = 0 and data 0.
+- A write or read with a hop count above 0 passes with the count lowered by one. A reply passes unchanged.
+- A write or read with a hop count of 0 is taken, and both of its words leave as idle words.
+- A header that is not followed at once by a data word starts no request. If it is passing, it leaves alone.
+- The node decides on a taken request at its data word. If a request is still with the core, a read waits for its reply, or a reply is not yet sent, the request is dropped and the overrun flag (STATUS bit 15) is set.
+- The reply to a read is a header (op 10, hop count 0, the read's address) and then the data word.
+- A reply starts only in a cycle whose input is not a data word. A word that arrives in either cycle of a reply is lost, its whole frame is lost, and the overrun flag is set.
+- The controller keeps one read outstanding on the whole ring and sends nothing until its reply has returned.
+
+7.3 Timing with the core out of reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``N`` be the clk_ring edge that takes the data word of a request.
+clk_ring is asynchronous to the core, so the core side is given as a range.
+
+- A write changes its register 8.1 to 11.5 ns after ``N``.
+- A read samples a register 10.8 to 14.2 ns after ``N``, and a table field one clk_qtr cycle earlier. Its reply header leaves at the fifth clk_ring edge after ``N`` and its data word at the sixth.
+- After a write the node is busy until the core's acknowledge has passed its synchroniser, two or three clk_ring cycles after ``N``. Leave two idle words between a write frame and the next frame to the same node. With one idle word the next request is dropped when the acknowledge comes back late.
+
+8. Registers
+------------
+
+==============  =============  ==============  =====  =======  ================================================================
+Address         Name           Field           Bits   Reset    Access
+==============  =============  ==============  =====  =======  ================================================================
+0x000           CONTROL        enable          [0]    0        read/write, taken by the LMS engine in the first cycle of DUMP
+0x000           CONTROL        gain ``G``      [3:1]  1        read/write, taken with the enable, 0 steps nothing
+0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until ``eq_upd_req`` falls
+0x001           WINDOW         length          [7:0]  1        read/write, pending, in units of 256 frames, 0 acts as 1
+0x002           DELAY          ``D``           [6:0]  16       read/write, pending, 0 acts as 1, above 64 acts as 64
+0x003           STATUS         windows done    [7:0]  0        read, steps at the end of every DUMP and wraps at 256
+0x003           STATUS         frozen          [8]    0        read, equal to ``eq_frz_ack``
+0x003           STATUS         saturation      [9]    0        read, sticky, write 1 to clear
+0x003           STATUS         write pending   [10]   0        read, 1 from a WINDOW or DELAY write until it is taken
+0x003           STATUS         seed refused    [11]   0        read, sticky, write 1 to clear
+0x003           STATUS         load pending    [12]   0        read, 1 from the point a load is due until ``eq_upd_req`` falls
+0x003           STATUS         update request  [13]   0        read, equal to ``eq_upd_req``
+0x003           STATUS         synced          [14]   0        read, set by the first sync pulse after reset
+0x003           STATUS         ring overrun    [15]   0        read, sticky, write 1 to clear, held in the ring node
+0x004 to 0x1FF  none                                           read 0, writes ignored
+0x200 to 0x2FF  active tables  offset, slope   [7:0]  default  read, writes ignored
+0x300 to 0x3FF  shadow tables  offset, slope   [7:0]  default  read/write, a write is a seed write
+==============  =============  ==============  =====  =======  ================================================================
+
+- Bits not listed read 0 and are ignored on a write.
+- A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
+- WINDOW and DELAY writes wait in pending registers, which the sequencer takes on entry to FLUSH and to SAMPLE. A read returns the last value written, as written.
+- A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, and STATUS bit 12 is 0. Otherwise it is refused and sets STATUS bit 11. A seed write raises no request, so the seeded table reaches the mappers with the next load.
+- STATUS bits 9 and 11 clear when the core executes the write, and bit 15 when the node accepts it.
+
+9. Requests that meet
+---------------------
+
+**Seed write against an LMS step.**
+They never meet, because a seed write is refused while the enable is 1 and during DUMP, and the LMS engine writes the shadow tables only in DUMP.
+
+**Seed write against a load.**
+A seed write is refused from the point a load is due until ``eq_upd_req`` falls, and the active tables change before that edge.
+A seed write that was accepted before the load fell due is in the load.
+
+**Ring load request against an LMS load in the same UPDATE.**
+One request and one load serve both.
+A CONTROL write with bit 4 set that the core executes in the clk_qtr cycle after the load starts (``A+1`` to ``A+2``) keeps bit 4 at 1, and the next UPDATE loads again.
+
+**Freeze and acknowledge on the same clk_qtr edge.**
+The load starts at ``A+1`` as usual, ``eq_upd_req`` falls at ``A+2``, ``eq_frz_ack`` rises at ``A+3`` and FLUSH starts at ``A+2``.
+A freeze flop that takes 1 on the edge that enters UPDATE does not hold back the request, because the request looks at the flop before that edge.
+
+**Sync pulse and freeze in the same window.**
+Both restart the window and give one FLUSH.
+The clocks re-phase at once whatever the freeze does, and ``eq_frz_ack`` keeps its level through the stretched clk_qtr cycle.
+When both arrive in FLUSH or SAMPLE, the next SAMPLE starts 64 clk_qtr cycles after the later of the freeze flop's fall and the clk_qtr edge that sees the pulse.
+When they arrive in DRAIN, DUMP or UPDATE, one FLUSH follows the end of UPDATE.
+
+**Sync pulse against a load.**
+A load started before the pulse goes ahead, and the active tables change at the second clk_sym edge after the clk_qtr edge that starts it.
+``eq_upd_req`` falls at the next clk_qtr edge, which can be stretched.
+
+**Two writes to DELAY or WINDOW before either is taken.**
+The last value written is taken, and the earlier one is lost.
+WINDOW and DELAY are independent, so their order is free.
+A write that the core executes on the edge that takes the pending values stays pending, and STATUS bit 10 stays 1.
+
+**STATUS clear against a new sticky event on the same edge.**
+The event wins and the bit stays 1.
+A refused seed write and a STATUS write are both ring requests, which the core executes one at a time, so they never meet.
+
+**Table readback of an active entry on the load edge.**
+The active tables change at a clk_sym edge that is no clk_qtr edge, and a read samples them at a clk_qtr edge.
+A read whose table field is sampled at ``A+1`` or earlier returns the old value, and from ``A+2`` on the new one. A read never returns a mix.
+
+**Shadow readback against an LMS step on the same edge.**
+The read returns the value before the step.
+
+**Ring frame arriving while a reply is sent.**
+The frame is lost whole and the overrun flag is set (section 7.2).
+
+**Read of a register whose pending value differs from the value in force.**
+WINDOW and DELAY return the pending value as written, for example 0 or 100, and STATUS bit 10 shows that a write waits.
+The value in force cannot be read.
+CONTROL returns the enable and gain as written, and a dump in progress keeps the values it took at its start.
+
+**Sync pulse during reset.**
+A pulse captured from ``R0+3`` to ``R+17`` is ignored.
+A pulse captured at ``R0+2`` re-phases the dividers but starts no window.
+After reset the divided clocks keep the phase that the reset release gave them (section 6), and the block waits in WAIT_SYNC for a new pulse.
+
+**CONTROL write against the start of DUMP.**
+The enable and gain that the register holds in the first DUMP cycle apply to the whole dump.
+A write that the core executes at the edge that ends that cycle applies from the next dump.
+
+**Reset against any request.**
+Reset wins. A load, a handshake or a ring request in progress is dropped, and the sequencer restarts in WAIT_SYNC.
