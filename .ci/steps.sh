@@ -49,7 +49,10 @@ step lint make lint
 step function signoff_verdict build/ci/function.signoff make function
 step synth make synth
 step place make place
-step floorplan_targets make checks
+step check_floorplan_start make build/lcal/reports/check_floorplan_start.txt
+step check_floorplan_placed make build/lcal/reports/check_floorplan_placed.txt
+step check_slvt make build/lcal/reports/check_slvt.txt
+step check_density make build/lcal/reports/check_density.txt
 step early signoff_verdict build/ci/early.signoff make early
 step timing make timing
 

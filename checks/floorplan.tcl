@@ -1,0 +1,208 @@
+# Floorplan targets of the placed lcal
+# Fails on a macro moved within 20 um of the east edge (seen on a copy of the
+# placed database with g_ram[0] moved there) and on utilisation outside its range.
+
+# Read the database
+# CHECK_DB names it; CHECK_UTIL_MIN and CHECK_UTIL_MAX bound the utilisation
+# in percent, and CHECK_CHAINS is 1 once the chains are stitched.
+source flow/settings.tcl
+read_views
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+# Report one finding
+proc finding {ok text} {
+    global failures
+    puts "[expr {$ok ? "pass" : "FAIL"}]: $text"
+    if {!$ok} {
+        incr failures
+    }
+}
+
+# Measure utilisation
+# Cells, taps and macros over the core; a flop that is not yet a scan flop
+# counts at its scan twin's area.
+proc area_of {master} {
+    global dbu
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    foreach {plain scan} $scan_flop_map {
+        if {[string match ${plain}_* $name]} {
+            set master [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
+        }
+    }
+    set used [expr {$used + [area_of $master]}]
+}
+set utilisation [expr {100.0 * $used / $core_area}]
+finding [expr {$utilisation >= $::env(CHECK_UTIL_MIN) && $utilisation <= $::env(CHECK_UTIL_MAX)}] \
+    [format "utilisation %.2f%% within %s%% to %s%%" $utilisation $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
+
+# Check the outline
+set width [expr {$core_urx - $core_llx}]
+set height [expr {$core_ury - $core_lly}]
+finding [expr {abs($height / $width - $aspect_ratio) <= 0.01}] \
+    [format "core %.2f x %.2f um, north-south %.3f times east-west" $width $height [expr {$height / $width}]]
+
+# Check macros
+# Every macro is placed, R0 (pins on the west edge, facing its channel) and
+# at least the keep-out from the west and east core edges.
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macros
+    set box [$inst getBBox]
+    set west_gap [expr {double([$box xMin]) / $dbu - $core_llx}]
+    set east_gap [expr {$core_urx - double([$box xMax]) / $dbu}]
+    set name [$inst getName]
+    if {![$inst isPlaced] || [$inst getOrient] ne "R0"} {
+        finding 0 "$name is [$inst getPlacementStatus] in [$inst getOrient], wanted placed in R0"
+    }
+    if {$west_gap < $edge_keepout || $east_gap < $edge_keepout} {
+        finding 0 [format "%s lies %.2f um from the west and %.2f um from the east core edge" $name $west_gap $east_gap]
+    }
+}
+finding [expr {$macros > 0}] "$macros macros checked for placement, orientation and keep-out"
+
+# Check pin sides and layers
+# slc_soft on the west, llr_out and dec_flip on the east, every other pin on
+# the south; clk_sym at the centre of the south edge.
+set die [$block getDieArea]
+set die_urx [expr {double([$die xMax]) / $dbu}]
+set die_ury [expr {double([$die yMax]) / $dbu}]
+set wrong_side 0
+set wrong_layer 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set wanted south
+    if {[string match slc_soft* $name]} {
+        set wanted west
+    } elseif {[string match llr_out* $name] || [string match dec_flip* $name]} {
+        set wanted east
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set layer [[$box getTechLayer] getName]
+            set distances [dict create west $x east [expr {$die_urx - $x}] south $y north [expr {$die_ury - $y}]]
+            set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+            if {$side ne $wanted} {
+                incr wrong_side
+                puts "  $name on the $side edge, wanted $wanted"
+            }
+            set layers [expr {$wanted eq "south" ? [list {*}$south_pin_layers $clock_pin_layer] : $side_pin_layers}]
+            if {$layer ni $layers} {
+                incr wrong_layer
+                puts "  $name on $layer, wanted one of $layers"
+            }
+            if {$name eq "clk_sym"} {
+                set offset [expr {abs($x - $die_urx / 2.0)}]
+                finding [expr {$offset <= $south_pin_pitch}] [format "clk_sym %.2f um from the south edge's centre" $offset]
+            }
+        }
+    }
+}
+finding [expr {$wrong_side == 0}] "$wrong_side pins on a wrong edge"
+finding [expr {$wrong_layer == 0}] "$wrong_layer pins on a wrong layer"
+
+# Check the routing layers against the limits
+set limits [open signoff/lcal.limits.toml r]
+set text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"(\w+)"} $text -> limit_signal
+regexp {top_supply_layer\s*=\s*"(\w+)"} $text -> limit_supply
+finding [expr {[lindex [split $signal_layers -] end] eq $limit_signal && $top_signal_layer eq $limit_signal}] \
+    "signal layers $signal_layers end at the specification's $limit_signal"
+finding [expr {[lindex [split $clock_layers -] end] eq $limit_signal}] "clock layers $clock_layers end at $limit_signal"
+finding [expr {$top_supply_layer eq $limit_supply}] "supply pins on $top_supply_layer, the specification's $limit_supply"
+set supply_pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend supply_pin_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set supply_pin_layers [lsort -unique $supply_pin_layers]
+finding [expr {$supply_pin_layers eq $limit_supply}] "block supply pins on {$supply_pin_layers}"
+
+# Trace a net to the cell behind its buffers
+proc source_cell {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $inputs] != 1 || [[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Check the scan chains
+# Every scan flop has SI and SE connected, and each scan output is driven by
+# a scan flop behind its port buffer.
+proc check_chains {} {
+    global block scan_chain_count
+    set open_pins 0
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr flops
+            foreach pin {SI SE} {
+                if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+                    incr open_pins
+                }
+            }
+        }
+    }
+    finding [expr {$flops > 0 && $open_pins == 0}] "$flops scan flops, $open_pins open SI or SE pins"
+    set driven 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set cell [source_cell [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+        if {$cell ne "" && [string match SDFH* [[$cell getMaster] getName]]} {
+            incr driven
+        }
+    }
+    finding [expr {$driven == $scan_chain_count}] "$driven of $scan_chain_count scan outputs driven by a scan flop"
+}
+if {$::env(CHECK_CHAINS)} {
+    check_chains
+} else {
+    puts "skip: scan chains, not yet stitched"
+}
+
+# Verdict
+if {$failures > 0} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: passed"
+exit 0

@@ -1,0 +1,38 @@
+# SLVT share of lcal's cells
+# Fails above 35% (seen on a copy of the placed database with every cell
+# swapped to its SLVT twin).
+
+# Read the database
+# CHECK_DB names it.
+source flow/settings.tcl
+read_views
+read_db $::env(CHECK_DB)
+set limit 35.0
+
+# Count cells by threshold
+# Taps and macros are no logic cells and are left out.
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+        dict incr counts $flavor
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+if {$total == 0} {
+    puts "FAIL: no kit cell found in $::env(CHECK_DB)"
+    exit 1
+}
+
+# Verdict
+set share [expr {100.0 * [dict get $counts SL] / $total}]
+puts [format "cells: %d LVT, %d RVT, %d SLVT of %d" [dict get $counts L] [dict get $counts R] [dict get $counts SL] $total]
+if {$share > $limit} {
+    puts [format "FAIL: SLVT share %.2f%% over %.0f%%" $share $limit]
+    exit 1
+}
+puts [format "pass: SLVT share %.2f%% within %.0f%%" $share $limit]
+exit 0

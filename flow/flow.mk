@@ -1,0 +1,112 @@
+# Flow of lcal
+
+include tools/tools.mk
+
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= build/lcal
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC = constraints/lcal_func.sdc
+SHIFT_SDC = constraints/lcal_shift.sdc
+SETTINGS = flow/settings.tcl
+STAMPS = $(FLOW_BUILD)/stamps
+REPORTS = $(FLOW_BUILD)/reports
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+export FLOW_BUILD
+
+.PHONY: synth floorplan place timing picture checks FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_BUILD)/place_detail.odb
+timing: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
+picture: $(REPORTS)/placement.png
+checks: $(REPORTS)/check_floorplan_start.txt $(REPORTS)/check_floorplan_placed.txt \
+	$(REPORTS)/check_slvt.txt $(REPORTS)/check_density.txt
+
+# Stamp a stage's inputs
+# The stamp holds the hash of the inputs' content and is rewritten only when
+# that hash changes, so a stage runs again only when an input's content does.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run a stage and time it
+# $(1) is the stage's name, $(2) its command.
+define run_stage
+	@mkdir -p $(REPORTS)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); $(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1).log"; exit 1; }; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+$(STAMPS)/synth.sha: $(RTL_FILES) tools/synthesize.tcl tools/unit_counts.tcl $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth.sha
+	$(call run_stage,synth,$(SYNTHESIZE) netlist $(FLOW_BUILD) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES))
+	$(call run_stage,synth_units,$(SYNTHESIZE) units $(FLOW_BUILD) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES))
+	$(UNIT_COUNTS) $(REPORTS)/synth_units_raw.txt $(REPORTS)/synth_cells_by_unit.txt
+
+# Floorplan, pins, taps and power grid
+$(STAMPS)/floorplan.sha: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# Scan flop swap
+$(STAMPS)/scan_swap.sha: $(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call run_stage,scan_swap,$(LAYOUT) flow/scan_swap.tcl)
+
+# Global placement
+$(STAMPS)/place_global.sha: $(FLOW_BUILD)/scan_swap.odb flow/place_global.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/place_global.odb: $(STAMPS)/place_global.sha
+	$(call run_stage,place_global,$(LAYOUT) flow/place_global.tcl)
+
+# Scan chains by location
+$(STAMPS)/scan_stitch.sha: $(FLOW_BUILD)/place_global.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call run_stage,scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
+
+# Port buffers, repair and detailed placement
+$(STAMPS)/place_detail.sha: $(FLOW_BUILD)/scan_stitch.odb flow/place_detail.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/place_detail.odb: $(STAMPS)/place_detail.sha
+	$(call run_stage,place_detail,$(LAYOUT) flow/place_detail.tcl)
+
+# Placed timing in both modes
+$(STAMPS)/timing.sha: $(FLOW_BUILD)/place_detail.odb flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp_inputs)
+$(REPORTS)/timing_%.txt: $(STAMPS)/timing.sha
+	$(call run_stage,timing_$*,FLOW_MODE=$* $(LAYOUT) flow/report_timing.tcl)
+
+# Placement picture
+$(STAMPS)/picture.sha: $(FLOW_BUILD)/place_detail.odb flow/picture.tcl FORCE
+	$(stamp_inputs)
+$(REPORTS)/placement.png: $(STAMPS)/picture.sha
+	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
+
+# Floorplan targets at the start of placement and after it
+# The floorplan sizes cells and macros to 63%; taps add about a point, and
+# port buffers, repair and resizing up to four more by the end of placement.
+$(REPORTS)/check_floorplan_start.txt: $(FLOW_BUILD)/scan_swap.odb checks/floorplan.tcl $(SETTINGS)
+	$(call run_stage,check_floorplan_start,CHECK_DB=$< CHECK_UTIL_MIN=62.5 CHECK_UTIL_MAX=64.5 CHECK_CHAINS=0 $(LAYOUT) checks/floorplan.tcl)
+	@cp $(FLOW_BUILD)/check_floorplan_start.log $@
+$(REPORTS)/check_floorplan_placed.txt: $(FLOW_BUILD)/place_detail.odb checks/floorplan.tcl $(SETTINGS)
+	$(call run_stage,check_floorplan_placed,CHECK_DB=$< CHECK_UTIL_MIN=62.5 CHECK_UTIL_MAX=68 CHECK_CHAINS=1 $(LAYOUT) checks/floorplan.tcl)
+	@cp $(FLOW_BUILD)/check_floorplan_placed.log $@
+
+# SLVT share and local density of the placed design
+$(REPORTS)/check_slvt.txt: $(FLOW_BUILD)/place_detail.odb checks/slvt_share.tcl $(SETTINGS)
+	$(call run_stage,check_slvt,CHECK_DB=$< $(LAYOUT) checks/slvt_share.tcl)
+	@cp $(FLOW_BUILD)/check_slvt.log $@
+$(REPORTS)/check_density.txt: $(FLOW_BUILD)/place_detail.odb checks/density_map.tcl $(SETTINGS)
+	$(call run_stage,check_density,CHECK_DB=$< $(LAYOUT) checks/density_map.tcl)
+	@cp $(FLOW_BUILD)/check_density.log $@
+
+FORCE:

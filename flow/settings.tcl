@@ -1,0 +1,119 @@
+# Layout settings of lcal
+
+# Paths
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/lcal"}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set func_sdc constraints/lcal_func.sdc
+set shift_sdc constraints/lcal_shift.sdc
+
+# Libraries at the slow corner
+# LVT comes first: it gives the flops and clock buffers; RVT and SLVT follow.
+# The macros have a typical view only.
+set vt_flavors {LVT RVT SLVT}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
+
+# Read LEF and Liberty
+# Every stage reads the same views before its database.
+proc read_views {} {
+    global tech_lef cell_lefs macro_lefs platform_dir vt_flavors macro_masters
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach vt $vt_flavors {
+        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
+            if {[string match *FAKE* $lib]} {
+                continue
+            }
+            read_liberty $lib
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+}
+
+# Parasitics and layers
+# Signals route on M2 to M7 (M1 stays inside the cells); M8 and M9 carry
+# power only. Clock wires are estimated on M5, whose resistance is 19 ohm/um
+# against the platform's 51 ohm/um average.
+set signal_layers M2-M7
+set clock_layers M5-M7
+set top_signal_layer M7
+set top_supply_layer M9
+proc set_layout_parasitics {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Floorplan
+# Every flop counts at the area of the scan flop that replaces it, so that
+# the scan swap after the floorplan keeps the 63% start.
+set target_utilisation 0.63
+set aspect_ratio 1.2
+set site_name asap7sc7p5t
+set core_margin 1.08
+set edge_keepout 20.0
+set south_strip 20.0
+set macro_halo_x 0.54
+set macro_halo_y 1.08
+set band_count 4
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Pins
+# Long edges take horizontal layers, the south edge vertical ones.
+set side_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set clock_pin_layer M7
+set south_pin_pitch 1.0
+set pin_depth 0.3
+
+# Tap cells
+# The kit allows 30 um from any cell to a tap; a tap every 25 um along each
+# row keeps every cell within 12.5 um.
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+# M6 to M7 and M8 to M9 vias need wider cut pitches than pdngen's default
+# to meet the kit's via spacing.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.50}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 10.8}
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Placement
+# Weak cells, the four-drive flop without a scan twin and the delay cells
+# stay out of repair.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* DFFASRHQN* DHL* DLL*}
+set placement_density 0.60
+set placement_overflow 0.05
+
+# Lane and port cells
+# The lane registers sit in narrow channels beside their banks and get a
+# site of padding on each side. Port flops stay in a 10 um strip along
+# their edge, with four sites on each side for their inverters and port
+# buffers.
+set lane_cells {g_lane*}
+set lane_padding 1
+set port_strip 10.0
+set port_cells {u_port_in/* u_port_out/*}
+set port_padding 4
+
+# Scan
+set scan_chain_count 16
+set scan_ring_chain 15
