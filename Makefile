@@ -14,7 +14,7 @@ include flow/flow.mk
 .PHONY: help lint lock function early ci signoff
 
 help:
-	@echo "make ci         the checks that run on every landing (model, lint, bench, sign-off function and early, flow)"
+	@echo "make ci         the checks that run on every landing (model, lint, sign-off function group, flow, early sign-off)"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make bench      the top-level testbench, every run"
 	@echo "make place      synthesis, floorplan, scan and placement"
@@ -32,7 +32,7 @@ lock:
 
 # Sign-off's function group on the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 # Sign-off's early checks on the placed design
 early: $(FLOW_BUILD)/place_detail.def

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something.
+Slack is at SS in func mode with 5% OCV and the limits' uncertainties; before the clock tree the clocks are ideal.
+TNS, overflow and DRC count are blank where the stage did not produce them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - S1
+     - ``8405eed``
+     - synthesis at H = 8, 16, 24, 32, 40
+     - -173 to -1,087 (estimate)
+     -
+     -
+     -
+     -
+     - 82,524 to 109,331
+     - ``s1_sizing.rst``
+   * - B1
+     - ``28bb01d``
+     - testbench on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_sync_flush.rst``
+   * - M1
+     - ``4f6a702``
+     - sign-off coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_divided_clock_race.rst``
+   * - P1
+     - ``2a1fdab``
+     - detailed placement
+     - -14.5 (clk_sym)
+     -
+     - +21.5
+     -
+     -
+     - 113,468 placed
+     - ``p1_trial_placement.rst``
