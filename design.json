@@ -56,7 +56,9 @@
       "+test=reset",
       "+test=ring",
       "+test=saturation",
-      "+test=gain0"
+      "+test=gain0",
+      "+test=quiet",
+      "+test=seeds"
     ],
     "timescale": "1ps/1ps"
   },

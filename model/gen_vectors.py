@@ -16,6 +16,10 @@ DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tb", "vectors")
 # Ring latencies, in clk_sym cycles, under which every run must give the same file
 RING_LATENCY_SWEEP = (24, 60, 120, 200, model.RING_LATENCY)
 
+# Least gap between seed writes listed as a burst: two words and the one idle word that the
+# specification asks between frames to a node, 3 clk_ring cycles (44.3 clk_sym cycles)
+RING_BURST_SPACING = 45
+
 # Common run start
 RESET_RELEASE = 40
 CONFIGURE_START = 140
@@ -34,8 +38,16 @@ def table_address(shadow, phase, bit, segment, field):
     return 0x200 | (shadow << 8) | (phase << 5) | (bit << 4) | (segment << 1) | field
 
 
-def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=20000):
-    """Reset, configure the registers over the ring and give the first sync pulse."""
+def seed_burst(scenario, cycle, writes):
+    """List seed writes (address, field value) at the burst spacing; returns the next free cycle."""
+    for address, value in writes:
+        scenario.ring_write(cycle, address, value & 0xFF, burst=True)
+        cycle += RING_BURST_SPACING
+    return cycle
+
+
+def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=20000, sync=SYNC_CYCLE):
+    """Reset, configure the registers over the ring and give the first sync pulse (none if sync is None)."""
     scenario = Scenario(name, seed, noise, cycles)
     scenario.add(0, "RST", 0)
     scenario.add(RESET_RELEASE, "RST", 1)
@@ -43,7 +55,8 @@ def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=2000
     scenario.ring_write(CONFIGURE_START, ADDRESS_CONTROL, control_word(enable, gain))
     scenario.ring_write(CONFIGURE_START + model.RING_WRITE_SPACING, ADDRESS_WINDOW, window)
     scenario.ring_write(CONFIGURE_START + 2 * model.RING_WRITE_SPACING, ADDRESS_DELAY, delay)
-    scenario.add(SYNC_CYCLE, "SYNC")
+    if sync is not None:
+        scenario.add(sync, "SYNC")
     return scenario
 
 
@@ -92,15 +105,20 @@ def build_delay():
     scenario.add(dumps[0] + 200, "DEC", 2)
     result = probe(scenario)
     samples = result.entries(SAMPLE)
-    scenario.ring_write(samples[1] + 20, ADDRESS_DELAY, 64)
+
+    # Write DELAY values above 64, which act as 64; reads return the value written
+    scenario.ring_write(samples[1] + 20, ADDRESS_DELAY, 70)
     result = probe(scenario)
     dumps = result.entries(DUMP)
     scenario.add(dumps[1] + 200, "DEC", 64)
+    samples = result.entries(SAMPLE)
+    scenario.ring_write(samples[2] + 20, ADDRESS_DELAY, 65)
+    scenario.ring_read(samples[2] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
     result = probe(scenario)
     updates = result.entries(UPDATE)
     finish(scenario, updates[3] + WINDOW_END_MARGIN)
-    scenario.notes.append("windows at DELAY 1, 2, 64 and 64; DELAY written mid-window; "
-                          "the two DELAY 64 windows each follow a table load")
+    scenario.notes.append("windows at DELAY 1, 2, 64 and 64 (written as 70 and 65); DELAY written "
+                          "mid-window; the two DELAY 64 windows each follow a table load")
     return scenario
 
 
@@ -281,10 +299,20 @@ def build_ring():
 
 
 def build_saturation():
-    scenario = start_run("saturation", 0x5A7E5A7E, enable=1, gain=7)
+    scenario = start_run("saturation", 0x5A7E5A7E, enable=0, gain=7, sync=None)
+    spacing = model.RING_WRITE_SPACING
+
+    # Seed the MSB offset of segment 0 off its clamp in every phase, then enable adaptation
+    # Phase 0 starts one step from the clamp, so the first dump saturates.
+    writes = []
+    for phase in range(8):
+        offset = -124 if phase == 0 else -100 - 2 * phase
+        writes.append((table_address(1, phase, 0, 0, 0), offset))
+    cycle = seed_burst(scenario, CONFIGURE_START + 3 * spacing, writes)
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(1, 7))
+    scenario.add(cycle + model.RING_LATENCY + 40, "SYNC")
     result = probe(scenario)
     samples = result.entries(SAMPLE)
-    spacing = model.RING_WRITE_SPACING
 
     # Read STATUS and a clamped entry, clear the flag and read again in one window
     third = samples[2]
@@ -297,8 +325,9 @@ def build_saturation():
     scenario.ring_read(fourth + 80 + spacing, ADDRESS_STATUS)
     scenario.ring_read(samples[4] + 20, ADDRESS_STATUS)
     finish(scenario, samples[4] + 20 + model.RING_READ_SPACING + 100)
-    scenario.notes.append("gain 7: offsets and slopes clamp at -128 and 127; STATUS saturation "
-                          "flag set, cleared by a write of 1, set again by the next dump")
+    scenario.notes.append("gain 7 from seeded MSB segment 0 offsets: offsets and slopes clamp at -128 "
+                          "and 127; STATUS saturation flag set, cleared by a write of 1, set again by the "
+                          "next dump")
     return scenario
 
 
@@ -312,8 +341,139 @@ def build_gain0():
     return scenario
 
 
+# Seeds of the quiet run in phases 0 to 5: (phase, bit, segment, half, centre)
+# Each puts acc(4) / 4 (half 0) or acc(12) / 4 (half 1) of one entry at a value near 0 by its offset,
+# with the default slope. At NOISE 2 the codes of every even segment fall in its upper half and those of
+# every odd segment in its lower half, so the half that decides the step is the one with samples.
+QUIET_CENTRE_SEEDS = [
+    (0, 0, 0, 1, -2), (0, 1, 3, 0, -1), (1, 0, 2, 1, -1), (1, 1, 1, 0, 0),
+    (2, 0, 4, 1, 0), (2, 1, 5, 0, 1), (3, 0, 1, 0, 2), (3, 1, 6, 1, 1),
+    (4, 0, 3, 0, -2), (4, 1, 0, 1, 2), (5, 0, 5, 0, 1), (5, 1, 2, 1, -2),
+]
+
+# Slope seeds of the quiet run: (phase, bit, segment, slope)
+QUIET_SLOPE_SEEDS = [(0, 0, 4, 0), (2, 1, 2, -1), (4, 0, 4, 1), (1, 1, 6, 3), (5, 0, 3, -3)]
+
+# Phases whose every entry the quiet run seeds at a centre near 0
+QUIET_FULL_PHASES = (6, 7)
+QUIET_CENTRES = (2, -1, 1, -2)
+QUIET_SLOPES = (5, -3, 6, -4, 3, -6, 4, -5)
+
+# Phases whose every field the seeds run writes
+SEEDS_RUN_PHASES = (0, 1, 2, 3, 4, 5)
+
+# Least difference of a seeded field from its default, so that the field moves every LLR of its codes
+SEED_DISTANCE = 4
+
+# Order of the fields of a phase in a seed burst
+# The MSB offset of segment 0 goes last, so that a field which takes every seed write of its
+# phase ends with an offset, unlike its own value.
+BURST_BYTE_ORDER = list(range(1, 32)) + [0]
+
+
+def centre_offset(slope, half, centre):
+    """Offset that puts offset + slope (half 0) or offset + 3 * slope (half 1) at centre."""
+    return centre - (2 * half + 1) * slope
+
+
+def default_entry(bit, segment):
+    return model.default_phase_table()[model.entry_index(bit, segment)]
+
+
+def quiet_full_entry(phase, bit, segment):
+    """Offset and slope of a fully seeded phase: the centre of the half with samples near 0.
+
+    Middle segments, whose slopes the NOISE 6 runs also step, take a centre of 0 in every other
+    phase; a centre of 0 holds the slope in this run. Phase 7 MSB segment 6 gets a centre of +2.
+    """
+    half = 1 - segment % 2
+    middle = (bit == 0 and segment in (3, 4)) or (bit == 1 and segment in (1, 2, 5, 6))
+    if middle and (phase + segment) % 2 == 0:
+        centre = 0
+    else:
+        centre = QUIET_CENTRES[(8 * bit + segment + phase + 3) % 4]
+    default_offset, default_slope = default_entry(bit, segment)
+    for step in range(8):
+        slope = QUIET_SLOPES[(segment + bit + phase + step) % 8]
+        offset = centre_offset(slope, half, centre)
+        if abs(offset - default_offset) >= SEED_DISTANCE and abs(slope - default_slope) >= SEED_DISTANCE:
+            return offset, slope
+    raise ValueError("no seed for phase %d bit %d segment %d" % (phase, bit, segment))
+
+
+def build_quiet():
+    scenario = start_run("quiet", 0x0B1E55ED, enable=0, gain=4, noise=2, sync=None)
+
+    # Seed with adaptation off, before the first sync pulse
+    writes = []
+    for phase, bit, segment, half, centre in QUIET_CENTRE_SEEDS:
+        _, slope = default_entry(bit, segment)
+        offset = centre_offset(slope, half, centre)
+        writes.append((table_address(1, phase, bit, segment, 0), offset))
+    for phase, bit, segment, slope in QUIET_SLOPE_SEEDS:
+        writes.append((table_address(1, phase, bit, segment, 1), slope))
+    for phase in QUIET_FULL_PHASES:
+        for byte in BURST_BYTE_ORDER:
+            bit, segment, field = byte >> 4, (byte >> 1) & 7, byte & 1
+            writes.append((0x300 | (phase << 5) | byte, quiet_full_entry(phase, bit, segment)[field]))
+    cycle = seed_burst(scenario, CONFIGURE_START + 3 * model.RING_WRITE_SPACING, writes)
+
+    # Load the seeds at the first update, then adapt from the second window on
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(0, 4, load_request=1))
+    scenario.add(cycle + model.RING_LATENCY + 40, "SYNC")
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+    scenario.ring_write(samples[1] + 20, ADDRESS_CONTROL, control_word(1, 4))
+    result = probe(scenario)
+    updates = result.entries(UPDATE)
+    finish(scenario, updates[3] + WINDOW_END_MARGIN)
+    scenario.notes.append("NOISE 2: half-segments between the levels get no samples (error 0) and no "
+                          "flips; seeds put LLR sums at the half-segment centres near 0, every field of "
+                          "phases 6 and 7; load of the seeds, then three windows at gain 4")
+    return scenario
+
+
+def seeds_run_value(phase, byte):
+    """Field value of a seeds-run write, unlike the default, with LLRs clear of the clamps.
+
+    Slopes lie in -6 to 6, at least 2 from the default of +8 or -8.
+    """
+    bit, segment, field = byte >> 4, (byte >> 1) & 7, byte & 1
+    default_offset, _ = default_entry(bit, segment)
+    index = 32 * phase + byte
+    if field:
+        return (7 * index + 3) % 13 - 6
+    value = (37 * index + 11) % 81 - 40
+    if abs(value - default_offset) < SEED_DISTANCE:
+        value += 2 * SEED_DISTANCE
+    return value
+
+
+def build_seeds():
+    scenario = start_run("seeds", 0x5EED5EED, enable=0, gain=1, sync=None)
+
+    # Write every field of the seeds-run phases with adaptation off, before the first sync pulse
+    writes = []
+    for phase in SEEDS_RUN_PHASES:
+        for byte in BURST_BYTE_ORDER:
+            writes.append((0x300 | (phase << 5) | byte, seeds_run_value(phase, byte)))
+    cycle = seed_burst(scenario, CONFIGURE_START + 3 * model.RING_WRITE_SPACING, writes)
+
+    # Load them; STATUS shows no refused seed and no overrun
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(0, 1, load_request=1))
+    sync = cycle + model.RING_LATENCY + 40
+    scenario.add(sync, "SYNC")
+    scenario.ring_read(sync + 20, ADDRESS_STATUS)
+    result = probe(scenario)
+    updates = result.entries(UPDATE)
+    finish(scenario, updates[0] + 2 * WINDOW_END_MARGIN)
+    scenario.notes.append("every field of phases 0 to 5 seeded in a burst at the least frame spacing, "
+                          "then loaded by a ring request and checked on llr_out at NOISE 6")
+    return scenario
+
+
 BUILDERS = [build_workload, build_forwarding, build_delay, build_freeze, build_sync,
-            build_reset, build_ring, build_saturation, build_gain0]
+            build_reset, build_ring, build_saturation, build_gain0, build_quiet, build_seeds]
 
 
 # Checks of a scenario against the bench's rules
@@ -352,8 +512,8 @@ def check_alignment(scenario, result):
 
 def check_ring_spacing(scenario):
     """Listed ring accesses never wait for one another, except those marked queued."""
-    accesses = sorted((cycle, kind, options) for cycle, kind, _, options in scenario.events
-                      if kind in ("RW", "RR"))
+    accesses = sorted(((cycle, kind, options) for cycle, kind, _, options in scenario.events
+                       if kind in ("RW", "RR")), key=lambda access: access[0])
     resets = []
     release = None
     for cycle, kind, arguments, _ in sorted(scenario.events, key=lambda event: event[0]):
@@ -366,7 +526,12 @@ def check_ring_spacing(scenario):
         if cycle < busy_until and not options.get("queued"):
             raise ScenarioError("%s: ring access at %d listed before the ring is free at %d"
                                 % (scenario.name, cycle, busy_until))
-        gap = model.RING_READ_SPACING if kind == "RR" else model.RING_WRITE_SPACING
+        if kind == "RR":
+            gap = model.RING_READ_SPACING
+        elif options.get("burst"):
+            gap = RING_BURST_SPACING
+        else:
+            gap = model.RING_WRITE_SPACING
         busy_until = max(busy_until, cycle) + gap
         for start, end in resets:
             if start - 2 * model.RING_LATENCY <= cycle and \
