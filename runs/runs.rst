@@ -48,6 +48,16 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - ``m1_divided_clock_race.rst``
+   * - M2
+     - ``bba74a4``
+     - sign-off coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m2_mutant_tests.rst``
    * - P1
      - ``2a1fdab``
      - detailed placement
