@@ -29,7 +29,7 @@ Clock         Source              Period    What you provide
 --------
 
 - ``rst_n`` is active low. It may assert at any time, and the block synchronises it into clk_sym and clk_ring.
-- Hold it low for at least 22 clk_sym cycles with both clocks running (interface description, section 6).
+- Hold it low for at least 48 clk_sym cycles with both clocks running (interface description, section 6).
 - One pin resets every domain. The block has no reset of one domain alone at its ports.
 - After every reset, send a sync pulse. Until then the block ignores ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` and holds ``eq_frz_ack`` and ``eq_upd_req`` low.
 - Start ring traffic to the block no earlier than 5 clk_ring cycles after ``rst_n`` rises. The node drops every word until the core is out of reset and an idle word has passed, so an earlier frame is lost without a reply.

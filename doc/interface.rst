@@ -152,9 +152,9 @@ In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin
 --------
 
 ``rst_n`` is asynchronous and active low.
-Hold it low for at least 22 clk_sym cycles with clk_sym and clk_ring running.
+Hold it low for at least 48 clk_sym cycles (32.5 ns) with clk_sym and clk_ring running.
 The dividers are loaded with ``s`` = 0 only after 19 cycles of the clk_sym reset, and a four-state simulation needs that load to give them a value.
-The 22 cycles (14.9 ns) also give the clk_ring synchroniser one clean sample.
+The 48 cycles cover three clk_ring cycles, so that the ring node's reset has set its request toggle before the core leaves reset and copies it; from an unknown power-up state a shorter reset leaves the ring crossing unknown, and the node then drops every request.
 ``R0`` is the first clk_sym edge at which the reset synchroniser samples ``rst_n`` low, and ``R`` the first at which it samples it high.
 
 =========  ====================================================================================
@@ -162,7 +162,7 @@ Edge       Event
 =========  ====================================================================================
 ``R0+2``   the clk_sym, clk_half and clk_qtr resets assert
 ``R0+3``   ``llr_out`` and the S1 flops go to 0, and the sync port flop is held at 0
-``R0+6``   latest first clk_qtr edge in reset, at which ``eq_upd_req`` and ``eq_frz_ack`` go low
+``R0+6``   latest first clk_qtr edge in a reset in operation, at which ``eq_upd_req`` and ``eq_frz_ack`` go low; from an unknown power-up state they are known from ``R+6``
 ``R0+18``  last divider step of the free run into reset
 ``R0+21``  latest edge by which the dividers park at ``s`` = 0, with clk_half and clk_qtr high
 ``R+2``    the clk_sym reset releases, and S1 takes ``slc_soft`` from ``R+3``

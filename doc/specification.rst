@@ -367,7 +367,7 @@ A sync pulse during WAIT_SYNC leads to FLUSH once the dividers have the new phas
    * - ``rst_n`` assertion to the dividers stopping
      - ``R0`` is the first edge at which the synchroniser samples ``rst_n`` low; all three core resets assert at ``R0+2``; the dividers run to ``R0+18`` and park at ``s = 0`` by ``R0+21``
 
-At power-up ``rst_n`` must be held low for at least 22 clk_sym cycles.
+``rst_n`` must be held low for at least 48 clk_sym cycles, three clk_ring cycles, so that the ring node's reset has set its request toggle before the core leaves reset and copies it.
 The sync port flop is held in reset until the divided domains leave reset, so sync pulses are taken from edge ``R+18`` on.
 
 6. LMS engine and table load

@@ -21,7 +21,7 @@ RING_LATENCY_SWEEP = (24, 60, 120, 200, model.RING_LATENCY)
 RING_BURST_SPACING = 45
 
 # Common run start
-RESET_RELEASE = 40
+RESET_RELEASE = 48
 CONFIGURE_START = 140
 SYNC_CYCLE = 760
 INITIAL_EXPECT = 24
@@ -202,7 +202,7 @@ def build_reset():
     result = probe(scenario)
     rises = result.request_rises
     reset_start = rises[1] + 100
-    reset_end = reset_start + 40
+    reset_end = reset_start + RESET_RELEASE
     scenario.add(reset_start, "RST", 0)
     scenario.add(reset_end, "RST", 1)
 
@@ -216,7 +216,7 @@ def build_reset():
 
     # Reset alone in the middle of the second window after the sync, with no sync after it
     lone_start = samples[1] + 200
-    lone_end = lone_start + 40
+    lone_end = lone_start + RESET_RELEASE
     scenario.add(lone_start, "RST", 0)
     scenario.add(lone_end, "RST", 1)
     ready = model.first_ring_cycle_after_reset(lone_end) + 60

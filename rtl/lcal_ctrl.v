@@ -211,9 +211,12 @@ module lcal_ctrl (
 
     // Strobe the table load
     // load_issue rises at a clk_qtr edge, so phase is 0 in the next clk_sym
-    // cycle; the active tables change at the edge after that.
+    // cycle; the active tables change at the edge after that. rst_qtr also
+    // holds the strobe off, since load_issue has no known value until the
+    // first clk_qtr edge of a reset, and an unknown strobe would reach the
+    // active tables' clock gate.
     always @(posedge clk_sym) begin
-        if (rst_sym) begin
+        if (rst_sym || rst_qtr) begin
             load_strobe <= 1'b0;
         end else begin
             load_strobe <= load_issue && phase == 2'd0;

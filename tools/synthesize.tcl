@@ -54,7 +54,7 @@ if {[llength $clock_gates] > 0} {
 }
 
 # Build
-synthesize
+synthesize -stages $build_dir/stages
 if {$run eq "units"} {
     report_cell_usage > $build_dir/reports/synth_units_raw.txt
     exit 0
