@@ -10,6 +10,7 @@ RTL_LINT_FILES = $(sort $(wildcard rtl/*.v)) $(wildcard macros/*.v) tb/kit_cells
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/tests.mk
 
 .PHONY: help lint lock function early ci signoff
 

@@ -2,10 +2,14 @@
 include = "signoff/lcal.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial run in another folder passes -D build=FOLDER.
+[vars]
+build = "build/lcal"
+
 [files]
-synth = "build/lcal/synth.v"
-def = "build/lcal/final.def"
-gds = "build/lcal/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +50,36 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the outside reset, synchronised into clk_sym and clk_ring"
+
+# In shift mode the reset synchronisers shift like every other flop; in
+# capture they take rst_n as in func.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the outside reset reaches only the clk_sym and clk_ring synchronisers, whose flops also sit in the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle"]
+reason = "ring request toggle from clk_ring, through the two-flop u_ctrl.u_request_sync into clk_qtr (Hickory-LCAL specification, section 7.2)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_op", "u_ring.req_addr", "u_ring.req_data"]
+reason = "the request word is held by the ring node from the toggle edge until the core acknowledges; the core takes it through the command clock gate that the synchronised toggle opens"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.ring_rsp_toggle"]
+reason = "reply toggle from clk_qtr, through the two-flop u_ring.u_reply_sync into clk_ring (Hickory-LCAL specification, section 7.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_ready"]
+reason = "core-out-of-reset level from clk_qtr, through the two-flop u_ring.u_ready_sync into clk_ring; the node drops words until it is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.ring_rsp_data"]
+reason = "read data held by the core from the reply toggle edge until the next request; the node sends it only after the synchronised reply toggle has matched its request toggle"
