@@ -1,10 +1,13 @@
 # Floorplan targets of the placed lcal
 # Fails on a macro moved within 20 um of the east edge (seen on a copy of the
-# placed database with g_ram[0] moved there) and on utilisation outside its range.
+# placed database with g_ram[0] moved there), on utilisation outside its range,
+# and on a port flop or divider clock gate moved away from its pin (seen on a
+# copy with one LLR flop and u_half_gate moved to the core's centre).
 
 # Read the database
 # CHECK_DB names it; CHECK_UTIL_MIN and CHECK_UTIL_MAX bound the utilisation
-# in percent, and CHECK_CHAINS is 1 once the chains are stitched.
+# in percent, and CHECK_CHAINS is 1 once the design is placed and its chains
+# are stitched.
 source flow/settings.tcl
 read_views
 read_db $::env(CHECK_DB)
@@ -145,6 +148,108 @@ foreach bterm [$block getBTerms] {
 set supply_pin_layers [lsort -unique $supply_pin_layers]
 finding [expr {$supply_pin_layers eq $limit_supply}] "block supply pins on {$supply_pin_layers}"
 
+# Measure the distance from a pin to a cell
+# Manhattan distance from the pin's centre to the cell's centre, in um.
+proc pin_distance {bterm inst} {
+    global dbu
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set dx [expr {abs(([$pin xMin] + [$pin xMax]) - ([$box xMin] + [$box xMax])) / 2.0}]
+    set dy [expr {abs(([$pin yMin] + [$pin yMax]) - ([$box yMin] + [$box yMax])) / 2.0}]
+    expr {($dx + $dy) / $dbu}
+}
+
+# Find the register of a long-edge port
+# An input is followed through nets of a single load, an output back
+# through cells of a single input, for at most three cells.
+proc edge_register {bterm} {
+    set net [$bterm getNet]
+    for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+        set next "NULL"
+        if {[$bterm getIoType] eq "INPUT"} {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] != 1} {
+                return ""
+            }
+            set inst [[lindex $loads 0] getInst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set next [$iterm getNet]
+                }
+            }
+        } else {
+            set inst ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+            if {$inst eq ""} {
+                return ""
+            }
+            set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $inputs] == 1} {
+                set next [[lindex $inputs 0] getNet]
+            }
+        }
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Check the port registers
+# Every slicer, LLR and mask port has its flop within the port strip's
+# 10 um of its pin.
+proc check_port_registers {} {
+    global block port_strip
+    set far 0
+    set found 0
+    set missing 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(slc_soft|llr_out|dec_flip)\[} [$bterm getName]]} {
+            continue
+        }
+        set flop [edge_register $bterm]
+        if {$flop eq ""} {
+            incr missing
+            continue
+        }
+        incr found
+        set distance [pin_distance $bterm $flop]
+        set farthest [expr {max($farthest, $distance)}]
+        if {![$flop isPlaced] || $distance > $port_strip} {
+            incr far
+            if {$far <= 5} {
+                puts [format "  %s: %s %.2f um from its pin" [$bterm getName] [$flop getName] $distance]
+            }
+        }
+    }
+    finding [expr {$found > 0 && $missing == 0}] "$found port registers found, $missing ports without one"
+    finding [expr {$far == 0}] [format "%d port registers unplaced or beyond %.1f um of their pin, the farthest %.2f um" \
+        $far $port_strip $farthest]
+}
+
+# Check the clock root
+# The divider's clock gates lie within 10 um of clk_sym's pin.
+proc check_clock_root {} {
+    global block
+    set root_pin [$block findBTerm clk_sym]
+    set gates 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match u_clkgen/u_*_gate/* $name] && [string match ICG* [[$inst getMaster] getName]]} {
+            incr gates
+            set distance [pin_distance $root_pin $inst]
+            finding [expr {[$inst isPlaced] && $distance <= 10.0}] [format "%s %.2f um from clk_sym's pin" $name $distance]
+        }
+    }
+    finding [expr {$gates == 2}] "$gates divider clock gates found"
+}
+
 # Trace a net to the cell behind its buffers
 proc source_cell {net} {
     while {$net ne "NULL"} {
@@ -195,8 +300,10 @@ proc check_chains {} {
 }
 if {$::env(CHECK_CHAINS)} {
     check_chains
+    check_port_registers
+    check_clock_root
 } else {
-    puts "skip: scan chains, not yet stitched"
+    puts "skip: scan chains, port registers and clock root, not yet placed"
 }
 
 # Verdict

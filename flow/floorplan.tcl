@@ -91,13 +91,17 @@ if {[dict size $delays] != $band_count || $lanes_per_band * $band_count != [dict
 }
 
 # Place one macro
-# Origins snap to the site and row grid, x towards the west so that no
-# snap eats into the east keep-out; R0 keeps the pins on the west edge,
-# facing the lane logic in the channel west of the macro.
+# Origins snap to the site grid, x towards the west so that no snap eats
+# into the east keep-out; R0 keeps the pins on the west edge, facing the
+# lane logic in the channel west of the macro. y snaps to a multiple of
+# 2.16 um from the die origin, 8 rows and 45 M4 pitches, so that every M4
+# pin of the macro lies on an M4 track; on the row grid alone the router
+# found no access point for any macro pin (DRT-0073).
+set macro_y_grid 2.16
 proc place_macro_at {inst x y} {
-    global dbu site_width row_height core_llx core_lly
+    global dbu site_width core_llx macro_y_grid
     set x [expr {$core_llx + floor(($x - $core_llx) / $site_width) * $site_width}]
-    set y [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]
+    set y [expr {round($y / $macro_y_grid) * $macro_y_grid}]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -135,13 +139,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Place one pin
-# The pin is centred on a track of its layer, at the die edge.
+# The pin is centred on a track of its layer, at the die edge, and as wide
+# as the layer's wire: twice that width is not in M4's width table and broke
+# its width and area rules at both long edges.
 proc place_edge_pin {name layer side position} {
     global die_width die_height pin_depth
     set track [[[[ord::get_db] getTech] findLayer $layer] getPitch]
     set pitch [expr {double($track) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set position [expr {round($position / $pitch) * $pitch}]
-    set width [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     switch $side {
         west { set location [list [expr {$pin_depth / 2}] $position]; set size [list $pin_depth $width] }
         east { set location [list [expr {$die_width - $pin_depth / 2}] $position]; set size [list $pin_depth $width] }

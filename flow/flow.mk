@@ -13,13 +13,17 @@ REPORTS = $(FLOW_BUILD)/reports
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 export FLOW_BUILD
 
-.PHONY: synth floorplan place timing picture checks FORCE
+.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place_detail.odb
 timing: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
 picture: $(REPORTS)/placement.png
+cts: $(FLOW_BUILD)/repair_shift.odb
+route: $(FLOW_BUILD)/repair_hold.odb
+final: $(FLOW_BUILD)/final.gds
+check_clock_tree: $(REPORTS)/check_clock_tree_slow.txt $(REPORTS)/check_clock_tree_fast.txt
 checks: $(REPORTS)/check_floorplan_start.txt $(REPORTS)/check_floorplan_placed.txt \
 	$(REPORTS)/check_slvt.txt $(REPORTS)/check_density.txt
 
@@ -78,6 +82,48 @@ $(STAMPS)/place_detail.sha: $(FLOW_BUILD)/scan_stitch.odb flow/place_detail.tcl 
 	$(stamp_inputs)
 $(FLOW_BUILD)/place_detail.odb: $(STAMPS)/place_detail.sha
 	$(call run_stage,place_detail,$(LAYOUT) flow/place_detail.tcl)
+
+# Clock trees, macro clocks, setup and hold repair in func
+$(STAMPS)/clock_tree.sha: $(FLOW_BUILD)/place_detail.odb flow/clock_tree.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/clock_tree.odb: $(STAMPS)/clock_tree.sha
+	$(call run_stage,clock_tree,$(LAYOUT) flow/clock_tree.tcl)
+
+# Hold repair in shift
+$(STAMPS)/repair_shift.sha: $(FLOW_BUILD)/clock_tree.odb flow/repair_shift.tcl $(SETTINGS) $(SHIFT_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/repair_shift.odb: $(STAMPS)/repair_shift.sha
+	$(call run_stage,repair_shift,$(LAYOUT) flow/repair_shift.tcl)
+
+# Global route and its repair
+$(STAMPS)/route_global.sha: $(FLOW_BUILD)/repair_shift.odb flow/route_global.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/route_global.odb: $(STAMPS)/route_global.sha
+	$(call run_stage,route_global,$(LAYOUT) flow/route_global.tcl)
+
+# Detailed route
+$(STAMPS)/route_detail.sha: $(FLOW_BUILD)/route_global.odb flow/route_detail.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/route_detail.odb: $(STAMPS)/route_detail.sha
+	$(call run_stage,route_detail,$(LAYOUT) flow/route_detail.tcl)
+
+# Hold repair at the fast corner alone
+$(STAMPS)/repair_hold.sha: $(FLOW_BUILD)/route_detail.odb flow/repair_hold.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/repair_hold.odb: $(STAMPS)/repair_hold.sha
+	$(call run_stage,repair_hold,$(LAYOUT) flow/repair_hold.tcl)
+
+# Fill, final database, DEF and GDS
+$(STAMPS)/finish.sha: $(FLOW_BUILD)/repair_hold.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/final.gds: $(STAMPS)/finish.sha
+	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
+
+# Clock tree targets at each corner
+# CHECK_SPEF may name sign-off's parasitics of the corner.
+$(REPORTS)/check_clock_tree_%.txt: $(FLOW_BUILD)/final.gds checks/clock_tree.tcl $(SETTINGS) $(FUNC_SDC)
+	$(call run_stage,check_clock_tree_$*,CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CORNER=$* $(LAYOUT) checks/clock_tree.tcl)
+	@cp $(FLOW_BUILD)/check_clock_tree_$*.log $@
 
 # Placed timing in both modes
 $(STAMPS)/timing.sha: $(FLOW_BUILD)/place_detail.odb flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE

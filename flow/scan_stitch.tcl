@@ -188,25 +188,51 @@ dict for {index entry} $chains {
 }
 close $report
 
-# Remove unloaded tie cells
-set removed 0
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set loaded 0
+# Remove the scan outputs' old drivers
+# Synthesis tied each scan output low through a buffer. Once the port takes
+# the chain's last QN, those buffers and ties drive nets with no load, and a
+# net still named after the port would read as a second driver of it. Cells
+# whose outputs reach nothing are removed until none is left, with their nets.
+proc unloaded_output {inst} {
     foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
-            set loaded [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+        if {$net ne "NULL" && [llength [$net getBTerms]] + [llength [$net getITerms]] > 1} {
+            return 0
         }
     }
-    if {$loaded == 0} {
+    return 1
+}
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match {TIE*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![unloaded_output $inst]} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
         odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
         incr removed
+        set changed 1
     }
 }
-puts "scan_stitch: removed $removed unloaded tie cells"
+puts "scan_stitch: removed $removed tie and buffer cells that drove nothing"
 
 # Check every scan input
 set open_inputs 0

@@ -103,17 +103,106 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* DFFASRHQN* DHL* DLL
 set placement_density 0.60
 set placement_overflow 0.05
 
-# Lane and port cells
+# Lane cells
 # The lane registers sit in narrow channels beside their banks and get a
-# site of padding on each side. Port flops stay in a 10 um strip along
-# their edge, with four sites on each side for their inverters and port
-# buffers.
+# site of padding on each side.
 set lane_cells {g_lane*}
 set lane_padding 1
+
+# Port strips
+# Port flops lie within 10 um of their pins. They stand in up to two
+# columns whose near sides lie these distances from the core edge, the
+# second taken only where the first has no slot within two rows of the pin.
+# An exclusive region as deep as the used columns plus 1 um, or as the
+# strip's content at half fill if that is deeper, holds the flops, their
+# reset gates, output inverters and port buffers, and keeps other cells out.
 set port_strip 10.0
-set port_cells {u_port_in/* u_port_out/*}
-set port_padding 4
+set port_columns {1.62 4.32}
+set port_column_rows 2
+set port_strip_fill 0.5
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+
+# Clock root
+# The divider flops and the clock gates that make clk_half and clk_qtr stay
+# in a box at clk_sym's pin (width and height in um, from the core's south
+# edge), so that both divided clocks start within 10 um of the root.
+set clock_root_cells {u_clkgen/u_half_gate/* u_clkgen/u_qtr_gate/* u_clkgen/divider_state*}
+set clock_root_box {6.0 4.0}
 
 # Scan
 set scan_chain_count 16
 set scan_ring_chain 15
+
+# Corners
+# Setup is repaired at SS and hold at FF. The macros have a typical view
+# only, which both corners take.
+set corners {slow fast}
+set corner_tags {slow SS fast FF}
+proc read_views_corners {{names ""}} {
+    global tech_lef cell_lefs macro_lefs platform_dir vt_flavors macro_masters corners corner_tags
+    if {$names eq ""} {
+        set names $corners
+    }
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    define_corners {*}$names
+    foreach corner $names {
+        set tag [dict get $corner_tags $corner]
+        foreach vt $vt_flavors {
+            foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
+                if {[string match *FAKE* $lib]} {
+                    continue
+                }
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach macro $macro_masters {
+            set lib $platform_dir/lib/NLDM/$macro.lib
+            if {$corner ne [lindex $names 0]} {
+                set lib [corner_copy $lib $macro $corner]
+            }
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Copy a macro's typical view for one more corner
+# A second library of the same name is dropped by the timer, which would
+# leave that corner without the macros' checks. The run-time copy differs
+# in its library name only.
+proc corner_copy {lib macro corner} {
+    global build_dir
+    file mkdir $build_dir/views
+    set copy $build_dir/views/${macro}_$corner.lib
+    set input [open $lib]
+    set text [read $input]
+    close $input
+    set output [open $copy w]
+    puts -nonewline $output [regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text "library (\\1_$corner)"]
+    close $output
+    return $copy
+}
+
+# Clock tree
+# A BUFx12 tree with wires estimated on M5 keeps insertion near 300 ps;
+# the skew bound leaves room to the 60 ps limit for routing and OCV.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set hold_margin 10
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_tolerance 12
+set macro_balance_rounds 4
+
+# Routing
+# An M5 obstruction covers each macro's pin edge, from this far west of
+# the macro to this far inside it (um).
+set global_route_iterations 60
+set macro_pin_edge_west 0.10
+set macro_pin_edge_east 0.12
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
