@@ -55,6 +55,12 @@ step check_slvt make build/lcal/reports/check_slvt.txt
 step check_density make build/lcal/reports/check_density.txt
 step early signoff_verdict build/ci/early.signoff make early
 step timing make timing
+step route make final
+step check_router_drc make build/lcal/reports/check_router_drc.txt
+step check_routed_slack make build/lcal/reports/check_routed_slack.txt
+step equivalence make equivalence TEST_DATABASE=build/lcal/final.odb
+step four_state make four-state
+step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
 
 echo "ci: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"

@@ -13,7 +13,7 @@ REPORTS = $(FLOW_BUILD)/reports
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 export FLOW_BUILD
 
-.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree FORCE
+.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -124,6 +124,33 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/finish.sha
 $(REPORTS)/check_clock_tree_%.txt: $(FLOW_BUILD)/final.gds checks/clock_tree.tcl $(SETTINGS) $(FUNC_SDC)
 	$(call run_stage,check_clock_tree_$*,CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CORNER=$* $(LAYOUT) checks/clock_tree.tcl)
 	@cp $(FLOW_BUILD)/check_clock_tree_$*.log $@
+
+# Routed timing at each corner and mode
+# One corner is loaded per session, since a divided clock's latency mixes
+# corners in a session that holds both.
+ROUTED_TIMING = $(foreach corner,slow fast,$(foreach mode,func shift,$(REPORTS)/timing_final_$(corner)_$(mode).txt))
+$(REPORTS)/timing_final_%.txt: $(FLOW_BUILD)/final.gds flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run_stage,timing_final_$*,FLOW_STAGE=final FLOW_CORNER=$(word 1,$(subst _, ,$*)) FLOW_MODE=$(word 2,$(subst _, ,$*)) $(LAYOUT) flow/report_timing.tcl)
+routed_timing: $(ROUTED_TIMING)
+
+# Hold the detailed router to no violation
+$(REPORTS)/check_router_drc.txt: $(FLOW_BUILD)/final.gds checks/router_drc.tcl
+	$(call run_stage,check_router_drc,tclsh checks/router_drc.tcl $(REPORTS)/route_drc.rpt)
+	@cp $(FLOW_BUILD)/check_router_drc.log $@
+
+# Hold the routed timing to zero slack
+$(REPORTS)/check_routed_slack.txt: $(ROUTED_TIMING) checks/slack_positive.tcl
+	$(call run_stage,check_routed_slack,tclsh checks/slack_positive.tcl $(ROUTED_TIMING))
+	@cp $(FLOW_BUILD)/check_routed_slack.log $@
+
+# Slack between the clock pairs for the documents
+# PAIRS_SPEF_DIR may name sign-off's parasitics folder, which holds one SPEF
+# a corner; without it the flow extracts its own.
+PAIRS_SPEF_DIR ?=
+$(REPORTS)/clock_pairs_%.tsv: $(FLOW_BUILD)/final.gds flow/report_clock_pairs.tcl $(SETTINGS) $(FUNC_SDC)
+	$(call run_stage,clock_pairs_$*,FLOW_CORNER=$* PAIRS_DB=$(FLOW_BUILD)/final.odb $(if $(PAIRS_SPEF_DIR),PAIRS_SPEF=$(PAIRS_SPEF_DIR)/$(if $(filter slow,$*),SS,FF).spef) $(LAYOUT) flow/report_clock_pairs.tcl)
+slack_table: $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv flow/write_slack_table.tcl
+	tclsh flow/write_slack_table.tcl $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv doc/slack_table.rst
 
 # Placed timing in both modes
 $(STAMPS)/timing.sha: $(FLOW_BUILD)/place_detail.odb flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
