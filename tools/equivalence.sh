@@ -7,7 +7,7 @@ netlist=$2
 stages_dir=$3
 shift 3
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-budget_s=${EQUIVALENCE_BUDGET_S:-1200}
+budget_s=${EQUIVALENCE_BUDGET_S:-600}
 threads=${EQUIVALENCE_THREADS:-4}
 
 # Make the work folder

@@ -53,12 +53,19 @@ if {[llength $clock_gates] > 0} {
     set_dont_touch $clock_gates
 }
 
-# Build
-synthesize -stages $build_dir/stages
+# Build the units run
+# It writes into the same folder as the netlist run, so it keeps no stages:
+# its stages of a hierarchical build, left over those of the flat netlist,
+# gave the equivalence proof no answer after 15 minutes.
 if {$run eq "units"} {
+    synthesize
     report_cell_usage > $build_dir/reports/synth_units_raw.txt
     exit 0
 }
+
+# Build the netlist
+# Its stages guide the equivalence proof of this netlist.
+synthesize -stages $build_dir/stages
 report_results > $build_dir/reports/synth_results.txt
 report_cell_usage > $build_dir/reports/synth_cells.txt
 report_design_area > $build_dir/reports/synth_area.txt
