@@ -55,7 +55,7 @@ if {$spef ne ""} {
     set source "parasitics $spef"
 } elseif {[has_wires $block]} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     set source "extracted wires"
 } else {
     estimate_parasitics -placement

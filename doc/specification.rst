@@ -594,11 +594,46 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 ------------
 
 The outline is a rectangle, north-south 1.2 times east-west, at 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
-Four bands, north to south, serve phases (0,1), (2,3), (4,5) and (6,7).
-Each band holds a mapper strip across the full width, its two phase tables, and a row of ``2L`` banks and one delay macro, with each lane's logic west of its bank.
-A south strip holds clock generation, resets, the LMS engine, the sequencer and the ring node.
-Port flops lie within 10 um of their pins, and no macro lies within 20 um of the west or east edge.
-Signals route on M1 to M7, M8 and M9 carry power.
+The flow derives it from the synthesised netlist, so the figures below move with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cells at scan flop area
+     - 15,450 um2
+     - synthesis of the RTL at H = 32
+   * - macros
+     - 9,925 um2
+     - 32 banks of 8.36 x 33.6 um and 4 delay macros of 8.36 x 28.0 um
+   * - core
+     - 183.22 x 220.05 um
+     - (15,450 + 9,925) / 0.63 = 40,277 um2 at 1.2 : 1, rounded up to whole sites and rows
+   * - die
+     - 185.38 x 222.21 um, 41,193 um2
+     - core plus a 1.08 um margin on each side
+   * - south strip
+     - 20 um
+     - clock root, resets, sequencer, ring node
+   * - bands
+     - 4 of 50.0 um
+     - (220.05 - 20) / 4
+   * - macro slots
+     - 15.91 um apart
+     - 9 macros a band between 20 um keep-outs: (183.22 - 40) / 9
+   * - port strips
+     - west 4.00 um, east 6.70 um
+     - the port flops, their reset gates, inverters and port buffers at half fill (west 272 um2, east 643 um2 over 200 um of rows)
+
+- Four bands, north to south, serve phases (0,1), (2,3), (4,5) and (6,7). Each holds a row of four banks, its delay macro and four more banks, each with its lane logic in the channel west of it, since the macro pins lie on the macros' west edges.
+- Macro origins lie on a 2.16 um grid in y (8 rows and 45 M4 pitches), so that every M4 macro pin lies on an M4 track.
+- Port flops are placed first, in two columns at their pins' rows, and held with their buffers in exclusive strips along the west and east edges. Every port flop lies within 10 um of its pin.
+- The divider and its two clock gates are held in a 6 x 4 um box at clk_sym's pin, at the centre of the south edge, so that the divided clocks branch from the clk_sym tree at its root.
+- Local density is at most 70% in every 10 um bin at placement.
+- Signals route on M2 to M7 (M1 stays inside the cells); clock wires on M5 to M7. M8 and M9 carry power, with the block's supply pins on M9.
+- Power grid: M1 and M2 rails; M5 and M6 straps, also over the macros, whose supply stripes are on M4; M7, M8 and M9 straps.
 
 10. Budgets
 -----------

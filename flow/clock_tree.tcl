@@ -7,6 +7,171 @@ read_sdc $func_sdc
 set_layout_parasitics
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep the port buffers
+# Sign-off wants a buffer at every port that switches, and setup repair
+# takes out buffers that it finds on a path. Each buffer on a port's net is
+# marked dont_touch here, which every later stage keeps.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "clock_tree: $kept port buffers kept"
+
+# Gather the loads behind a net's buffers onto the net
+# Repair built the net's fan-out from buffers and pairs of inverters. These
+# are taken out; loads behind an even number of inverters join the net, the
+# others a net of their own, which one inverter drives from the net.
+proc gather_loads {net inverter_cell} {
+    global block dbu
+    set pending [list [list $net 0]]
+    set count 0
+    set inverse_loads {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending entry]
+        lassign $entry current inverted
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch]} {
+                set next [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                if {$next ne "NULL"} {
+                    lappend pending [list $next [expr {$inverted ^ [string match INV* $master]}]]
+                }
+                continue
+            }
+            if {$inverted} {
+                lappend inverse_loads $iterm
+            } elseif {$current ne $net} {
+                $iterm connect $net
+            }
+            incr count
+        }
+        if {$current ne $net} {
+            odb::dbNet_destroy $current
+        }
+    }
+    if {[llength $inverse_loads] > 0} {
+        set inverse [odb::dbNet_create $block "[$net getName]_inverse"]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] "[$net getName]_inverter"]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverse
+        lassign [[lindex $inverse_loads 0] getAvgXY] found x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        foreach iterm $inverse_loads {
+            $iterm connect $inverse
+        }
+    }
+    return [list $count [llength $inverse_loads]]
+}
+
+# Split pins into groups by location
+# Columns of equal count across x, then runs of at most size pins up y.
+proc location_groups {iterms size} {
+    set count [llength $iterms]
+    set columns [expr {max(1, int(round(sqrt(double($count) / $size))))}]
+    set placed [lmap iterm $iterms { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+    set placed [lsort -integer -index 1 $placed]
+    set per_column [expr {int(ceil(double($count) / $columns))}]
+    set groups {}
+    for {set start 0} {$start < $count} {incr start $per_column} {
+        set column [lsort -integer -index 2 [lrange $placed $start [expr {$start + $per_column - 1}]]]
+        set runs [expr {int(ceil(double([llength $column]) / $size))}]
+        set per_run [expr {int(ceil(double([llength $column]) / $runs))}]
+        for {set first 0} {$first < [llength $column]} {incr first $per_run} {
+            lappend groups [lrange $column $first [expr {$first + $per_run - 1}]]
+        }
+    }
+    return $groups
+}
+
+# Build a buffer tree on a net
+# The first level puts one leaf buffer at the middle of each group of loads;
+# each later level groups the buffers below it, until the net's driver has
+# few loads.
+proc build_buffer_tree {net leaf_cell leaf_size cell size prefix} {
+    global dbu
+    set buffers 0
+    set level_cell $leaf_cell
+    set level_size $leaf_size
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $loads] <= $size} {
+            break
+        }
+        foreach group [location_groups $loads $level_size] {
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach entry $group {
+                lassign $entry iterm x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                set inst [$iterm getInst]
+                lappend pins [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+            }
+            set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+            insert_buffer -buffer_cell $level_cell -load_pins $pins -location $location \
+                -buffer_name $prefix -net_name $prefix
+            incr buffers
+        }
+        set level_cell $cell
+        set level_size $size
+    }
+    return $buffers
+}
+
+# Build the scan enable tree
+# The functional constraints hold scan_en at 0, and repair leaves such
+# nets with all their loads, so the enable reached its flops late in shift.
+# The tree replaces whatever repair put on the net, and stays dont_touch
+# through every later repair.
+set scan_leaf_cell BUFx4f_ASAP7_75t_R
+set scan_leaf_size 24
+set scan_tree_cell BUFx8_ASAP7_75t_R
+set scan_tree_size 8
+set scan_inverter_cell INVx2_ASAP7_75t_R
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_root ""
+foreach iterm [$scan_port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_root [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$scan_root eq ""} {
+    error "clock_tree: scan_en has no port buffer"
+}
+lassign [gather_loads $scan_root $scan_inverter_cell] scan_loads scan_inverse_loads
+set scan_buffers [build_buffer_tree $scan_root $scan_leaf_cell $scan_leaf_size \
+    $scan_tree_cell $scan_tree_size scan_en_tree]
+set scan_inverse [$block findNet "[$scan_root getName]_inverse"]
+if {$scan_inverse ne "NULL"} {
+    incr scan_buffers [build_buffer_tree $scan_inverse $scan_leaf_cell $scan_leaf_size \
+        $scan_tree_cell $scan_tree_size scan_en_tree]
+    [$block findInst "[$scan_root getName]_inverter"] setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_tree* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "clock_tree: scan_en tree of $scan_buffers buffers over $scan_loads loads, $scan_inverse_loads of them inverted"
 
 # Detach the macro clock pins
 # The tree builder puts macros on a tree of their own, clocked well before
@@ -31,11 +196,36 @@ puts "clock_tree: [llength $detached] macro clock pins detached"
 # Build the trees
 # One call builds clk_sym, both gated branches behind the divider's clock
 # gates, and clk_ring.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# A BUFx24 root, BUFx16f in the trunk and clusters of up to 32 sinks over
+# 45 um took clk_sym's insertion at SS from 437 to 365 ps at this stage,
+# with the root at the pin; clusters of 24 over 30 um had 11 levels.
+set tree_root_buffer BUFx24_ASAP7_75t_L
+set tree_buffers [list BUFx16f_ASAP7_75t_L {*}$clock_buffers]
+set tree_cluster_size 32
+set tree_cluster_diameter 45
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_diameter
 report_cts
+
+# Move the clk_sym root to its pin
+# The tree builder puts the root at the middle of its loads, up to 35 um
+# from the pin, so the port's weak outside driver charged that wire with a
+# slew of 110 ps. At the pin the root drives the wire instead.
+set clock_port [$block findBTerm clk_sym]
+set pin_box [$clock_port getBBox]
+set root ""
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+    }
+}
+set root_box [$root getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$root_box getDX]) / 2}]
+$root setLocation $root_x [[$block getCoreArea] yMin]
+$root setPlacementStatus PLACED
+puts "clock_tree: [$root getName] moved to the clk_sym pin"
 
 # Time with the built tree
 # The constraints count port delays from the mean clock arrival, which is
@@ -130,6 +320,9 @@ foreach entry $detached {
     lassign $entry iterm root_name
     dict lappend macro_pins [[$iterm getInst] getName] $entry
 }
+# Drive the two 25 fF clock pins of each macro from a BUFx12f; a BUFx8 put
+# the macros up to 85 ps behind their clock gate's net.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hung 0
 dict for {macro_name entries} $macro_pins {
     set root_name [lindex $entries 0 1]

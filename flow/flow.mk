@@ -13,7 +13,7 @@ REPORTS = $(FLOW_BUILD)/reports
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 export FLOW_BUILD
 
-.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table FORCE
+.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -163,6 +163,11 @@ $(STAMPS)/picture.sha: $(FLOW_BUILD)/place_detail.odb flow/picture.tcl FORCE
 	$(stamp_inputs)
 $(REPORTS)/placement.png: $(STAMPS)/picture.sha
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
+
+# Routed and clock tree pictures
+$(REPORTS)/routed.png $(REPORTS)/clock.png: $(REPORTS)/%.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
+	$(call run_stage,picture_$*,PICTURE_KIND=$* $(PICTURE) flow/picture.tcl)
+pictures: $(REPORTS)/placement.png $(REPORTS)/routed.png $(REPORTS)/clock.png
 
 # Floorplan targets at the start of placement and after it
 # The floorplan sizes cells and macros to 63%; taps add about a point, and

@@ -1,18 +1,34 @@
-# Placement picture of lcal
+# Layout pictures of lcal
 
 source flow/settings.tcl
+set kind [expr {[info exists ::env(PICTURE_KIND)] ? $::env(PICTURE_KIND) : "placement"}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build_dir/place_detail.def
+read_def $build_dir/[dict get {placement place_detail.def routed final.def clock final.def} $kind]
 
-# Hide the power grid
-# Cells, macros and pins stay; the layers' shapes and supply nets go.
-gui::set_display_controls "Layers/*" visible false
+# Choose what shows
+# Placement shows cells, macros and pins; the routed picture adds the signal
+# wires; the clock picture shows the clock nets alone over the cells. The
+# power grid stays hidden in all three, since it covers everything else.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
+switch $kind {
+    placement {
+        gui::set_display_controls "Layers/*" visible false
+    }
+    routed {
+        gui::set_display_controls "Layers/*" visible true
+    }
+    clock {
+        gui::set_display_controls "Layers/*" visible true
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible true
+    }
+}
 
 # Save the picture
 # The picture needs an area, since the offscreen window has no size.
@@ -20,5 +36,5 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 900 [file normalize $report_dir/placement.png]
+save_image -area $area -width $width [file normalize $report_dir/$kind.png]
 exit

@@ -18,7 +18,12 @@ define_process_corner -ext_model_index 0 X
 set extraction_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -spread_off_track]
-extract_parasitics {*}$extraction_args
+# Time the extracted wires
+# The extraction reaches the timer only with -for_timing; without it the
+# report before repair read the design without wires, 37 ps below
+# sign-off's hold at the delay macros' write inputs.
+extract_parasitics -for_timing {*}$extraction_args
+read_sdc $func_sdc
 report_worst_slack -min
 repair_routed_timing -rounds 3 -hold_margin $hold_margin \
     -extract_args $extraction_args -route_args $route_args
@@ -29,7 +34,7 @@ drt::check_drc -output_file $report_dir/repair_hold_drc.rpt
 write_db $build_dir/repair_hold.odb
 
 # Report
-extract_parasitics {*}$extraction_args
+extract_parasitics -for_timing {*}$extraction_args
 report_worst_slack -max
 report_worst_slack -min
 report_design_area

@@ -29,12 +29,16 @@ if {[info exists ::env(PAIRS_SPEF)]} {
     set wires "parasitics $::env(PAIRS_SPEF)"
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     set wires "parasitics extracted by the flow"
 } else {
     estimate_parasitics -placement
     set wires "wires estimated from placement"
 }
+
+# Read the constraints again over the wires
+# Port delays count from the clocks' mean arrival, which the wires move.
+read_sdc $func_sdc
 
 # Report the worst path of each pair
 # The launching clock is the start point's, the capturing clock the end

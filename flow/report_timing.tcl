@@ -27,10 +27,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
+
+# Read the constraints again over the wires
+# Port delays count from the clocks' mean arrival at the registers, taken
+# when the constraints are read, and the wires move it.
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
 # Sum the negative slack of one clock's ends
 proc total_negative_slack {clock side} {

@@ -23,6 +23,13 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # it loses.
 define_process_corner -ext_model_index 0 X
 set extraction_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+
+# Read the constraints on the extracted wires
+# Port delays count from the register whose clock arrives at the mean when
+# the constraints are read, as in sign-off, which reads them after its
+# parasitics.
+extract_parasitics -for_timing {*}$extraction_args
+read_sdc $func_sdc
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -spread_off_track]
 repair_routed_timing -rounds 3 -hold_margin $hold_margin \
     -extract_args $extraction_args -route_args $route_args
@@ -33,7 +40,7 @@ repair_routed_timing -rounds 3 -hold_margin $hold_margin \
 write_db $build_dir/route_detail.odb
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

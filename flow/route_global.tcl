@@ -32,8 +32,12 @@ global_route -congestion_iterations $global_route_iterations \
     -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Repair timing on the routes
-# Setup at SS and hold at FF, then the touched nets are routed again.
+# Setup at SS and hold at FF, then the touched nets are routed again. The
+# constraints are read again on the routed estimate: port delays count
+# from the register whose clock arrives at the mean when they are read, and
+# one picked on placement estimates hid port setup misses of up to 20 ps.
 estimate_parasitics -global_routing
+read_sdc $func_sdc
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental

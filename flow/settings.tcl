@@ -86,13 +86,17 @@ set tap_distance 25
 
 # Power grid
 # M6 to M7 and M8 to M9 vias need wider cut pitches than pdngen's default
-# to meet the kit's via spacing.
+# to meet the kit's via spacing. With M7 to M9 at a 21.6 um pitch the
+# static drop was 2.9%, and 16 to 20 mV in every 20 um square of the core,
+# so it lay in the straps between crossings rather than at the macros. M7,
+# M8 and M9 now repeat every 10.8 um, power and ground evenly spaced, and
+# every M9 strap is a supply pin.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.50}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
-set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 10.8}
+set m7_strap {width 0.544 spacing 4.856 pitch 10.8 offset 2.7}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
+set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch {0.114 0.114}
 
