@@ -12,11 +12,11 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/tests.mk
 
-.PHONY: help lint lock function early ci signoff
+.PHONY: help lint lock function early ci signoff own-checks
 
 help:
 	@echo "make ci         the checks that run on every landing (model, lint, sign-off function group, flow, early sign-off)"
-	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff    the flow to GDS, the project's own checks and the whole sign-off"
 	@echo "make bench      the top-level testbench, every run"
 	@echo "make place      synthesis, floorplan, scan and placement"
 
@@ -42,3 +42,13 @@ early: $(FLOW_BUILD)/place_detail.def
 # Every check that runs on a landing, with one summary line
 ci:
 	@bash .ci/steps.sh
+
+# The project's own checks of the final layout
+own-checks: final checks $(REPORTS)/check_router_drc.txt $(REPORTS)/check_routed_slack.txt check_clock_tree
+	$(MAKE) equivalence TEST_DATABASE=$(FLOW_BUILD)/final.odb
+	$(MAKE) four-state
+	$(MAKE) scan-flush TEST_DATABASE=$(FLOW_BUILD)/final.odb
+
+# Every stage to GDS, the own checks and the whole sign-off, one at a time
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/lcal
