@@ -594,7 +594,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 ------------
 
 The outline is a rectangle, north-south 1.2 times east-west, at 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
-The flow derives it from the synthesised netlist, so the figures below move with the RTL.
+The flow derives it from the synthesised netlist, so the figures below, from the flow of commit ``7a6748e``, move with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -603,26 +603,26 @@ The flow derives it from the synthesised netlist, so the figures below move with
      - Value
      - Derivation
    * - cells at scan flop area
-     - 15,450 um2
+     - 15,562 um2
      - synthesis of the RTL at H = 32
    * - macros
      - 9,925 um2
      - 32 banks of 8.36 x 33.6 um and 4 delay macros of 8.36 x 28.0 um
    * - core
-     - 183.22 x 220.05 um
-     - (15,450 + 9,925) / 0.63 = 40,277 um2 at 1.2 : 1, rounded up to whole sites and rows
+     - 183.65 x 220.59 um
+     - (15,562 + 9,925) / 0.63 = 40,456 um2 at 1.2 : 1, rounded up to whole sites and rows
    * - die
-     - 185.38 x 222.21 um, 41,193 um2
+     - 185.81 x 222.75 um, 41,390 um2
      - core plus a 1.08 um margin on each side
    * - south strip
      - 20 um
      - clock root, resets, sequencer, ring node
    * - bands
-     - 4 of 50.0 um
-     - (220.05 - 20) / 4
+     - 4 of 50.1 um
+     - (220.59 - 20) / 4 = 50.1 um
    * - macro slots
-     - 15.91 um apart
-     - 9 macros a band between 20 um keep-outs: (183.22 - 40) / 9
+     - 15.96 um apart
+     - 9 macros a band between 20 um keep-outs: (183.65 - 40) / 9
    * - port strips
      - west 4.00 um, east 6.70 um
      - the port flops, their reset gates, inverters and port buffers at half fill (west 272 um2, east 643 um2 over 200 um of rows)

@@ -68,3 +68,33 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      - 113,468 placed
      - ``p1_trial_placement.rst``
+   * - R1
+     - ``1dcec90``
+     - GDS, whole sign-off
+     - +2.1
+     -
+     - +4.6
+     - 0
+     - 3,482
+     - 122,743 placed
+     - ``r1_first_route.rst``
+   * - R2
+     - ``7a6748e``
+     - GDS, partial sign-off
+     - +3.8
+     -
+     - +9.6
+     - 0
+     - 0
+     -
+     - ``r2_closure.rst``
+   * - W2
+     - ``7a6748e``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +3.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 124,411 placed
+     - ``w2_signoff_pass.rst``
