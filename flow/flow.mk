@@ -13,7 +13,7 @@ REPORTS = $(FLOW_BUILD)/reports
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 export FLOW_BUILD
 
-.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table pictures FORCE
+.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table pictures views FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -151,6 +151,20 @@ $(REPORTS)/clock_pairs_%.tsv: $(FLOW_BUILD)/final.gds flow/report_clock_pairs.tc
 	$(call run_stage,clock_pairs_$*,FLOW_CORNER=$* PAIRS_DB=$(FLOW_BUILD)/final.odb $(if $(PAIRS_SPEF_DIR),PAIRS_SPEF=$(PAIRS_SPEF_DIR)/$(if $(filter slow,$*),SS,FF).spef) $(LAYOUT) flow/report_clock_pairs.tcl)
 slack_table: $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv flow/write_slack_table.tcl
 	tclsh flow/write_slack_table.tcl $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv doc/slack_table.rst
+
+# Hand-off views of the final layout
+# LEF abstract, netlist, Liberty and SPEF at each corner, and both modes'
+# SDC. Each corner runs in a session of its own, from an SDC without the
+# port driving cells.
+VIEWS = $(FLOW_BUILD)/handoff
+$(VIEWS)/lcal_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+$(VIEWS)/lcal_%.lib: $(FLOW_BUILD)/final.gds $(VIEWS)/lcal_model.sdc flow/write_views.tcl $(SETTINGS)
+	$(call run_stage,views_$*,FLOW_CORNER=$* VIEW_SDC=$(VIEWS)/lcal_model.sdc $(LAYOUT) flow/write_views.tcl)
+views: $(VIEWS)/lcal_slow.lib $(VIEWS)/lcal_fast.lib
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(VIEWS)/
+	@ls $(VIEWS)
 
 # Placed timing in both modes
 $(STAMPS)/timing.sha: $(FLOW_BUILD)/place_detail.odb flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
