@@ -53,6 +53,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 | `make final` | synthesis to GDS in `build/lcal` (about 4.5 minutes at 8 threads) |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off and the project's own checks |
 | `make slack_table` | `doc/slack_table.rst` from the final layout |
+| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, both modes' SDC, Liberty and SPEF at SS and FF |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a stage reruns only when the content of its inputs changes.
 
@@ -62,7 +63,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 - CI (`make ci` from a clean clone): 19 steps passed, 0 failed, in about 20 minutes, through synthesis, routing, GDS, equivalence, four-state reset and scan flush.
 - RTL freeze: commit `aa09198` is the last RTL change. A later RTL change needs a reason from a report, a review or a failing test.
 - Sizing: cells at each H tried, from flat synthesis (run S1): H = 8: 82,524; H = 16: 89,578; H = 24: 96,770; H = 32: 102,820; H = 40: 109,331. The plan's rule (the H nearest 84,000 cells) would give H = 8. H stays at 32, the size the requirements plan, with its 36 macros: at 8 the block would lose 27 macros and sample 8 instead of 32 of every 144 symbols. The LMS engine (27,160 cells) and the phase tables (14,127) exceed the plan's estimates of 12,000 and 6,000. This is a deviation from the plan's rule.
-- Open: the hand-off views other than GDS and DEF (LEF, Liberty per corner, SPEF, netlist and SDC as make targets) are not built yet; clk_sym insertion is 370.6 ps, within the 380 ps limit by 9.4 ps; the west port paths have 3.8 ps of setup margin at SS.
+- Open: clk_sym insertion is 370.6 ps, within the 380 ps limit by 9.4 ps; the west port paths have 3.8 ps of setup margin at SS; the macros' views are typical only.
 - Weaknesses: design review finding D8 (a stale forward across windows) cannot show at the ports with sign-based LMS steps, so no bench run shows it; it rests on the lane's structure and its unit test. Two shadow-table byte selects are caught only by adaptation runs, not by a seed run. Two mutants survive as equivalent (runs/m2_mutant_tests.rst).
 
 Documents: `doc/specification.rst` (the plan of the block), `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst`, `doc/slack_table.rst`; tools in `tools/README.rst`; runs in `runs/`.
