@@ -58,6 +58,8 @@ step timing make timing
 step route make final
 step check_router_drc make build/lcal/reports/check_router_drc.txt
 step check_routed_slack make build/lcal/reports/check_routed_slack.txt
+step check_clock_tree_slow make build/lcal/reports/check_clock_tree_slow.txt
+step check_clock_tree_fast make build/lcal/reports/check_clock_tree_fast.txt
 step equivalence make equivalence TEST_DATABASE=build/lcal/final.odb
 step four_state make four-state
 step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
