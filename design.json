@@ -44,7 +44,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "seconds": 20,
     "plusargs": [

@@ -11,7 +11,7 @@ from lcal_model import (DUMP, SAMPLE, UPDATE, Scenario, ScenarioError,
                         ADDRESS_CONTROL, ADDRESS_DELAY, ADDRESS_STATUS, ADDRESS_WINDOW)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tb", "vectors")
+DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 # Ring latencies, in clk_sym cycles, under which every run must give the same file
 RING_LATENCY_SWEEP = (24, 60, 120, 200, model.RING_LATENCY)

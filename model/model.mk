@@ -11,7 +11,7 @@ model-test:
 
 # Write the vector files of every testbench run
 vectors:
-	$(PYTHON) model/gen_vectors.py --output tb/vectors
+	$(PYTHON) model/gen_vectors.py --output tests/cases
 
 # Regenerate the vectors and compare them with the committed files
 vectors-check:
@@ -19,7 +19,7 @@ vectors-check:
 	$(PYTHON) model/gen_vectors.py --output $(MODEL_BUILD)/vectors
 	@count=0; \
 	for generated in $(MODEL_BUILD)/vectors/*.txt; do \
-	    committed=tb/vectors/$$(basename $$generated); \
+	    committed=tests/cases/$$(basename $$generated); \
 	    cmp $$generated $$committed || { echo "vectors-check: $$committed differs from the model"; exit 1; }; \
 	    count=$$((count + 1)); \
 	done; \

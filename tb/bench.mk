@@ -1,7 +1,7 @@
 # Top-level testbench
 
 BENCH_DIR ?= build/bench
-BENCH_VECTORS ?= tb/vectors
+BENCH_VECTORS ?= tests/cases
 BENCH_PERIOD_NS ?= 0.6775
 BENCH_RUNS ?= $(sort $(basename $(notdir $(wildcard $(BENCH_VECTORS)/*.txt))))
 BENCH_SOURCES ?= $(wildcard rtl/*.v) $(wildcard macros/*.v) tb/kit_cells.v tb/lcal_tb.sv

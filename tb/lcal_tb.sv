@@ -1034,7 +1034,7 @@ module lcal_tb;
             test_name = "workload";
         end
         if (!$value$plusargs("vector_dir=%s", vector_dir)) begin
-            vector_dir = "tb/vectors";
+            vector_dir = "tests/cases";
         end
         if (!$value$plusargs("vectors=%s", vector_path)) begin
             vector_path = {vector_dir, "/", test_name, ".txt"};
