@@ -49,6 +49,10 @@ own-checks: final checks $(REPORTS)/check_router_drc.txt $(REPORTS)/check_routed
 	$(MAKE) four-state
 	$(MAKE) scan-flush TEST_DATABASE=$(FLOW_BUILD)/final.odb
 
-# Every stage to GDS, the own checks and the whole sign-off, one at a time
-signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/lcal
+# Every stage to GDS, every own check and the whole sign-off
+# Each runs even when another fails; one summary line each, and the exit
+# status is non-zero if any failed. SIGNOFF_ARGS may hold --release.
+SIGNOFF_ARGS ?=
+signoff:
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT)/lcal SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	    FLOW_BUILD=$(FLOW_BUILD) bash checks/signoff_all.sh

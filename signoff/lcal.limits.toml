@@ -106,3 +106,10 @@ min = 72
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 63% starting utilisation, north-south 1.2 times east-west (section 3).
+# Cells at scan flop area 15,562 um2 and macros 9,925 um2 over 0.63 give a 40,456 um2 core,
+# rounded up to whole sites and rows, plus a 1.08 um margin on each side: 41,390 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 41400

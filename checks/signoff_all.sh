@@ -1,0 +1,67 @@
+#!/bin/bash
+# Own checks and the whole sign-off
+# Every check runs even when an earlier one fails, so that every failure of
+# a rebuild is seen at once. SIGNOFF_ARGS may add --release or --record.
+set -u
+SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/lcal.toml}
+SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/lcal}
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
+LOG_DIR=${LOG_DIR:-build/signoff_all}
+FLOW_BUILD=${FLOW_BUILD:-build/lcal}
+REPORTS=$FLOW_BUILD/reports
+mkdir -p "$LOG_DIR"
+: > "$LOG_DIR/summary.txt"
+failed=0
+
+# Run one check and keep one line: name, pass or fail, figure
+# The figure is the last log line that matches the pattern, else the log's
+# last line.
+check() {
+    local name=$1
+    local pattern=$2
+    shift 2
+    local log=$LOG_DIR/$name.log
+    local start=$(date +%s)
+    echo "signoff-all: $name: $*"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local figure=$(grep -E "$pattern" "$log" | tail -n 1)
+    if [ -z "$figure" ]; then
+        figure=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
+    fi
+    local verdict=pass
+    if [ $status -ne 0 ]; then
+        verdict=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-24s %-4s %s\n' "$name" "$verdict" "$figure" | cut -c1-200 >> "$LOG_DIR/summary.txt"
+    echo "signoff-all: $name $verdict in $(( $(date +%s) - start )) s"
+}
+
+# Build the layout to GDS
+check flow 'flow: finish' make final
+
+# Floorplan, scan and placement targets
+check check_floorplan_start 'utilisation' make "$REPORTS/check_floorplan_start.txt"
+check check_floorplan_placed 'utilisation' make "$REPORTS/check_floorplan_placed.txt"
+check check_slvt 'SLVT share' make "$REPORTS/check_slvt.txt"
+check check_density 'fullest bin' make "$REPORTS/check_density.txt"
+
+# Routed layout: router violations, slack, clock trees
+check check_router_drc 'router violations' make "$REPORTS/check_router_drc.txt"
+check check_routed_slack 'worst' make "$REPORTS/check_routed_slack.txt"
+check check_clock_tree_slow 'clk_sym insertion' make "$REPORTS/check_clock_tree_slow.txt"
+check check_clock_tree_fast 'clk_sym insertion' make "$REPORTS/check_clock_tree_fast.txt"
+
+# Netlist checks of the final layout
+check equivalence 'equivalence' make equivalence TEST_DATABASE="$FLOW_BUILD/final.odb"
+check four_state 'FOUR-STATE' make four-state
+check scan_flush 'SCAN-FLUSH' make scan-flush TEST_DATABASE="$FLOW_BUILD/final.odb"
+
+# The whole sign-off
+check signoff '^SIGNOFF ' signoff run "$SIGNOFF_CONFIG" -j 4 --out "$SIGNOFF_OUT" $SIGNOFF_ARGS
+
+echo "signoff-all: summary"
+cat "$LOG_DIR/summary.txt"
+echo "signoff-all: $failed failed"
+test $failed -eq 0
