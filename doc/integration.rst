@@ -18,12 +18,24 @@ Clock         Source              Period    What you provide
 ``clk_qtr``   divide by 4 inside  2,710 ps  nothing, its phase follows ``sync_pulse``
 ============  ==================  ========  ================================================
 
-- The decoder and the equalizer must make their own clk_half and clk_qtr from the same clk_sym and the same sync pulse, by the phase rule of the interface description, section 3. ``dec_flip`` and the ``eq_*`` pins are then single-cycle synchronous paths.
+- The block takes the phase of clk_half and clk_qtr from the sync pulse. Let ``E0`` be the clk_sym edge at which its sync port flop takes a 1. The first common rising edge of clk_half and clk_qtr is then ``E0+4``, and every fourth clk_sym edge after it (Hickory-LCAL specification, section 7.3).
+- The decoder and the equalizer must make their own clk_half and clk_qtr from the same clk_sym and the same sync pulse by this rule. ``dec_flip`` and the ``eq_*`` pins are then single-cycle synchronous paths.
 - Deliver ``sync_pulse`` to the block, the decoder and the equalizer so that all three take it on the same clk_sym edge.
 - The port budgets count from the mean clock arrival at the block's port registers. Balance the clock at the neighbours' port flops to that arrival.
-- The block's targets are at most 380 ps of insertion delay for clk_sym and clk_ring, at most 450 ps for clk_half and clk_qtr, and at most 60 ps of skew within a domain and between clk_sym and each divided clock at crossing registers. No routed figure exists yet.
+- The block's targets are at most 380 ps of insertion delay for clk_sym and clk_ring, at most 450 ps for clk_half and clk_qtr, and at most 60 ps of skew within a domain and between clk_sym and each divided clock at crossing registers.
 - In shift mode you run both clock pins at 100 MHz, and the block's clock muxes pass clk_sym to every domain except clk_ring.
 - The dividers stop with both divided clocks high during a reset longer than 19 clk_sym cycles, and start again at the reset release.
+
+Insertion delay to the latest sink, from the flow's clock check at SS with the 5% derate on the signed-off layout of run W2:
+
+============  =========
+Clock         Insertion
+============  =========
+``clk_sym``   370.6 ps
+``clk_half``  378.0 ps
+``clk_qtr``   373.3 ps
+``clk_ring``  164.9 ps
+============  =========
 
 2. Reset
 --------
@@ -84,6 +96,7 @@ Interface description, section 5, gives the cycle rules and timing diagrams.
 
 Use this sequence on every lane after reset.
 WINDOW and DELAY are taken when the sync pulse starts FLUSH, so the first window runs with them.
+Keep one read outstanding on the whole ring, and send nothing after a read until its reply has returned (interface description, section 7.2).
 Leave two idle words between a write frame and the next frame to the same node (interface description, section 7.3).
 
 1. Release ``rst_n`` and wait 5 clk_ring cycles.
@@ -124,22 +137,54 @@ capture                 1              0            clk_sym and clk_ring at 100 
 8. Hand-off views
 -----------------
 
-``make views`` builds every view from the final routed database into ``build/lcal/handoff``.
-The Liberty and SPEF views are written at the slow and fast corners, each in a session of its own.
+``make views`` builds every view from the final routed database into ``build/lcal/handoff``, after the flow if the layout is not yet built.
+Each file is also a make target of its own, and is rebuilt only when the content of its inputs changes.
+Every timing view comes from a session that loads one corner alone, and each Liberty model from a session of its own mode.
 
-=========  ==========================================================================
-View       Content
-=========  ==========================================================================
-GDS        the block's layout, with the two register-file macros as cells without layout
-LEF        the abstract, with signal pins on M4 to M7 and supply pins on M9
-Liberty    port timing of the routed block at the sign-off corners
-netlist    the routed Verilog netlist, with the scan chains stitched
-SPEF       the parasitics extracted from the routed database
-SDC        the functional and shift constraints at the block's ports
-=========  ==========================================================================
+==========  ===================================  ====================================================================  ===================
+View        File (make target)                   Use                                                                   Corner or mode
+==========  ===================================  ====================================================================  ===================
+GDS         ``lcal.gds``                         the layout, for the chip's GDS merge, DRC and LVS                     none
+DEF         ``lcal.def``                         the placed and routed layout, for tools that read DEF                 none
+database    ``lcal.odb``                         the routed database, for an ECO in the place-and-route tool            none
+LEF         ``lcal.lef``                         the abstract, for placing and routing the chip                        none
+netlist     ``lcal.v``                           the routed Verilog netlist, with the scan chains stitched             none
+Liberty     ``lcal_slow_func.lib``               port timing of the routed block                                       SS, func
+Liberty     ``lcal_slow_shift.lib``              port timing of the routed block                                       SS, shift
+Liberty     ``lcal_typical_func.lib``            port timing of the routed block                                       TT, func
+Liberty     ``lcal_typical_shift.lib``           port timing of the routed block                                       TT, shift
+Liberty     ``lcal_fast_func.lib``               port timing of the routed block                                       FF, func
+Liberty     ``lcal_fast_shift.lib``              port timing of the routed block                                       FF, shift
+SPEF        ``lcal_slow.spef``                   parasitics, for flat timing of the chip                               SS
+SPEF        ``lcal_typical.spef``                parasitics, for flat timing of the chip                               TT
+SPEF        ``lcal_fast.spef``                   parasitics, for flat timing of the chip                               FF
+SDC         ``lcal_func.sdc``                    the block's constraints as sign-off reads them, for flat timing       func
+SDC         ``lcal_shift.sdc``                   the block's constraints as sign-off reads them, for flat timing       shift
+SDC         ``lcal_func_model.sdc``              the constraints that the func models were written from                func
+SDC         ``lcal_shift_model.sdc``             the constraints that the shift models were written from               shift
+==========  ===================================  ====================================================================  ===================
 
-- The kit gives the macros a LEF and a typical Liberty view only, and no GDS. The flow derates the macros' timing by 10%.
-- Merge the macros' layout, or keep them as black boxes, in the chip's DRC and LVS decks.
+The corners are those of the kit's cell libraries.
+
+======  ==========  ===========
+Corner  Supply      Temperature
+======  ==========  ===========
+SS      0.63 V      100 C
+TT      0.70 V      25 C
+FF      0.77 V      0 C
+======  ==========  ===========
+
+- The kit gives the macros a LEF and a typical Liberty view only, and no GDS. Every corner's model takes that typical view with the flow's 10% derate, so the figures of paths through the macros are estimates.
+- The GDS holds the two register-file macros as cells without layout. The chip must close their DRC and LVS as black boxes, or merge a layout of its own.
+- The setup and hold checks of the models' inputs carry the block's 5% derate of cells and wires, and the clock-to-output arcs and clock tree paths do not. At the chip level, derate the ``lcal`` cell's delays (``set_timing_derate -cell_delay``) but not its checks.
+- The model constraints differ from sign-off's only in leaving out ``set_driving_cell``, since a driving cell would be counted into every arc of the model. Your own cells drive the pins.
+- Port delays in the SDC views count from the clocks' mean arrival at this layout's port registers. They source sign-off's port-budget procedures, which you need to read them in your own timing runs.
+- The kit's extraction rules hold one model, so every net has the same total capacitance in the three SPEF files.
+- A model has only pins, so it relates the clk_half and clk_qtr ports (``dec_flip`` and ``eq_*``) to clk_sym, with the divider's clock gate in their clock path, and times them at the clk_sym period. Time these ports flat with the SDC and SPEF views, which create the divided clocks.
+- The model writer leaves out path exceptions with ``-to``. In these constraints they are the bounds between clk_ring and the core clocks, which lie inside the block and join no port.
+- The shift model differs from the functional one in the arcs of ``scan_en``, which the functional mode holds at 0, and in the minimum clk_sym period. Its other arcs agree with the functional ones within a picosecond.
+- The netlist holds the fill and tap cells, which have no Liberty view.
+- The database opens only in the place-and-route tool named in the tools notes. Other tools take the DEF.
 
 9. Power and IR drop
 --------------------

@@ -153,18 +153,73 @@ slack_table: $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv flo
 	tclsh flow/write_slack_table.tcl $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv doc/slack_table.rst
 
 # Hand-off views of the final layout
-# LEF abstract, netlist, Liberty and SPEF at each corner, and both modes'
-# SDC. Each corner runs in a session of its own, from an SDC without the
-# port driving cells.
+# Every timing view comes from a session that loads one corner alone, and
+# each Liberty model from a session of its own mode.
 VIEWS = $(FLOW_BUILD)/handoff
-$(VIEWS)/lcal_model.sdc: $(FUNC_SDC)
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_LAYOUT = $(VIEWS)/lcal.gds $(VIEWS)/lcal.def $(VIEWS)/lcal.odb
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/lcal_$(mode).sdc $(VIEWS)/lcal_$(mode)_model.sdc)
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcal_$(corner).spef)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/lcal_$(corner)_$(mode).lib))
+VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS)/lcal.lef $(VIEWS)/lcal.v $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIBERTY)
+
+# Keep the views' stamps, which make would delete as intermediate files
+.PRECIOUS: $(STAMPS)/views_sdc_%.sha $(STAMPS)/views_spef_%.sha $(STAMPS)/views_model_%_func.sha $(STAMPS)/views_model_%_shift.sha
+
+# The finish stage writes the database and the DEF with the GDS
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.gds ;
+
+# Copy the layout, its DEF and the routed database
+$(STAMPS)/views_layout.sha: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb FORCE
+	$(stamp_inputs)
+$(VIEW_LAYOUT) &: $(STAMPS)/views_layout.sha
 	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
-$(VIEWS)/lcal_%.lib: $(FLOW_BUILD)/final.gds $(VIEWS)/lcal_model.sdc flow/write_views.tcl $(SETTINGS)
-	$(call run_stage,views_$*,FLOW_CORNER=$* VIEW_SDC=$(VIEWS)/lcal_model.sdc $(LAYOUT) flow/write_views.tcl)
-views: $(VIEWS)/lcal_slow.lib $(VIEWS)/lcal_fast.lib
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(VIEWS)/
-	@ls $(VIEWS)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/lcal.gds
+	cp $(FLOW_BUILD)/final.def $(VIEWS)/lcal.def
+	cp $(FLOW_BUILD)/final.odb $(VIEWS)/lcal.odb
+
+# Copy each mode's constraints as sign-off reads them
+$(STAMPS)/views_sdc_%.sha: constraints/lcal_%.sdc FORCE
+	$(stamp_inputs)
+$(VIEWS)/lcal_func.sdc $(VIEWS)/lcal_shift.sdc: $(VIEWS)/lcal_%.sdc: $(STAMPS)/views_sdc_%.sha
+	@mkdir -p $(VIEWS)
+	cp constraints/lcal_$*.sdc $@
+
+# Leave the port driving cells out of the models' constraints
+# A driving cell would be counted into every arc of a model, and the level
+# above drives the pins with its own cells.
+$(VIEWS)/lcal_func_model.sdc $(VIEWS)/lcal_shift_model.sdc: $(VIEWS)/lcal_%_model.sdc: $(STAMPS)/views_sdc_%.sha
+	@mkdir -p $(VIEWS)
+	echo "# Model constraints of lcal, written by make views from constraints/lcal_$*.sdc without set_driving_cell" > $@
+	grep -v '^[[:space:]]*set_driving_cell' constraints/lcal_$*.sdc >> $@
+
+# Extract each corner's parasitics
+$(STAMPS)/views_spef_%.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(VIEWS)/lcal_%.spef: $(STAMPS)/views_spef_%.sha
+	$(call run_stage,views_spef_$*,VIEW_KIND=parasitics FLOW_CORNER=$* VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+
+# Write the functional model at each corner
+$(STAMPS)/views_model_%_func.sha: $(FLOW_BUILD)/final.odb $(VIEWS)/lcal_%.spef $(VIEWS)/lcal_func_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(VIEWS)/lcal_%_func.lib: $(STAMPS)/views_model_%_func.sha
+	$(call run_stage,views_model_$*_func,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEWS)/lcal_$*.spef VIEW_SDC=$(VIEWS)/lcal_func_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+
+# Write the shift model at each corner
+$(STAMPS)/views_model_%_shift.sha: $(FLOW_BUILD)/final.odb $(VIEWS)/lcal_%.spef $(VIEWS)/lcal_shift_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(VIEWS)/lcal_%_shift.lib: $(STAMPS)/views_model_%_shift.sha
+	$(call run_stage,views_model_$*_shift,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEWS)/lcal_$*.spef VIEW_SDC=$(VIEWS)/lcal_shift_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+
+# Write the abstract and the routed netlist
+$(STAMPS)/views_abstract.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
+	$(stamp_inputs)
+$(VIEWS)/lcal.lef $(VIEWS)/lcal.v &: $(STAMPS)/views_abstract.sha
+	$(call run_stage,views_abstract,VIEW_KIND=abstract VIEW_LEF=$(VIEWS)/lcal.lef VIEW_NETLIST=$(VIEWS)/lcal.v $(LAYOUT) flow/write_views.tcl)
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
 
 # Placed timing in both modes
 $(STAMPS)/timing.sha: $(FLOW_BUILD)/place_detail.odb flow/report_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
@@ -179,9 +234,9 @@ $(REPORTS)/placement.png: $(STAMPS)/picture.sha
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 
 # Routed and clock tree pictures
-$(REPORTS)/routed.png $(REPORTS)/clock.png: $(REPORTS)/%.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
+$(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png: $(REPORTS)/%.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
 	$(call run_stage,picture_$*,PICTURE_KIND=$* $(PICTURE) flow/picture.tcl)
-pictures: $(REPORTS)/placement.png $(REPORTS)/routed.png $(REPORTS)/clock.png
+pictures: $(REPORTS)/placement.png $(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png
 
 # Floorplan targets at the start of placement and after it
 # The floorplan sizes cells and macros to 63%; taps add about a point, and

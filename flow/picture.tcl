@@ -7,12 +7,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build_dir/[dict get {placement place_detail.def routed final.def clock final.def} $kind]
+read_def $build_dir/[dict get {placement place_detail.def routed final.def layout final.def clock final.def} $kind]
 
 # Choose what shows
 # Placement shows cells, macros and pins; the routed picture adds the signal
 # wires; the clock picture shows the clock nets alone over the cells. The
-# power grid stays hidden in all three, since it covers everything else.
+# power grid stays hidden in all of them, since it covers everything else.
+# The layout picture shows the routed cells with wires on M2 to M4 only and
+# no fill, since the M5 and M6 wires alone cover the macros and bands at a
+# small size.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -22,6 +25,13 @@ switch $kind {
     }
     routed {
         gui::set_display_controls "Layers/*" visible true
+    }
+    layout {
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Layers/*" visible false
+        foreach layer {M2 M3 M4} {
+            gui::set_display_controls "Layers/$layer" visible true
+        }
     }
     clock {
         gui::set_display_controls "Layers/*" visible true

@@ -138,10 +138,11 @@ set scan_chain_count 16
 set scan_ring_chain 15
 
 # Corners
-# Setup is repaired at SS and hold at FF. The macros have a typical view
-# only, which both corners take.
+# Setup is repaired at SS and hold at FF. The typical corner serves the
+# hand-off views only. The macros have a typical view only, which every
+# corner takes.
 set corners {slow fast}
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 proc read_views_corners {{names ""}} {
     global tech_lef cell_lefs macro_lefs platform_dir vt_flavors macro_masters corners corner_tags
     if {$names eq ""} {
