@@ -63,6 +63,7 @@ step check_clock_tree_fast make build/lcal/reports/check_clock_tree_fast.txt
 step equivalence make equivalence TEST_DATABASE=build/lcal/final.odb
 step four_state make four-state
 step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
+step divider_phase make divider-phase TEST_DATABASE=build/lcal/final.odb
 
 echo "ci: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"

@@ -14,18 +14,25 @@ mkdir -p "$LOG_DIR"
 failed=0
 
 # Run one check and keep one line: name, pass or fail, figure
-# The figure is the last log line that matches the pattern, else the log's
-# last line.
+# The figure is the last line that matches the pattern in the stage's own
+# log, or in the command's output where the stage has none, else the
+# output's last line.
 check() {
     local name=$1
     local pattern=$2
     shift 2
     local log=$LOG_DIR/$name.log
+    local stage_log=$FLOW_BUILD/$name.log
     local start=$(date +%s)
     echo "signoff-all: $name: $*"
+    rm -f "$stage_log"
     "$@" > "$log" 2>&1
     local status=$?
-    local figure=$(grep -E "$pattern" "$log" | tail -n 1)
+    local source=$log
+    if [ -f "$stage_log" ]; then
+        source=$stage_log
+    fi
+    local figure=$(grep -E "$pattern" "$source" | tail -n 1)
     if [ -z "$figure" ]; then
         figure=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
     fi
@@ -57,6 +64,7 @@ check check_clock_tree_fast 'clk_sym insertion' make "$REPORTS/check_clock_tree_
 check equivalence 'equivalence' make equivalence TEST_DATABASE="$FLOW_BUILD/final.odb"
 check four_state 'FOUR-STATE' make four-state
 check scan_flush 'SCAN-FLUSH' make scan-flush TEST_DATABASE="$FLOW_BUILD/final.odb"
+check divider_phase 'DIVIDER-PHASE' make divider-phase TEST_DATABASE="$FLOW_BUILD/final.odb"
 
 # The whole sign-off
 check signoff '^SIGNOFF ' signoff run "$SIGNOFF_CONFIG" -j 4 --out "$SIGNOFF_OUT" $SIGNOFF_ARGS

@@ -1,4 +1,4 @@
-# Netlist checks of lcal: equivalence, four-state reset, scan flush
+# Netlist checks of lcal: equivalence, four-state reset, scan flush, divider phase
 
 include tools/equivalence.mk
 
@@ -11,7 +11,10 @@ SCAN_CHAINS = $(TESTS_BUILD)/scan/chains.txt
 SYNTHESIS_STAGES ?= $(FLOW_BUILD)/stages
 RESET_CYCLES ?= 48
 
+DIVIDER_PHASE_PLUSARGS ?=
+
 .PHONY: equivalence four-state four-state-rtl four-state-netlist scan-flush
+.PHONY: divider-phase divider-phase-rtl divider-phase-netlist
 
 # Write the netlist from the flow's last database
 # TEST_DATABASE is the placed database until the flow writes a later one.
@@ -60,3 +63,26 @@ scan-flush: $(TEST_NETLIST)/placed.v $(SCAN_CHAINS) $(KIT_MODELS) tests/lcal_sca
 	    tests/lcal_scan_flush_tb.sv +chains=$(SCAN_CHAINS) > $(TESTS_BUILD)/scan/flush.log 2>&1; \
 	    status=$$?; grep '^scan-flush\|SCAN-FLUSH' $(TESTS_BUILD)/scan/flush.log; \
 	    test $$status -eq 0 && grep -q '^SCAN-FLUSH PASS' $(TESTS_BUILD)/scan/flush.log
+
+# Check the divided clocks' phase after reset and resyncs on the RTL and the netlist
+# The netlist is the one written from TEST_DATABASE, the routed one when make
+# gets TEST_DATABASE=$(FLOW_BUILD)/final.odb. DIVIDER_PHASE_PLUSARGS may
+# hold +sync_to_common=N to show that the checks fail.
+divider-phase: divider-phase-rtl divider-phase-netlist
+
+divider-phase-rtl: tests/lcal_divider_phase_tb.sv
+	@mkdir -p $(TESTS_BUILD)/divider_phase
+	@echo "divider-phase: RTL $(DIVIDER_PHASE_PLUSARGS)"
+	@$(SIMULATE) lcal_divider_phase_tb $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.v tests/lcal_divider_phase_tb.sv \
+	    $(DIVIDER_PHASE_PLUSARGS) > $(TESTS_BUILD)/divider_phase/rtl.log 2>&1; \
+	    status=$$?; grep '^divider-phase\|DIVIDER-PHASE' $(TESTS_BUILD)/divider_phase/rtl.log; \
+	    test $$status -eq 0 && grep -q '^DIVIDER-PHASE PASS' $(TESTS_BUILD)/divider_phase/rtl.log
+
+divider-phase-netlist: $(TEST_NETLIST)/placed.v $(KIT_MODELS) tests/lcal_divider_phase_tb.sv
+	@mkdir -p $(TESTS_BUILD)/divider_phase
+	@echo "divider-phase: $(TEST_NETLIST)/placed.v from $(TEST_DATABASE) $(DIVIDER_PHASE_PLUSARGS)"
+	@$(SIMULATE_NETLIST) lcal_divider_phase_tb $(SIMULATE_DEFINE)GATE_NETLIST $(KIT_MODELS) $(MACRO_MODELS) \
+	    $(TEST_NETLIST)/placed.v tests/lcal_divider_phase_tb.sv $(DIVIDER_PHASE_PLUSARGS) \
+	    > $(TESTS_BUILD)/divider_phase/netlist.log 2>&1; \
+	    status=$$?; grep '^divider-phase\|DIVIDER-PHASE' $(TESTS_BUILD)/divider_phase/netlist.log; \
+	    test $$status -eq 0 && grep -q '^DIVIDER-PHASE PASS' $(TESTS_BUILD)/divider_phase/netlist.log
