@@ -54,6 +54,7 @@
       "+test=freeze",
       "+test=sync",
       "+test=reset",
+      "+test=reset_reply",
       "+test=ring",
       "+test=saturation",
       "+test=gain0",

@@ -501,6 +501,83 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 - The sequencer then waits in WAIT_SYNC for a sync pulse.
 - In reset, ``llr_out`` is 0 and the slicer port flops hold 0. The mapper stages in between are not reset and hold defined values from the fourth reset cycle on.
 - Registers, tables and counters take their reset values. The banks and the delay line are not reset; FLUSH clears the banks before use.
+- The ring node has a reset synchroniser of its own (section 7.2), so its reset starts and ends later than the core's. The core is the clk_sym, clk_half and clk_qtr logic.
+
+``R0`` and ``R`` are the first clk_sym edges at which the core's synchroniser samples ``rst_n`` low and high (section 5.2).
+``L0`` and ``N0`` are the first clk_ring edges at which the node's synchroniser samples it low and high.
+Because ``rst_n`` is the only reset input, no port can reset one domain alone.
+The clk_sym reset always comes with the clk_half and clk_qtr resets, which assert on the same edge (``R0+2``) and release 15 clk_sym cycles after it (``R+17``).
+With ``rst_n`` low for the required 48 clk_sym cycles, the core and node resets overlap, and the core enters and leaves reset before the node.
+A domain is alone in reset, or alone out of it, only in the spans below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Core
+     - Ring node
+     - At the ports
+   * - ``R0+2`` to ``L0+2``, from 1.4 to 2.0 ns until 20 to 30 ns after ``rst_n`` falls
+     - in reset
+     - running
+     - The node passes frames for other nodes. A reply that leaves the node before ``L0+2`` carries the value that the core sampled before its reset. A request that the node takes in this span is not executed, and the node's reset cancels the reply to a read.
+   * - ``R+2`` to ``R+17``
+     - clk_sym running, clk_half and clk_qtr in reset
+     - in reset
+     - S1 takes ``slc_soft`` from ``R+3``, and ``llr_out`` carries the LLRs of code 0 in the default table (``0x830`` in every symbol) from ``R+3`` to ``R+6``. The sync port flop holds 0, so a pulse captured at ``R+17`` or earlier is ignored. The eq outputs are 0, and ``dec_flip`` and the eq inputs are ignored.
+   * - ``R+18`` to ``N0+2``, from 12.2 to 12.9 ns until 20 to 30 ns after ``rst_n`` rises
+     - running in WAIT_SYNC
+     - in reset
+     - ``ring_o_vld`` is 0 and every ring word is dropped, so the core receives no request.
+   * - ``N0+2`` to ``N0+5`` or later
+     - running
+     - out of reset
+     - The node drops ring words until its view of the core's readiness, two clk_ring edges behind the core, is set and an idle word has passed. A header at ``N0+4`` is dropped, and the first header that the node takes is at ``N0+5`` at the earliest.
+
+A pulse on ``rst_n`` shorter than 48 clk_sym cycles is outside this specification.
+One that no clk_ring edge samples resets the core alone.
+The node then keeps its state, the overrun flag included, a read in flight is answered with 0, and the node drops ring words, also those of frames for other nodes, until it sees the core ready and an idle word.
+
+The ``reset`` and ``reset_reply`` testbench runs check the cases below against the reference model.
+Every run also checks ``llr_out`` and ``ring_o_*`` through its first reset.
+No run drives a reset shorter than 48 clk_sym cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+     - Bench run
+   * - clk_sym reset in the middle of a window, and while ``eq_upd_req`` is high
+     - ``llr_out`` is 0 from ``R0+3``. ``eq_upd_req`` and ``eq_frz_ack`` are 0 from the first clk_qtr edge in reset, and no load follows.
+     - ``reset``
+   * - Slicer words in reset and the first word after it
+     - ``llr_out`` carries the LLRs of code 0 from ``R+3`` to ``R+6``, so no word of the reset reached S1. The word captured at ``R+3`` leaves at ``R+7`` with the LLRs that the model gives.
+     - ``reset``
+   * - eq inputs in reset
+     - ``eq_upd_ack`` high in reset starts no load, and ``eq_frz_req`` high in reset raises no ``eq_frz_ack``.
+     - ``reset``
+   * - Sync pulse at the end of the divided-clock reset
+     - A pulse captured at ``R+17`` is ignored, so no window starts and STATUS bit 14 reads 0. A pulse captured at ``R+18`` starts FLUSH at ``R+22``.
+     - ``reset``
+   * - eq and mask inputs in the first divided cycle
+     - A freeze held across the release is acknowledged at ``R+26``, the first edge after FLUSH entry. An acknowledge captured only at ``R+18`` has no effect. ``dec_flip`` is all ones from the reset until the first frame after the sync pulse is due, and the windows that follow match the model.
+     - ``reset``
+   * - Ring node entering reset in mid-traffic
+     - A frame for the next node with its header at ``L0`` passes while the core alone is in reset. A read whose data word enters at ``L0-2`` gets no reply. ``ring_o_*`` is idle from ``L0+2``, and a frame inside the reset is dropped.
+     - ``reset``, and the idle check in every run
+   * - Ring node leaving reset
+     - A frame with its header at ``N0+1``, in reset, and a write with its header at ``N0+4``, before an idle word, are dropped. The write has no effect, since WINDOW then reads 1.
+     - ``reset``
+   * - First ring access after reset
+     - A read with its header at ``N0+5`` is taken and answered with the reset value of CONTROL.
+     - ``reset``
+   * - Reply in the last two clk_ring cycles before the node's reset
+     - A reply whose data word leaves at ``L0`` or ``L0+1`` carries the value read.
+     - ``reset_reply``
+   * - Reset alone with no sync pulse after it
+     - The sequencer holds WAIT_SYNC with adaptation enabled, and STATUS reads 0.
+     - ``reset``
 
 7.5 Scan
 ~~~~~~~~

@@ -1,6 +1,7 @@
 # Testbench vector generation
 
 import argparse
+import math
 import os
 import sys
 
@@ -27,7 +28,32 @@ SYNC_CYCLE = 760
 INITIAL_EXPECT = 24
 WINDOW_END_MARGIN = 300
 
-KIND_ORDER = ["RST", "SYNC", "FRZ", "ACK", "DEC", "RW", "RR", "TABLE", "LOAD", "OUT", "EXPECT", "END"]
+KIND_ORDER = ["RST", "SYNC", "FRZ", "ACK", "DEC", "RW", "RR", "RX", "TABLE", "LOAD", "OUT", "EXPECT", "END"]
+RING_KINDS = ("RW", "RR", "RX")
+
+# Ring operations of a dropped frame
+RING_WRITE = 0
+RING_READ = 1
+
+# Reset long enough for ring frames on both sides of the node's reset, against the least of 48 cycles
+LONG_RESET = 120
+
+# The first sync pulse after reset is the one on the pins 18 cycles after rst_n rises (captured at R+18)
+SYNC_AFTER_RELEASE = 18
+
+# Least distance of an rst_n change from a clk_ring edge, so that the bench and the node sample one value
+RESET_EDGE_MARGIN_PS = 100
+
+# Least time from rst_n falling to the node's first low sample, so that the core is in reset (R0+2, at
+# most 2,033 ps after the fall) before that clk_ring edge
+CORE_RESET_LEAD_PS = 3000
+
+# Least time from rst_n falling to the node's first low sample, so that the core's first clk_qtr edge
+# in reset (R0+6 at the latest, 4,743 ps after the fall) comes before that clk_ring edge
+REPLY_RESET_LEAD_PS = 6000
+
+# Latest time from a read's data word to the core's sample of the register
+READ_SAMPLE_PS = 14200
 
 
 def control_word(enable, gain, load_request=0):
@@ -194,37 +220,108 @@ def reconfigure(scenario, start, enable, gain, delay):
     return start + model.RING_WRITE_SPACING
 
 
+def reset_after(cycle, lead_ps):
+    """First reset cycle from `cycle` on whose rst_n fall leads the node's first low sample by lead_ps."""
+    while model.ring_edge_ps(model.pin_ring_edge(cycle)) - model.sym_edge_ps(cycle) \
+            - model.PIN_DRIVE_DELAY_PS < lead_ps:
+        cycle += 1
+    return cycle
+
+
+def pinned_read(scenario, header, address):
+    """A read with its header at a given clk_ring edge, applied in the model when the core samples it."""
+    cycle = model.cycle_for_header(header)
+    sample_ps = model.ring_edge_ps(header + 1) + READ_SAMPLE_PS
+    latency = math.ceil(sample_ps / model.SYM_PERIOD_PS) - cycle
+    scenario.ring_read(cycle, address, latency=latency)
+
+
 def build_reset():
     scenario = start_run("reset", 0x2E5E7000, enable=1, gain=1)
+    scenario.idle_flips = True
 
     # Hold back the second request's acknowledge, so a reset meets eq_upd_req high
     scenario.ack_rise_overrides[1] = None
     result = probe(scenario)
     rises = result.request_rises
-    reset_start = rises[1] + 100
-    reset_end = reset_start + RESET_RELEASE
+    reset_start = reset_after(rises[1] + 100, CORE_RESET_LEAD_PS)
+    reset_end = reset_start + LONG_RESET
     scenario.add(reset_start, "RST", 0)
     scenario.add(reset_end, "RST", 1)
 
-    # Configure again once the ring node and the core are out of reset
-    after = model.first_ring_cycle_after_reset(reset_end) + 60
-    last = reconfigure(scenario, after, 1, 1, 16)
-    second_sync = last + model.RING_LATENCY + 40
-    scenario.add(second_sync, "SYNC")
-    result = probe(scenario)
-    samples = [cycle for cycle in result.entries(SAMPLE) if cycle > second_sync]
+    # Acknowledge and freeze while the core is in reset; the freeze stays high past the release
+    scenario.add(reset_start + 10, "ACK", 1)
+    scenario.add(reset_start + 40, "ACK", 0)
+    scenario.add(reset_start + 60, "FRZ", 1)
 
-    # Reset alone in the middle of the second window after the sync, with no sync after it
+    # Across the node's reset entry: a read whose reply the reset cuts, a frame for the next node that
+    # passes while the core alone is in reset, and a passing frame inside the node's reset
+    low = model.pin_ring_edge(reset_start)
+    scenario.ring_dropped(model.cycle_for_header(low - 3), RING_READ, ADDRESS_STATUS)
+    scenario.ring_write(model.cycle_for_header(low), ADDRESS_CONTROL, 0x0017, hop=1)
+    scenario.ring_dropped(model.cycle_for_header(low + 3), RING_WRITE, ADDRESS_CONTROL, 0x0013, hop=2)
+
+    # After the release: a passing frame that starts in reset, and a write whose header follows the
+    # node's ready but no idle word
+    high = model.pin_ring_edge(reset_end)
+    scenario.ring_dropped(model.cycle_for_header(high + 1), RING_READ, ADDRESS_CONTROL, hop=1)
+    scenario.ring_dropped(model.cycle_for_header(high + 4), RING_WRITE, ADDRESS_WINDOW, 0x002A)
+
+    # The first sync pulse that the block takes; the held freeze keeps the sequencer in FLUSH
+    first_sync = reset_end + SYNC_AFTER_RELEASE
+    scenario.add(first_sync, "SYNC")
+    scenario.add(first_sync + 400, "FRZ", 0)
+
+    # An acknowledge without a request, captured only at R+18, the first clk_qtr edge out of reset
+    scenario.add(reset_end + SYNC_AFTER_RELEASE - 3, "ACK", 1)
+    scenario.add(reset_end + SYNC_AFTER_RELEASE + 2, "ACK", 0)
+
+    # Configure again; WINDOW still reads its reset value
+    last = reconfigure(scenario, model.cycle_for_header(high + 8), 1, 1, 16)
+    scenario.ring_read(last + model.RING_WRITE_SPACING, ADDRESS_WINDOW)
+    result = probe(scenario)
+    samples = [cycle for cycle in result.entries(SAMPLE) if cycle > first_sync]
+
+    # Reset alone in the middle of the second window after the sync, with a passing frame inside it
     lone_start = samples[1] + 200
     lone_end = lone_start + RESET_RELEASE
     scenario.add(lone_start, "RST", 0)
     scenario.add(lone_end, "RST", 1)
-    ready = model.first_ring_cycle_after_reset(lone_end) + 60
+    low = model.pin_ring_edge(lone_start)
+    scenario.ring_dropped(model.cycle_for_header(low + 2), RING_READ, ADDRESS_STATUS, hop=3)
+
+    # A sync pulse captured at R+17, the last edge that ignores it, so WAIT_SYNC holds
+    scenario.add(lone_end + SYNC_AFTER_RELEASE - 1, "SYNC")
+
+    # The first header that the node takes after its reset, at N0+5
+    first = model.cycle_for_header(model.pin_ring_edge(lone_end) + 5)
+    scenario.ring_read(first, ADDRESS_CONTROL)
+    ready = first + model.RING_READ_SPACING
     scenario.ring_write(ready, ADDRESS_CONTROL, control_word(1, 1))
     scenario.ring_read(ready + model.RING_WRITE_SPACING, ADDRESS_STATUS)
     finish(scenario, lone_end + 2000)
-    scenario.notes.append("reset while eq_upd_req is high; first window after reset; reset alone with no "
-                          "sync after it (WAIT_SYNC holds with adaptation enabled)")
+    scenario.notes.append("reset while eq_upd_req is high, with acknowledge and freeze in reset; ring frames "
+                          "across the node's reset entry and release; first sync taken at R+18 under a freeze; "
+                          "reset alone mid-window with a sync at R+17 (ignored) and the first ring header at N0+5")
+    return scenario
+
+
+def build_reset_reply():
+    scenario = start_run("reset_reply", 0x2E5E7E91, enable=0, gain=1, window=5, sync=None)
+
+    # Reads whose reply leaves in the last two clk_ring cycles before the node's reset, after the core's
+    # reset: the data word at L0, then at L0+1
+    start = CONFIGURE_START + 2 * model.RING_WRITE_SPACING + 2 * model.RING_LATENCY + 100
+    for late in (0, 1):
+        reset_start = reset_after(start, REPLY_RESET_LEAD_PS)
+        low = model.pin_ring_edge(reset_start)
+        pinned_read(scenario, low + late - 7, ADDRESS_WINDOW)
+        scenario.add(reset_start, "RST", 0)
+        scenario.add(reset_start + RESET_RELEASE, "RST", 1)
+        start = reset_start + 1500
+    finish(scenario, start)
+    scenario.notes.append("reads of WINDOW whose reply data word leaves the node at L0 and at L0+1, after the "
+                          "core has entered reset and before the node does; the word must hold the value read")
     return scenario
 
 
@@ -473,7 +570,7 @@ def build_seeds():
 
 
 BUILDERS = [build_workload, build_forwarding, build_delay, build_freeze, build_sync,
-            build_reset, build_ring, build_saturation, build_gain0, build_quiet, build_seeds]
+            build_reset, build_reset_reply, build_ring, build_saturation, build_gain0, build_quiet, build_seeds]
 
 
 # Checks of a scenario against the bench's rules
@@ -510,19 +607,26 @@ def check_alignment(scenario, result):
                                     % (scenario.name, cycle, write_edge))
 
 
-def check_ring_spacing(scenario):
-    """Listed ring accesses never wait for one another, except those marked queued."""
-    accesses = sorted(((cycle, kind, options) for cycle, kind, _, options in scenario.events
-                       if kind in ("RW", "RR")), key=lambda access: access[0])
-    resets = []
-    release = None
+def reset_pairs(scenario):
+    """(assertion cycle, release cycle) of every reset."""
+    pairs = []
+    start = None
     for cycle, kind, arguments, _ in sorted(scenario.events, key=lambda event: event[0]):
         if kind == "RST" and arguments[0] == 0:
             start = cycle
-        if kind == "RST" and arguments[0] == 1:
-            resets.append((start, cycle))
+        if kind == "RST" and arguments[0] == 1 and start is not None:
+            pairs.append((start, cycle))
+            start = None
+    return pairs
+
+
+def check_ring_spacing(scenario):
+    """Listed ring accesses never wait for one another, except those marked queued."""
+    accesses = sorted(((cycle, kind, arguments[0], options) for cycle, kind, arguments, options in scenario.events
+                       if kind in ("RW", "RR")), key=lambda access: access[0])
+    resets = reset_pairs(scenario)
     busy_until = 0
-    for cycle, kind, options in accesses:
+    for cycle, kind, hop, options in accesses:
         if cycle < busy_until and not options.get("queued"):
             raise ScenarioError("%s: ring access at %d listed before the ring is free at %d"
                                 % (scenario.name, cycle, busy_until))
@@ -533,11 +637,117 @@ def check_ring_spacing(scenario):
         else:
             gap = model.RING_WRITE_SPACING
         busy_until = max(busy_until, cycle) + gap
+
+        # A write for another node has no effect here, and a pinned access gives its own timing, so
+        # either may come next to a reset
+        if (kind == "RW" and hop > 0) or "latency" in options:
+            continue
         for start, end in resets:
-            if start - 2 * model.RING_LATENCY <= cycle and \
-                    cycle < model.first_ring_cycle_after_reset(end) + 30:
+            if start - 2 * model.RING_LATENCY <= cycle <= end:
                 raise ScenarioError("%s: ring access at %d meets the reset at %d"
                                     % (scenario.name, cycle, start))
+
+
+def ring_frames(scenario):
+    """Ring frames in the order of the vector file, with the clk_ring edge that samples each header.
+
+    The bench starts a frame at the first clk_ring edge after its listed cycle once the previous frame's
+    two words and one idle word have gone.
+    """
+    accesses = [(cycle, kind, arguments) for cycle, kind, arguments, _ in scenario.events if kind in RING_KINDS]
+    accesses.sort(key=lambda access: (access[0], KIND_ORDER.index(access[1])))
+    frames = []
+    free = 0
+    for cycle, kind, arguments in accesses:
+        start = max(free, model.ring_edge_after(model.sym_edge_ps(cycle)))
+        frames.append((cycle, kind, arguments, start + 1))
+        free = start + 3
+    return frames
+
+
+def node_headers(scenario, frames, edges):
+    """clk_ring edges at which the ring node takes a header.
+
+    The node is in reset from the second edge after it samples rst_n low, its ready view trails the core's
+    readiness by two edges, and after reset or loss of ready it takes a header only after an idle word.
+    The core is ready from its first divided edge out of reset until rst_n falls.
+    """
+    valid = [False] * edges
+    for _, _, _, header in frames:
+        valid[header] = True
+        valid[header + 1] = True
+    changes = [(model.sym_edge_ps(cycle) + model.PIN_DRIVE_DELAY_PS, arguments[0])
+               for cycle, kind, arguments, _ in scenario.events if kind == "RST"]
+    changes.sort()
+    not_ready = [(model.sym_edge_ps(start) + model.PIN_DRIVE_DELAY_PS,
+                  model.sym_edge_ps(end + model.CORE_READY_EDGES)) for start, end in reset_pairs(scenario)]
+
+    # Sample rst_n at every clk_ring edge
+    low = []
+    for edge in range(edges):
+        time_ps = model.ring_edge_ps(edge)
+        level = 0
+        for change_ps, value in changes:
+            if abs(change_ps - time_ps) < RESET_EDGE_MARGIN_PS:
+                raise ScenarioError("%s: rst_n changes %d ps from clk_ring edge %d"
+                                    % (scenario.name, change_ps - time_ps, edge))
+            if change_ps < time_ps:
+                level = value
+        low.append(level == 0)
+
+    # Step the node's frame tracking
+    taken = set()
+    framed = in_second = ready_first = ready = False
+    for edge in range(edges):
+        time_ps = model.ring_edge_ps(edge)
+        in_reset = edge < model.RING_RESET_STAGES or low[edge - model.RING_RESET_STAGES]
+        header = valid[edge] and not in_second and framed and not in_reset
+        if header:
+            taken.add(edge)
+        core_ready = not any(start <= time_ps < end for start, end in not_ready)
+        if in_reset:
+            framed = in_second = ready_first = ready = False
+            continue
+        if not ready:
+            framed = False
+        elif not valid[edge]:
+            framed = True
+        in_second = header
+        ready = ready_first
+        ready_first = core_ready
+    return taken
+
+
+def check_ring_frames(scenario):
+    """Every listed access reaches the node; every dropped frame is dropped or cut by the node's reset."""
+    frames = ring_frames(scenario)
+    if not frames:
+        return
+    taken = node_headers(scenario, frames, frames[-1][3] + 4)
+    resets = reset_pairs(scenario)
+    node_resets = [model.pin_ring_edge(start) for start, _ in resets]
+    reset_edges = set()
+    for start, end in resets:
+        reset_edges.update(range(model.pin_ring_edge(start) + model.RING_RESET_STAGES,
+                                 model.pin_ring_edge(end) + model.RING_RESET_STAGES))
+    for cycle, kind, arguments, header in frames:
+        if kind != "RX" and (header not in taken or header + 1 in reset_edges):
+            raise ScenarioError("%s: ring access at %d has its header at clk_ring edge %d, where the node drops it"
+                                % (scenario.name, cycle, header))
+        if kind != "RX" or header not in taken:
+            continue
+
+        # A taken request whose data word meets the node's reset entry gets no reply, since a reply
+        # leaves four or more edges after the data word
+        hop = arguments[1]
+        cut = hop == 0 and any(low - 2 <= header + 1 <= low + 1 for low in node_resets)
+        if not cut:
+            raise ScenarioError("%s: dropped frame at %d is taken at clk_ring edge %d"
+                                % (scenario.name, cycle, header))
+    for start, end in resets:
+        high = model.pin_ring_edge(end)
+        if model.sym_edge_ps(end + model.CORE_READY_EDGES) >= model.ring_edge_ps(high + model.RING_RESET_STAGES):
+            raise ScenarioError("%s: core not ready when the node leaves the reset at %d" % (scenario.name, end))
 
 
 # File rendering
@@ -554,6 +764,8 @@ def format_event(cycle, kind, arguments, options=None, reply=None):
     if kind == "RR":
         operation, data = reply
         return "%d RR %d %03x %d %04x" % (cycle, arguments[0], arguments[1], operation, data)
+    if kind == "RX":
+        return "%d RX %d %d %03x %04x" % (cycle, arguments[0], arguments[1], arguments[2], arguments[3])
     if kind == "TABLE":
         return "%d TABLE %d %s" % (cycle, arguments[0], arguments[1])
     if kind == "LOAD":
@@ -576,7 +788,7 @@ def output_windows(scenario):
             events.append((cycle, "OUT", ("0",)))
             events.append((cycle + stages + 1, "OUT", ("Z",)))
         else:
-            events.append((cycle + stages + 1, "OUT", ("0",)))
+            events.append((cycle + stages + 1, "OUT", ("F",)))
             events.append((cycle + stages + model.LLR_LATENCY, "OUT", ("1",)))
     return events
 
@@ -623,6 +835,8 @@ def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
               "CHECK_FROM %d" % check_from]
     if scenario.measure is not None:
         header.append("MEASURE %d %d" % scenario.measure)
+    if scenario.idle_flips:
+        header.append("IDLE_FLIPS 1")
     text = "\n".join(header + [line for _, _, line in lines]) + "\n"
     return text, result
 
@@ -630,6 +844,7 @@ def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
 def generate(scenario):
     """Render a run and prove it does not depend on the ring latency."""
     check_ring_spacing(scenario)
+    check_ring_frames(scenario)
     text, result = render(scenario)
     check_alignment(scenario, result)
     for latency in RING_LATENCY_SWEEP:

@@ -254,6 +254,7 @@ class Scenario:
         self.ack_rise_overrides = {}
         self.freeze_rules = []
         self.measure = None
+        self.idle_flips = False
         self.notes = []
 
     def add(self, cycle, kind, *arguments, **options):
@@ -265,27 +266,44 @@ class Scenario:
     def ring_read(self, cycle, address, hop=0, **options):
         self.add(cycle, "RR", hop, address, **options)
 
+    def ring_dropped(self, cycle, operation, address, data=0, hop=0):
+        """A frame that the node must drop, since it meets a reset: no effect, no reply, idle output."""
+        self.add(cycle, "RX", operation, hop, address, data)
+
 
 # Ring clock edges
+# The testbench puts clk_sym edge n at floor(n * 677.5) ps, drives a pin 100 ps after the edge, and
+# starts a listed ring access at the first clk_ring edge after clk_sym edge n.
 
-def ring_edge_after_ps(time_ps):
-    count = math.floor((time_ps - RING_FIRST_EDGE_PS) / RING_PERIOD_PS) + 1
-    return RING_FIRST_EDGE_PS + max(0, count) * RING_PERIOD_PS
+PIN_DRIVE_DELAY_PS = 100
+CORE_READY_EDGES = RESET_SYNC_STAGES + SLOW_RESET_RELEASE_EDGES + 1   # rst_n high in cycle n to the first divided edge
 
 
-def first_ring_cycle_after_reset(release_cycle):
-    """Listed cycle of a ring access whose header reaches the node in its second cycle out of reset.
+def sym_edge_ps(cycle):
+    return math.floor(cycle * SYM_PERIOD_PS)
 
-    The node drops words until it has seen an idle word after its reset, so the header follows one idle word.
-    """
-    release_ps = release_cycle * SYM_PERIOD_PS + 100.0
-    first_edge = ring_edge_after_ps(release_ps)
 
-    # Start the frame one edge after the node leaves reset
-    start_edge = first_edge + RING_RESET_STAGES * RING_PERIOD_PS
+def ring_edge_ps(index):
+    return RING_FIRST_EDGE_PS + index * RING_PERIOD_PS
 
-    # An access listed at cycle n starts at the first ring edge after clk_sym edge n.
-    return int(math.floor((start_edge - RING_PERIOD_PS) / SYM_PERIOD_PS)) + 1
+
+def ring_edge_after(time_ps):
+    """Index of the first clk_ring edge later than time_ps."""
+    return max(0, math.floor((time_ps - RING_FIRST_EDGE_PS) / RING_PERIOD_PS) + 1)
+
+
+def pin_ring_edge(cycle):
+    """First clk_ring edge that samples a pin driven in clk_sym cycle n."""
+    return ring_edge_after(sym_edge_ps(cycle) + PIN_DRIVE_DELAY_PS)
+
+
+def cycle_for_header(edge):
+    """Earliest listed cycle whose access, on a free ring, has its header sampled at clk_ring edge `edge`."""
+    start_ps = ring_edge_ps(edge - 2)
+    cycle = math.floor(start_ps / SYM_PERIOD_PS)
+    while sym_edge_ps(cycle) < start_ps:
+        cycle += 1
+    return cycle
 
 
 # Block
@@ -388,7 +406,9 @@ class Block:
         busy_until = 0
         for cycle, kind, arguments, options in accesses:
             start = max(cycle, busy_until)
-            effective = start + self.ring_latency
+
+            # An access placed by clk_ring edge next to a reset gives its own latency
+            effective = start + options.get("latency", self.ring_latency)
             record = {"cycle": cycle, "kind": kind, "hop": arguments[0], "address": arguments[1],
                       "data": arguments[2] if kind == "RW" else 0, "effective": effective,
                       "options": options}

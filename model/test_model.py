@@ -311,6 +311,31 @@ class GeneratorCheckTest(unittest.TestCase):
         with self.assertRaisesRegex(model.ScenarioError, "DEC"):
             gen_vectors.generate(scenario)
 
+    def test_ring_header_before_ready_is_caught(self):
+        print("generator: a ring access whose header reaches the node at N0+4 is rejected, one at N0+5 is not")
+        import gen_vectors
+        for offset, dropped in ((4, True), (5, False)):
+            scenario = gen_vectors.start_run("early", 0x600D5EED, enable=0, gain=1, cycles=3000, sync=None)
+            scenario.add(1000, "RST", 0)
+            scenario.add(1048, "RST", 1)
+            header = model.pin_ring_edge(1048) + offset
+            scenario.ring_read(model.cycle_for_header(header), model.ADDRESS_CONTROL)
+            frames = gen_vectors.ring_frames(scenario)
+            self.assertEqual(frames[-1][3], header)
+            if dropped:
+                with self.assertRaisesRegex(model.ScenarioError, "drops it"):
+                    gen_vectors.check_ring_frames(scenario)
+            else:
+                gen_vectors.check_ring_frames(scenario)
+
+    def test_dropped_frame_taken_is_caught(self):
+        print("generator: a frame listed as dropped where the node takes it is rejected")
+        import gen_vectors
+        scenario = gen_vectors.start_run("taken", 0x600D5EED, enable=0, gain=1, cycles=3000, sync=None)
+        scenario.ring_dropped(800, gen_vectors.RING_WRITE, model.ADDRESS_CONTROL, 0x0013, hop=2)
+        with self.assertRaisesRegex(model.ScenarioError, "is taken"):
+            gen_vectors.check_ring_frames(scenario)
+
     def test_forwarding_run_sees_lost_forward(self):
         print("generator: the forwarding run's file changes when forwarding is lost")
         import gen_vectors

@@ -18,16 +18,19 @@ module lcal_tb;
     localparam int KIND_LOAD = 11;
     localparam int KIND_MEASURE = 12;
     localparam int KIND_END = 13;
+    localparam int KIND_RX = 14;
 
     // LLR check modes
     localparam int LLR_OFF = 0;
     localparam int LLR_ON = 1;
     localparam int LLR_ZERO = 2;
+    localparam int LLR_FLUSH = 3;
 
     // expected ring output kinds
     localparam int RING_NONE = 0;
     localparam int RING_IDLE = 1;
     localparam int RING_WORD = 2;
+    localparam int RING_DROP = 3;
 
     // error classes
     localparam int CLASS_LLR = 0;
@@ -55,6 +58,9 @@ module lcal_tb;
     localparam int MAX_LATENCY = 8;
     localparam int NOMINAL_LATENCY = 5;
 
+    // The first sync pulse after reset is the one on the pins 18 cycles after rst_n rises (captured at R+18).
+    localparam int SYNC_AFTER_RELEASE = 18;
+
     typedef struct packed {
         int           cycle;
         int           kind;
@@ -73,6 +79,7 @@ module lcal_tb;
         int data;
         int reply_op;
         int reply_data;
+        int dropped;
     } ring_access_t;
 
     typedef struct packed {
@@ -139,6 +146,7 @@ module lcal_tb;
     int           measure_to;
     bit           have_seed;
     bit           have_cycles;
+    bit           idle_flips;
 
     // scenario
     event_t       events[$];
@@ -186,9 +194,10 @@ module lcal_tb;
     int           ring_expect_word [int];
     bit           ring_in_reply;
     ring_reply_t  ring_current_reply;
-    int           rst_high_edges;
-    bit           ring_live [int];
+    bit           ring_rst_low [int];
     int           replies_seen;
+    int           drop_words_seen;
+    int           reset_words_seen;
     int           ring_sent;
 
     // report one error of a class
@@ -437,6 +446,19 @@ module lcal_tb;
             value = parse_hex(tokens[5], good);
             access.reply_data = int'(value[15:0]);
             ring_accesses.push_back(access);
+        end else if (kind == "RX" && tokens.size() == 6) begin
+            item.kind = KIND_RX;
+            access = '0;
+            access.cycle = cycle_number;
+            access.op = tokens[2].atoi();
+            access.hop = tokens[3].atoi();
+            value = parse_hex(tokens[4], good);
+            access.addr = int'(value[9:0]);
+            value = parse_hex(tokens[5], good);
+            access.data = int'(value[15:0]);
+            access.dropped = 1;
+            good = good && (access.op == 0 || access.op == 1);
+            ring_accesses.push_back(access);
         end else if (kind == "TABLE" && tokens.size() == 4) begin
             item.kind = KIND_TABLE;
             item.arg0 = tokens[2].atoi();
@@ -450,6 +472,8 @@ module lcal_tb;
                 item.arg0 = LLR_OFF;
             end else if (tokens[3] == "Z") begin
                 item.arg0 = LLR_ZERO;
+            end else if (tokens[3] == "F") begin
+                item.arg0 = LLR_FLUSH;
             end else begin
                 good = 0;
             end
@@ -499,6 +523,8 @@ module lcal_tb;
         end else if (kind == "MEASURE" && tokens.size() == 3) begin
             measure_from = tokens[1].atoi();
             measure_to = tokens[2].atoi();
+        end else if (kind == "IDLE_FLIPS" && tokens.size() == 2) begin
+            idle_flips = tokens[1] == "1";
         end else if (kind == "END") begin
             return;
         end else begin
@@ -543,6 +569,7 @@ module lcal_tb;
     function automatic void plan_edges();
         int origin;
         int level;
+        int accept_from;
         int limit;
         known_edge = new[total_cycles + 8];
         edge_number = new[total_cycles + 8];
@@ -551,6 +578,7 @@ module lcal_tb;
         end
         origin = -1;
         level = 0;
+        accept_from = 0;
         limit = total_cycles + 7;
         foreach (events[index]) begin
             if (events[index].kind == KIND_RST) begin
@@ -558,8 +586,11 @@ module lcal_tb;
                     mark_grid(origin, events[index].cycle);
                     origin = -1;
                 end
+                if (events[index].arg0 == 1 && level == 0) begin
+                    accept_from = events[index].cycle + SYNC_AFTER_RELEASE;
+                end
                 level = events[index].arg0;
-            end else if (events[index].kind == KIND_SYNC && level == 1) begin
+            end else if (events[index].kind == KIND_SYNC && level == 1 && events[index].cycle >= accept_from) begin
                 if (origin >= 0) begin
                     mark_grid(origin, events[index].cycle + 1);
                 end
@@ -644,7 +675,7 @@ module lcal_tb;
             target = cycle + 2;
         end
         if (target < 0 || !pending_frames.exists(target)) begin
-            return '0;
+            return idle_flips ? '1 : '0;
         end
         return pending_frames[target];
     endfunction
@@ -674,6 +705,15 @@ module lcal_tb;
             end
         end else if (cycle >= check_from && llr_mode == LLR_ZERO && llr_out !== '0) begin
             report_error(CLASS_LLR, $sformatf("cycle %0d: llr_out expected 0, seen %0h", cycle, llr_out));
+        end else if (cycle >= check_from && llr_mode == LLR_FLUSH) begin
+            expected = expected_llr('0);
+            for (int symbol = 0; symbol < 72; symbol = symbol + 1) begin
+                symbols_checked = symbols_checked + 1;
+                if (llr_out[12 * symbol +: 12] !== expected[12 * symbol +: 12]) begin
+                    report_error(CLASS_LLR, $sformatf("cycle %0d symbol %0d: expected the LLRs of code 0 held in S1 through reset (0x%03h), seen 0x%03h",
+                        cycle, symbol, expected[12 * symbol +: 12], llr_out[12 * symbol +: 12]));
+                end
+            end
         end
 
         // measure throughput and latency
@@ -779,6 +819,26 @@ module lcal_tb;
         end
         seen = int'(ring_o_dat);
 
+        // wait until the node's reset synchroniser has sampled rst_n twice
+        if (ring_cycle < 2) begin
+            return;
+        end
+
+        // hold the output idle while the node is in reset, from two clk_ring edges after rst_n is sampled low
+        if (ring_rst_low.exists(ring_cycle - 2)) begin
+            reset_words_seen = reset_words_seen + 1;
+            if (ring_o_vld !== 1'b0 || ring_o_dat !== 16'd0) begin
+                report_error(CLASS_RING, $sformatf("ring cycle %0d (cycle %0d): node in reset, expected idle, seen vld %b 0x%04h",
+                    ring_cycle, cycle, ring_o_vld, ring_o_dat));
+            end
+            if (ring_in_reply) begin
+                ring_in_reply = 0;
+                report_error(CLASS_RING, $sformatf("ring cycle %0d (cycle %0d): reply to 0x%03h cut by the node's reset",
+                    ring_cycle, cycle, ring_current_reply.addr));
+            end
+            return;
+        end
+
         // take the data word of a reply
         if (ring_in_reply) begin
             ring_in_reply = 0;
@@ -789,7 +849,14 @@ module lcal_tb;
             end
             return;
         end
-        if (!ring_live.exists(ring_cycle) || !ring_live.exists(ring_cycle - 1)) begin
+
+        // leave idle words for a frame that the node must drop, in or out of reset
+        if (kind == RING_DROP) begin
+            drop_words_seen = drop_words_seen + 1;
+            if (ring_o_vld !== 1'b0 || ring_o_dat !== 16'd0) begin
+                report_error(CLASS_RING, $sformatf("ring cycle %0d (cycle %0d): word of a frame that meets a reset must be dropped, seen vld %b 0x%04h",
+                    ring_cycle, cycle, ring_o_vld, ring_o_dat));
+            end
             return;
         end
 
@@ -837,13 +904,8 @@ module lcal_tb;
             ring_cycle = ring_cycle + 1;
 
             // track the node's reset from rst_n at clk_ring edges
-            if (rst_n === 1'b1) begin
-                rst_high_edges = rst_high_edges + 1;
-            end else begin
-                rst_high_edges = 0;
-            end
-            if (rst_high_edges >= 3) begin
-                ring_live[ring_cycle] = 1;
+            if (rst_n !== 1'b1) begin
+                ring_rst_low[ring_cycle] = 1;
             end
 
             // start the next access once its cycle has passed
@@ -856,7 +918,7 @@ module lcal_tb;
                 next_access = next_access + 1;
                 words_left = 2;
                 ring_sent = ring_sent + 1;
-                if (access.op == 1 && access.hop == 0) begin
+                if (access.op == 1 && access.hop == 0 && !access.dropped) begin
                     replies_pending.push_back('{op: access.reply_op, addr: access.addr, data: access.reply_data,
                         deadline: access.cycle + REPLY_CYCLES});
                 end
@@ -867,7 +929,9 @@ module lcal_tb;
                 header = (access.op << 14) | (access.hop << 10) | access.addr;
                 ring_i_vld = 1'b1;
                 ring_i_dat = 16'(header);
-                if (access.hop == 0) begin
+                if (access.dropped) begin
+                    expect_ring_word(RING_DROP, 0);
+                end else if (access.hop == 0) begin
                     expect_ring_word(RING_IDLE, 0);
                 end else begin
                     expect_ring_word(RING_WORD, header - (1 << 10));
@@ -876,7 +940,9 @@ module lcal_tb;
             end else if (words_left == 1) begin
                 ring_i_vld = 1'b1;
                 ring_i_dat = 16'(access.data);
-                if (access.hop == 0) begin
+                if (access.dropped) begin
+                    expect_ring_word(RING_DROP, 0);
+                end else if (access.hop == 0) begin
                     expect_ring_word(RING_IDLE, 0);
                 end else begin
                     expect_ring_word(RING_WORD, access.data);
@@ -887,15 +953,12 @@ module lcal_tb;
                 expect_ring_word(RING_IDLE, 0);
                 gap = 0;
             end
-            if (!ring_live.exists(ring_cycle)) begin
-                ring_expect_kind[ring_cycle + 1] = RING_NONE;
-            end
 
             // sample the output word shortly before the next edge
             #(RING_SAMPLE_DELAY_PS - RING_DRIVE_DELAY_PS);
             check_ring_word();
             if (ring_cycle >= 2) begin
-                ring_live.delete(ring_cycle - 2);
+                ring_rst_low.delete(ring_cycle - 2);
             end
         end
     endtask
@@ -977,6 +1040,7 @@ module lcal_tb;
         seed = 0;
         have_seed = 0;
         have_cycles = 0;
+        idle_flips = 0;
         run_cycles = 0;
         noise_gain = 0;
         check_from = 0;
@@ -1003,8 +1067,9 @@ module lcal_tb;
         ring_cycle = -1;
         ring_in_reply = 0;
         ring_current_reply = '0;
-        rst_high_edges = 0;
         replies_seen = 0;
+        drop_words_seen = 0;
+        reset_words_seen = 0;
         ring_sent = 0;
         cycle = 0;
     endfunction
@@ -1073,8 +1138,8 @@ module lcal_tb;
         // report
         report_figures();
         $display("FIGURE cycles %0d", run_cycles);
-        $display("checked %0d symbols, %0d loads, %0d ring replies; errors: llr %0d, eq %0d, handshake %0d, ring %0d, file %0d",
-            symbols_checked, loads_seen, replies_seen, class_errors[CLASS_LLR], class_errors[CLASS_EQ],
+        $display("checked %0d symbols, %0d loads, %0d ring replies, %0d dropped ring words, %0d ring words in node reset; errors: llr %0d, eq %0d, handshake %0d, ring %0d, file %0d",
+            symbols_checked, loads_seen, replies_seen, drop_words_seen, reset_words_seen, class_errors[CLASS_LLR], class_errors[CLASS_EQ],
             class_errors[CLASS_HANDSHAKE], class_errors[CLASS_RING], class_errors[CLASS_FILE]);
         if (error_count == 0) begin
             $display("BENCH PASS");
