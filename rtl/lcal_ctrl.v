@@ -483,10 +483,12 @@ module lcal_ctrl (
         end
     end
 
+    // Hold the reply word through reset
+    // The ring node may still be sending a reply for two clk_ring cycles
+    // after the core has entered reset, so the word has no reset; the node
+    // reads it only after a reply toggle.
     always @(posedge clk_qtr) begin
-        if (rst_qtr) begin
-            ring_rsp_data <= 16'd0;
-        end else if (read_valid) begin
+        if (read_valid) begin
             ring_rsp_data <= read_value;
         end
     end
