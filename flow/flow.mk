@@ -145,12 +145,21 @@ $(REPORTS)/check_routed_slack.txt: $(ROUTED_TIMING) checks/slack_positive.tcl
 
 # Slack between the clock pairs for the documents
 # PAIRS_SPEF_DIR may name sign-off's parasitics folder, which holds one SPEF
-# a corner; without it the flow extracts its own.
+# a corner; without it the flow extracts its own. Each corner is timed in a
+# session of its own.
 PAIRS_SPEF_DIR ?=
+PAIRS_CORNERS = slow typical fast
+PAIRS_SPEF_slow = SS.spef
+PAIRS_SPEF_typical = TT.spef
+PAIRS_SPEF_fast = FF.spef
+PAIRS_REPORTS = $(foreach corner,$(PAIRS_CORNERS),$(REPORTS)/clock_pairs_$(corner).tsv)
 $(REPORTS)/clock_pairs_%.tsv: $(FLOW_BUILD)/final.gds flow/report_clock_pairs.tcl $(SETTINGS) $(FUNC_SDC)
-	$(call run_stage,clock_pairs_$*,FLOW_CORNER=$* PAIRS_DB=$(FLOW_BUILD)/final.odb $(if $(PAIRS_SPEF_DIR),PAIRS_SPEF=$(PAIRS_SPEF_DIR)/$(if $(filter slow,$*),SS,FF).spef) $(LAYOUT) flow/report_clock_pairs.tcl)
-slack_table: $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv flow/write_slack_table.tcl
-	tclsh flow/write_slack_table.tcl $(REPORTS)/clock_pairs_slow.tsv $(REPORTS)/clock_pairs_fast.tsv doc/slack_table.rst
+	$(call run_stage,clock_pairs_$*,FLOW_CORNER=$* PAIRS_DB=$(FLOW_BUILD)/final.odb $(if $(PAIRS_SPEF_DIR),PAIRS_SPEF=$(PAIRS_SPEF_DIR)/$(PAIRS_SPEF_$*)) $(LAYOUT) flow/report_clock_pairs.tcl)
+
+# Slack table and exception table
+# The exceptions are read from both modes' constraints.
+slack_table: $(PAIRS_REPORTS) flow/write_slack_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	tclsh flow/write_slack_table.tcl $(PAIRS_REPORTS) $(FUNC_SDC) $(SHIFT_SDC) doc/slack_table.rst
 
 # Hand-off views of the final layout
 # Every timing view comes from a session that loads one corner alone, and
