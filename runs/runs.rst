@@ -17,6 +17,7 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - Overflow
      - DRC
      - Cells
+     - Area (um2)
      - Record
    * - S1
      - ``8405eed``
@@ -27,10 +28,12 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - 82,524 to 109,331
+     - 14,354 to 27,287 (cells and macros at synthesis)
      - ``s1_sizing.rst``
    * - B1
      - ``28bb01d``
      - testbench on the RTL
+     -
      -
      -
      -
@@ -47,10 +50,12 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      -
+     -
      - ``m1_divided_clock_race.rst``
    * - M2
      - ``bba74a4``
      - sign-off coverage and mutants
+     -
      -
      -
      -
@@ -67,6 +72,7 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - 113,468 placed
+     - die 41,193; cells and macros 23,962 at synthesis
      - ``p1_trial_placement.rst``
    * - R1
      - ``1dcec90``
@@ -77,6 +83,7 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 0
      - 3,482
      - 122,743 placed
+     - die 41,280; cells 17,359
      - ``r1_first_route.rst``
    * - R2
      - ``7a6748e``
@@ -87,6 +94,7 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 0
      - 0
      -
+     - die 41,390; cells 17,403
      - ``r2_closure.rst``
    * - W2
      - ``7a6748e``
@@ -97,4 +105,5 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 0
      - 0
      - 124,411 placed
+     - die 41,390; cells 17,403
      - ``w2_signoff_pass.rst``
