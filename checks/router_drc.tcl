@@ -4,20 +4,30 @@
 
 # Count the router's violations
 # The detailed router writes one "violation type" line for each marker it
-# leaves; an empty report means none, a missing one fails.
-lassign $argv report
-if {$report eq "" || ![file exists $report]} {
-    puts "FAIL router report '$report' not found"
+# leaves; an empty report means none, a missing one fails. Every stage
+# that runs the detailed router names its report here.
+set failed 0
+if {[llength $argv] == 0} {
+    puts "FAIL no router report named"
     exit 1
 }
-set markers 0
-foreach line [split [read [open $report]] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
+foreach report $argv {
+    if {![file exists $report]} {
+        puts "FAIL router report '$report' not found"
+        set failed 1
+        continue
+    }
+    set markers 0
+    foreach line [split [read [open $report]] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    if {$markers > 0} {
+        puts "FAIL $report: $markers router violations"
+        set failed 1
+    } else {
+        puts "pass $report: no router violations"
     }
 }
-if {$markers > 0} {
-    puts "FAIL $report: $markers router violations"
-    exit 1
-}
-puts "pass $report: no router violations"
+exit $failed

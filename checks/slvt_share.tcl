@@ -10,11 +10,11 @@ read_db $::env(CHECK_DB)
 set limit 35.0
 
 # Count cells by threshold
-# Taps and macros are no logic cells and are left out.
+# Taps, fill and macros are no logic cells and are left out.
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
         continue
     }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {

@@ -199,8 +199,9 @@ puts "clock_tree: [llength $detached] macro clock pins detached"
 # A BUFx24 root, BUFx16f in the trunk and clusters of up to 32 sinks over
 # 45 um took clk_sym's insertion at SS from 437 to 365 ps at this stage,
 # with the root at the pin; clusters of 24 over 30 um had 11 levels.
-set tree_root_buffer BUFx24_ASAP7_75t_L
-set tree_buffers [list BUFx16f_ASAP7_75t_L {*}$clock_buffers]
+# The trunk is SLVT like the rest of the tree.
+set tree_root_buffer BUFx24_ASAP7_75t_SL
+set tree_buffers [list BUFx16f_ASAP7_75t_SL {*}$clock_buffers]
 set tree_cluster_size 32
 set tree_cluster_diameter 45
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
@@ -322,7 +323,7 @@ foreach entry $detached {
 }
 # Drive the two 25 fF clock pins of each macro from a BUFx12f; a BUFx8 put
 # the macros up to 85 ps behind their clock gate's net.
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set hung 0
 dict for {macro_name entries} $macro_pins {
     set root_name [lindex $entries 0 1]

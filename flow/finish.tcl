@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 read_views
-read_db $build_dir/repair_hold.odb
+read_db $build_dir/trim_port_hold.odb
 
 # Drop the M5 obstructions at the macro pin edges
 # They served the routers only.

@@ -21,7 +21,7 @@ place: $(FLOW_BUILD)/place_detail.odb
 timing: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
 picture: $(REPORTS)/placement.png
 cts: $(FLOW_BUILD)/repair_shift.odb
-route: $(FLOW_BUILD)/repair_hold.odb
+route: $(FLOW_BUILD)/trim_port_hold.odb
 final: $(FLOW_BUILD)/final.gds
 check_clock_tree: $(REPORTS)/check_clock_tree_slow.txt $(REPORTS)/check_clock_tree_fast.txt
 checks: $(REPORTS)/check_floorplan_start.txt $(REPORTS)/check_floorplan_placed.txt \
@@ -113,8 +113,14 @@ $(STAMPS)/repair_hold.sha: $(FLOW_BUILD)/route_detail.odb flow/repair_hold.tcl $
 $(FLOW_BUILD)/repair_hold.odb: $(STAMPS)/repair_hold.sha
 	$(call run_stage,repair_hold,$(LAYOUT) flow/repair_hold.tcl)
 
+# Hold padding taken off the slicer inputs where setup is short
+$(STAMPS)/trim_port_hold.sha: $(FLOW_BUILD)/repair_hold.odb flow/trim_port_hold.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/trim_port_hold.odb: $(STAMPS)/trim_port_hold.sha
+	$(call run_stage,trim_port_hold,$(LAYOUT) flow/trim_port_hold.tcl)
+
 # Fill, final database, DEF and GDS
-$(STAMPS)/finish.sha: $(FLOW_BUILD)/repair_hold.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS) FORCE
+$(STAMPS)/finish.sha: $(FLOW_BUILD)/trim_port_hold.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS) FORCE
 	$(stamp_inputs)
 $(FLOW_BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(call run_stage,finish,$(LAYOUT) flow/finish.tcl)
@@ -135,7 +141,7 @@ routed_timing: $(ROUTED_TIMING)
 
 # Hold the detailed router to no violation
 $(REPORTS)/check_router_drc.txt: $(FLOW_BUILD)/final.gds checks/router_drc.tcl
-	$(call run_stage,check_router_drc,tclsh checks/router_drc.tcl $(REPORTS)/route_drc.rpt)
+	$(call run_stage,check_router_drc,tclsh checks/router_drc.tcl $(REPORTS)/route_drc.rpt $(REPORTS)/trim_port_hold_drc.rpt)
 	@cp $(FLOW_BUILD)/check_router_drc.log $@
 
 # Hold the routed timing to zero slack
@@ -258,8 +264,8 @@ $(REPORTS)/check_floorplan_placed.txt: $(FLOW_BUILD)/place_detail.odb checks/flo
 	@cp $(FLOW_BUILD)/check_floorplan_placed.log $@
 
 # SLVT share and local density of the placed design
-$(REPORTS)/check_slvt.txt: $(FLOW_BUILD)/place_detail.odb checks/slvt_share.tcl $(SETTINGS)
-	$(call run_stage,check_slvt,CHECK_DB=$< $(LAYOUT) checks/slvt_share.tcl)
+$(REPORTS)/check_slvt.txt: $(FLOW_BUILD)/final.gds checks/slvt_share.tcl $(SETTINGS)
+	$(call run_stage,check_slvt,CHECK_DB=$(FLOW_BUILD)/final.odb $(LAYOUT) checks/slvt_share.tcl)
 	@cp $(FLOW_BUILD)/check_slvt.log $@
 $(REPORTS)/check_density.txt: $(FLOW_BUILD)/place_detail.odb checks/density_map.tcl $(SETTINGS)
 	$(call run_stage,check_density,CHECK_DB=$< $(LAYOUT) checks/density_map.tcl)

@@ -9,7 +9,7 @@ set func_sdc constraints/lcal_func.sdc
 set shift_sdc constraints/lcal_shift.sdc
 
 # Libraries at the slow corner
-# LVT comes first: it gives the flops and clock buffers; RVT and SLVT follow.
+# LVT comes first: it gives the flops; RVT and SLVT follow.
 # The macros have a typical view only.
 set vt_flavors {LVT RVT SLVT}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
@@ -193,14 +193,16 @@ proc corner_copy {lib macro corner} {
 # Clock tree
 # A BUFx12 tree with wires estimated on M5 keeps insertion near 300 ps;
 # the skew bound leaves room to the 60 ps limit for routing and OCV.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# SLVT clock buffers took clk_sym's routed insertion at SS from 370.6 to
+# 324 ps against the 380 ps limit (runs M3 and W4).
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set hold_margin 10
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_tolerance 12
 set macro_balance_rounds 4
 
