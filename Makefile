@@ -48,6 +48,7 @@ own-checks: final checks $(REPORTS)/check_router_drc.txt $(REPORTS)/check_routed
 	$(MAKE) equivalence TEST_DATABASE=$(FLOW_BUILD)/final.odb
 	$(MAKE) four-state
 	$(MAKE) scan-flush TEST_DATABASE=$(FLOW_BUILD)/final.odb
+	$(MAKE) divider-phase TEST_DATABASE=$(FLOW_BUILD)/final.odb
 
 # Every stage to GDS, every own check and the whole sign-off
 # Each runs even when another fails; one summary line each, and the exit

@@ -51,11 +51,11 @@ step synth make synth
 step place make place
 step check_floorplan_start make build/lcal/reports/check_floorplan_start.txt
 step check_floorplan_placed make build/lcal/reports/check_floorplan_placed.txt
-step check_slvt make build/lcal/reports/check_slvt.txt
 step check_density make build/lcal/reports/check_density.txt
 step early signoff_verdict build/ci/early.signoff make early
 step timing make timing
 step route make final
+step check_slvt make build/lcal/reports/check_slvt.txt
 step check_router_drc make build/lcal/reports/check_router_drc.txt
 step check_routed_slack make build/lcal/reports/check_routed_slack.txt
 step check_clock_tree_slow make build/lcal/reports/check_clock_tree_slow.txt

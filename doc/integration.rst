@@ -26,16 +26,16 @@ Clock         Source              Period    What you provide
 - In shift mode you run both clock pins at 100 MHz, and the block's clock muxes pass clk_sym to every domain except clk_ring.
 - The dividers stop with both divided clocks high during a reset longer than 19 clk_sym cycles, and start again at the reset release.
 
-Insertion delay to the latest sink, from the flow's clock check at SS with the 5% derate on the signed-off layout of run W2:
+Insertion delay to the latest sink, from the flow's clock check with the 5% derate on the release layout (run REL1):
 
-============  =========
-Clock         Insertion
-============  =========
-``clk_sym``   370.6 ps
-``clk_half``  378.0 ps
-``clk_qtr``   373.3 ps
-``clk_ring``  164.9 ps
-============  =========
+============  =============  =============
+Clock         SS             FF
+============  =============  =============
+``clk_sym``   318.7 ps       210.0 ps
+``clk_half``  339.7 ps       210.4 ps
+``clk_qtr``   328.3 ps       207.3 ps
+``clk_ring``  145.3 ps       81.7 ps
+============  =============  =============
 
 2. Reset
 --------

@@ -490,6 +490,18 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 - The decoder and the equalizer align to the same sync pulse by this rule.
 - A sync pulse that agrees with the current phase changes no clock edge. It still restarts the window through FLUSH.
 
+The divider-phase testbench run (``make divider-phase``) checks every rising edge of clk_half and clk_qtr at the clock-gate outputs against this rule, on the RTL and on the routed netlist.
+Four of its lines, from the routed netlist of the release layout (run D1 has the whole run and the mutants that it kills):
+
+.. code-block:: text
+
+   1 after reset, no sync   R = edge 65, first clk_half edge R+4, first common edge R+6 | PASS
+   2 first sync after reset E0 = edge 105, first common edge E0+4 | cycles clk_half 2 to 4, clk_qtr 4 to 6 | PASS
+   3 in-phase resync        E0 = edge 145, first common edge E0+4 | cycles clk_half 2, clk_qtr 4 | PASS
+   4c resync 3 cycles off   E0 = edge 271, first common edge E0+4 | cycles clk_half 2 to 5, clk_qtr 4 to 7 | PASS
+
+After reset with no pulse, the first common edge is ``R+6``, where ``R`` is the clk_sym edge at which the clk_sym reset is released.
+
 7.4 Reset
 ~~~~~~~~~
 

@@ -175,4 +175,4 @@ Only the edge check, which holds the divider to "holds its state and never skips
 - A pulse at R+18 is taken but cannot be seen on the clocks, since R+18 is a common edge. Whether it is taken shows only in the sequencer (FLUSH), which this run does not read.
 - Not run: scan shift (``scan_mode`` = 1), a pulse at R0 to R0+2, a reset that starts during a stretch, and timing with delays.
 - The testbench also builds and passes in Verilator 5.046, and fails there with ``+sync_to_common=3``.
-- ``make divider-phase`` is not yet part of ``make own-checks`` or CI.
+- ``make divider-phase`` runs in CI, in ``make own-checks`` and in ``make signoff``.
