@@ -107,3 +107,69 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 124,411 placed
      - die 41,390; cells 17,403
      - ``w2_signoff_pass.rst``
+   * - W3
+     - ``6c9d9a9``
+     - GDS from a clean clone, whole sign-off: SIGNOFF PASS
+     - +3.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 124,411 placed
+     - die 41,390; cells 17,403
+     - ``w3_clean_rebuild.rst``
+   * - D1
+     - ``6c9d9a9``
+     - divider-phase run on RTL and routed netlist, six mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``d1_divider_phase.rst``
+   * - C1
+     - ``1d5e129`` without the trim stage
+     - GDS, flow's routed timing
+     - +4.1
+     -
+     - +10.0
+     - 0
+     - 0
+     -
+     -
+     - ``c1_margin.rst``
+   * - C2
+     - C1 with a 15 ps setup margin in repair (not kept)
+     - GDS, flow's routed timing
+     - -3.5
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``c1_margin.rst``
+   * - C3
+     - ``1d5e129`` without the SLVT swap
+     - GDS, flow's routed timing
+     - +5.7
+     -
+     - +10.0
+     - 0
+     - 0
+     -
+     -
+     - ``c1_margin.rst``
+   * - C4
+     - ``1d5e129``
+     - GDS, flow's routed timing
+     - +15.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 120,531 logic cells in the final database
+     - die 41,194; cells 17,028
+     - ``c1_margin.rst``
