@@ -201,24 +201,27 @@ all macros                                48.4 mW
 
 Sign-off computes the power of the routed database at TT from the activity of the testbench's workload run.
 It takes each macro's internal power from the kit's typical Liberty and adds the assumed figure above on top.
-The split of run W2 (layout of commit ``7a6748e``) is:
+The split of run REL1 (release layout, layout inputs of commit ``1d5e129``) is:
 
 ======================================================  ==========
 Part                                                    Power
 ======================================================  ==========
-standard cells outside the clock tree                   48.4 mW
-clock tree (buffers and clock gates)                    8.6 mW
+standard cells outside the clock tree                   48.1 mW
+clock tree (tree buffers and clock gates)               9.1 mW
 macros, internal power of the typical Liberty           147.0 mW
 macros, the requirements' assumption (added on top)     48.4 mW
-total                                                   252.4 mW
+total                                                   252.7 mW
 ======================================================  ==========
 
-- The IR-drop check uses the total, 252.4 mW, with each macro at its Liberty power plus its assumed power. The requirements ask for the assumed power alone, so the check counts the macros about four times over and is conservative.
-- Budget 105.4 mW for each block (cells, clock tree and the assumed macro power) if the real register files meet the requirements' assumption, and 252.4 mW as the upper bound for sizing the chip grid. The eight blocks of the chip then take 0.84 W and 2.02 W.
+- The split sums sign-off's per-instance power report of the record run before REL1 (``signoff run --only ... --record``, same layout); the total equals sign-off's power figure of REL1, 252.7 mW.
+- The clock tree is counted as the instances that the tree builder named and the clock gates.
+- The IR-drop check uses the total, 252.7 mW, with each macro at its Liberty power plus its assumed power. The requirements ask for the assumed power alone, so the check counts the macros about four times over and is conservative.
+- Budget 105.6 mW for each block (cells, clock tree and the assumed macro power) if the real register files meet the requirements' assumption, and 252.7 mW as the upper bound for sizing the chip grid. The eight blocks of the chip then take 0.84 W and 2.02 W.
 - Leakage is taken at TT: 0.2 mW for the cells and 4.6 mW for the macros' Liberty. Leakage at SS was not computed.
 - The block's grid runs M1 and M2 rails, M5 and M6 straps (also over the macros), and M7 to M9 straps. You connect the chip grid to the M9 straps.
 - Static IR drop must be at most 2% of the supply per rail. The drop of the chip grid down to the M9 straps and the drop inside the block add, so the 2% is shared between the two levels.
-- The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 252.4 mW, and checks it against the whole 2%. The block's drop is 0.93% (6.5 mV, run W2), which leaves 1.07% for the chip grid down to the M9 pins.
+- The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 252.7 mW, and checks it against the whole 2%. The block's drop is 0.94% (6.57 mV on VSS; VDD 0.82%, 5.72 mV; run REL1), which leaves 1.06% for the chip grid down to the M9 pins.
+- Run W2 (layout of commit ``7a6748e``) gave 48.4 mW of cells, 8.6 mW of clock tree and 252.4 mW in total; the SLVT clock tree of the release layout costs 0.5 mW more.
 
 10. Open items
 --------------

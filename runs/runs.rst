@@ -173,3 +173,25 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 120,531 logic cells in the final database
      - die 41,194; cells 17,028
      - ``c1_margin.rst``
+   * - REC1
+     - ``409f3bb`` (layout inputs of ``1d5e129``)
+     - GDS, partial sign-off with ``--record``
+     - +17.0
+     - 0
+     - +7.9
+     -
+     -
+     - 100,470 (sign-off's count, buffers and ties aside)
+     - die 41,194; cells 17,028
+     - ``rel1_release.rst``
+   * - REL1
+     - ``f67abfc``
+     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 100,470 (sign-off's count)
+     - die 41,194; cells 17,028
+     - ``rel1_release.rst``

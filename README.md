@@ -5,65 +5,97 @@ Every clk_sym cycle it maps 72 seven-bit soft symbols from the slicer to two 6-b
 It gathers histograms of soft codes and decoder corrections in 32 lanes and steps its piecewise-linear mapping tables so that predicted and measured flip rates agree.
 The block is one flat level, `lcal`, with 36 register-file macros, four clocks (clk_sym, clk_half, clk_qtr, clk_ring) and two modes (func, shift).
 
-<img src="doc/images/routed.png" alt="Routed layout of lcal" width="300">
+<img src="doc/images/layout.png" alt="Routed layout of lcal, M2 to M4 and the macros" width="300">
 
-The picture is the routed layout of commit `7a6748e`: 185 x 222 um, four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip.
-`doc/images/clock_tree.png` shows the clock nets.
+The picture is the routed layout of release 1.0 (layout inputs of commit `1d5e129`), drawn with M2 to M4 and the macros only: 185.4 x 222.2 um, four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip.
+`doc/images/routed.png` shows the same layout with the whole supply grid, `doc/images/clock_tree.png` the clock nets.
 
 ## 1. Targets and results
 
-Figures come from the whole sign-off run W2 on the layout of commit `7a6748e` unless a row names another run; `runs/runs.rst` holds the table of runs and `runs/signoff.csv` the recorded figures.
+Sign-off figures come from run REL1: `make signoff SIGNOFF_ARGS=--release` from a fresh clone of the release commit `f67abfc`, whose layout inputs (RTL, constraints, flow scripts and settings) are those of commit `1d5e129`.
+Flow figures (the project's own checks) come from the same run.
+`runs/runs.rst` holds the table of runs, `runs/rel1_release.rst` the REL1 record and `runs/signoff.csv` the recorded figures.
 
-**SIGNOFF PASS** in run W2 (`signoff run signoff/lcal.toml -j 4 --record`, 28 checks passed, 3,112 s on this machine).
+**SIGNOFF PASS** in run REL1 (`signoff run signoff/lcal.toml -j 4 --release`, 29 checks passed, 2,791 s; lock and record passed; `signoff/pending` empty; 13 of 13 own checks passed).
 
 | Target (Hickory-LCAL requirements) | Limit | Result |
 |---|---|---|
 | Symbols mapped per clk_sym cycle | 72 | 72 (bench `workload`) |
 | Slicer pin to LLR pin | at most 6 clk_sym cycles | 5 |
-| Setup, func and shift, SS / TT / FF, 5% OCV | positive | +3.8 / +68.5 / +105.1 ps (func); shift +4,454 ps at SS |
-| Hold, func and shift, SS / TT / FF | positive | +25.3 / +15.4 / +9.6 ps |
-| Every ordered pair of clk_sym, clk_half, clk_qtr at SS and FF | positive | least: clk_sym to clk_sym, setup +3.7 ps at SS, hold +9.6 ps at FF (`doc/slack_table.rst`) |
-| Histogram read-modify-write with forwarding | one clk_half cycle | read at edge k, write at k+1; clk_half paths +133.6 ps setup at SS |
-| Skew within each domain | 60 ps | clk_sym 24.0, clk_half 29.8, clk_qtr 26.1, clk_ring 2.7 ps (flow's clock check, SS, derated) |
-| Skew clk_sym to each divided clock at crossing registers | 60 ps | 15.6 ps to clk_half, 15.6 ps to clk_qtr |
-| Insertion delay, clk_sym and clk_ring | 380 ps | 370.6 ps, 164.9 ps (latest sink, SS, 5% derate) |
-| Insertion delay, clk_half and clk_qtr | 450 ps | 378.0 ps, 373.3 ps |
-| Port registers around their clock's mean | 30 ps (sign-off's clocks check) | 15.9 ps (sign-off's port skew) |
-| SLVT share | at most 35% of cells | 11.1% |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV), workload power 252.4 mW of which macros 195.4 mW |
-| Utilisation at start of placement | 63% | 63.8% (cells at scan flop area, taps, macros) |
-| Local density at placement | at most 70% per 10 um bin | 67.1% |
-| Router violations, DRC, LVS | none | 0, 0 (81,880 markers of rules that stock blocks also break, not judged), LVS 7 of 7 |
-| Equivalence of the final netlist with the RTL | proved | sign-off equiv and rtl pass; the project's own proof passes in 48 s |
+| Setup, func and shift, SS / TT / FF, 5% OCV | positive | +17.0 / +78.0 / +106.6 ps (func); shift +4,563 ps at SS |
+| Hold, func and shift, SS / TT / FF | positive | +26.5 / +15.6 / +7.9 ps (FF: shift +7.9, func +8.4 ps, slicer inputs into the port flops) |
+| Every ordered pair of clk_sym, clk_half, clk_qtr at SS and FF | positive | least: clk_sym to clk_sym, setup +17.3 ps at SS, hold +8.7 ps at FF (flow's pair reports over sign-off's parasitics, `doc/slack_table.rst`) |
+| Histogram read-modify-write with forwarding | one clk_half cycle | read at edge k, write at k+1; clk_half to clk_half setup +113.8 ps at SS |
+| Skew within each domain | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps (flow's clock check, SS, derated) |
+| Skew clk_sym to each divided clock at crossing registers | 60 ps | 17.7 ps to clk_half, 21.3 ps to clk_qtr (SS) |
+| Insertion delay, clk_sym and clk_ring | 380 ps | 318.7 ps, 145.3 ps (latest sink, SS, 5% derate) |
+| Insertion delay, clk_half and clk_qtr | 450 ps | 339.7 ps, 328.3 ps |
+| Port registers around their clock's mean | 30 ps | 12.0 ps (flow's clock check, clk_half at SS); sign-off: clk_sym 4.5 ps (limit 33.9 ps), clk_half 10.6 ps (SS) |
+| Divider phase: first common edge at E0+4, then every fourth clk_sym edge, stretched never shortened | every edge | 810 edges judged on RTL and on the routed netlist, 0 wrong (run `divider-phase`, D1 and REL1) |
+| SLVT share | at most 35% of cells | 12.80% (final database without fill) |
+| Static IR drop per rail | 2% | 0.94% (6.57 mV, VSS), VDD 0.82% (5.72 mV); workload power 252.7 mW, of which 195.4 mW macros (Liberty plus assumed) |
+| Utilisation at start of placement | 63% | 63.84% (cells at scan flop area, taps, macros) |
+| Local density at placement | at most 70% per 10 um bin | 65.5% |
+| Die area (outline goal) | at most 41,400 um2 | 41,194 um2 |
+| Router violations, DRC, LVS | none | router 0; DRC 0 judged (83,101 markers of 14 rules that stock blocks also break, not judged); LVS 7 of 7, 0 shorts, 0 opens |
+| Equivalence of the final netlist with the RTL | proved | sign-off equiv 6 of 6 and rtl 7 of 7; the project's own proof passes in 48 s |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% lines, 97.0% branches; 28 of 30 and 20 of 20 |
 
-Die 185.81 x 222.75 um (41,390 um2), core 183.65 x 220.59 um, 101,343 synthesised cells, 124,411 placed cells, 36 macros, 912,255 um of signal wire.
+Die 185.38 x 222.21 um (41,194 um2), core 183.22 x 220.05 um, 100,584 synthesised cells, 120,531 logic cells in the final database (fill and taps aside), 904,381 um of signal wire, 36 macros.
+The die is 196 um2 smaller than W2's: the frozen netlist lost the reset of the ring reply word (commit `2927873`), and the floorplan sizes the core to 63% of cells and macros.
 Macro timing and power rest on the register files' typical-only Liberty, derated 10%: those figures are estimates.
 
-The slack table of every ordered pair of clk_sym, clk_half and clk_qtr at SS and FF is `doc/slack_table.rst`.
+The reset and access cases (each reset alone, in mid-traffic, and the first access after it) and the bench run that covers each are listed in the Hickory-LCAL specification, section 7.4.
 
-## 2. Building
+## 2. Release 1.0
+
+Release 1.0 is commit `f67abfc`, tagged `v1.0`.
+It holds the RTL, constraints, flow scripts, the slack and exception tables and the integration notes; `make views` builds the routed database, GDS, DEF, LEF, netlist, SDC per mode, SPEF per corner and Liberty per corner and mode from it.
+
+Closed:
+- Closure (the closure issue): the rebuild from a clean clone gave the same layout (run W3); the clock-tree check runs in CI at SS and FF; margin attempts C1 to C4 raised setup at SS from +3.8 to +17.0 ps and cut clk_sym insertion from 370.6 to 318.7 ps (`runs/c1_margin.rst`).
+- Divider-phase run on the RTL and the routed netlist, six clock-generator mutants killed (run D1, `runs/d1_divider_phase.rst`); its excerpt is in the Hickory-LCAL specification, section 7.3.
+- Slack table of every ordered pair of clk_sym, clk_half and clk_qtr at SS, TT and FF, and the table of every timing exception with its reason (`doc/slack_table.rst`, generated from the release layout). No multicycle path is used.
+- Hand-off views (`make views`, 18 files) and the integration notes (`doc/integration.rst`).
+- Reset and access cases, each with its bench run (Hickory-LCAL specification, section 7.4).
+
+Open items and weaknesses:
+- Insertion margin: clk_sym 318.7 ps against 380 ps (61.3 ps), clk_half 339.7 ps against 450 ps (flow's clock check, SS). The 20 ps aim of the closure work is met; the margin rests on an SLVT tree.
+- Hold at FF is the thinnest figure: +7.9 ps in shift mode, +8.4 ps in func (sign-off), on slicer inputs whose padding the trim stage shortened. W2 had +9.6 ps.
+- Estimated macro views: the register files have a typical-only Liberty, derated 10%, and no GDS. Their timing, power and IR figures are estimates; the chip closes their DRC and LVS as black boxes.
+- Design review finding D8 (a stale forward across windows) cannot show at the ports with sign-based LMS steps, so no bench run shows it; it rests on the lane's structure and its unit test.
+- Two mutants survive as equivalent (14: a reset constant of `u_delay.stage_bypass`; 32: bit 0 of a product in an LMS channel; `runs/m2_mutant_tests.rst`). Two shadow-table byte selects are caught only by adaptation runs, not by a seed run.
+- The split of the 2% IR-drop budget between the chip grid and the block is proposed in the integration notes, section 9, and not agreed.
+- RTL changed after the freeze once: commit `2927873` (the ring reply word keeps its value through the core's reset), because run `reset_reply` failed.
+- The router check reads the route and trim-stage reports but not `repair_hold_drc.rpt`, whose full DRC lists 4 shorts of a VDD M5 strap against a router-only obstruction at a macro edge that the finish stage removes.
+- The divider-phase run judges outputs only from R0+23 of the first reset, since the divided clocks are X before the dividers' reset releases.
+- The interface description's reset table is imprecise about the ring words during the core's reset alone.
+- The vector generator repeats the bench's ring timing constants instead of reading them from one place.
+- The block's Liberty views carry the 5% derate only on their checks; the SPEF files of the three corners are identical, since the kit has one extraction rule set.
+- At FF the flow reads two versions of the SIMPLE_RVT library (the later one gives the delays).
+- The slack table's qualifier column is derived from keywords in the constraint's comment; exceptions written in files that the SDC sources are not scanned.
+- Run C2's setup figure is the repair stage's single-corner report, not a routed timing report.
+
+## 3. Building
 
 Tools the project needs, all installed on the build machine: `signoff` (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, Yosys, KLayout, Tcl 8.6 and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, SLVT, router and routed-slack checks, early sign-off, equivalence, four-state reset and scan flush; ends with `N passed, M failed` |
-| `make bench` | all 11 testbench runs on the RTL |
-| `make final` | synthesis to GDS in `build/lcal` (about 4.5 minutes at 8 threads) |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off and the project's own checks |
+| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; ends with `N passed, M failed` |
+| `make bench` | all 12 testbench runs on the RTL |
+| `make final` | synthesis to GDS in `build/lcal` (about 5 minutes at the pinned 4 threads) |
+| `make signoff` | the flow to GDS, every own check and the whole sign-off; each runs even when another fails, one summary line each; `SIGNOFF_ARGS=--release` for a release |
 | `make slack_table` | `doc/slack_table.rst` from the final layout |
-| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, both modes' SDC, Liberty and SPEF at SS and FF |
+| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, SPEF at SS, TT and FF, Liberty at SS, TT and FF for each mode (18 files) |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a stage reruns only when the content of its inputs changes.
 
-## 3. State
+## 4. State
 
-- Signed off: run W2 gives SIGNOFF PASS on the layout of commit `7a6748e`; `signoff/pending` is empty. Later commits change documents, the Makefile's `signoff` target and tool notes only.
-- CI (`make ci` from a clean clone): 19 steps passed, 0 failed, in about 20 minutes, through synthesis, routing, GDS, equivalence, four-state reset and scan flush.
-- RTL freeze: commit `aa09198` is the last RTL change. A later RTL change needs a reason from a report, a review or a failing test.
+- Signed off: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (release 1.0, tag `v1.0`); `signoff/pending` is empty. Later commits change documents and run records only.
+- CI (`.ci/run` from a clean clone of commit `9e6a45a`, empty home): 22 steps passed, 0 failed.
+- RTL freeze: commit `2927873` is the last RTL change (the ring reply word keeps its value through the core's reset; reason: run `reset_reply` failed).
 - Sizing: cells at each H tried, from flat synthesis (run S1): H = 8: 82,524; H = 16: 89,578; H = 24: 96,770; H = 32: 102,820; H = 40: 109,331. The plan's rule (the H nearest 84,000 cells) would give H = 8. H stays at 32, the size the requirements plan, with its 36 macros: at 8 the block would lose 27 macros and sample 8 instead of 32 of every 144 symbols. The LMS engine (27,160 cells) and the phase tables (14,127) exceed the plan's estimates of 12,000 and 6,000. This is a deviation from the plan's rule.
-- Open: clk_sym insertion is 370.6 ps, within the 380 ps limit by 9.4 ps; the west port paths have 3.8 ps of setup margin at SS; the macros' views are typical only.
-- Weaknesses: design review finding D8 (a stale forward across windows) cannot show at the ports with sign-based LMS steps, so no bench run shows it; it rests on the lane's structure and its unit test. Two shadow-table byte selects are caught only by adaptation runs, not by a seed run. Two mutants survive as equivalent (runs/m2_mutant_tests.rst).
 
-Documents: `doc/specification.rst` (the plan of the block), `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst`, `doc/slack_table.rst`; tools in `tools/README.rst`; runs in `runs/`.
+Documents: `doc/specification.rst` (the plan of the block), `doc/interface.rst`, `doc/integration.rst` (views, clocks, resets, sync, ring, power), `doc/design_review.rst`, `doc/slack_table.rst`; tools in `tools/README.rst`; runs in `runs/`.
