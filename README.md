@@ -94,7 +94,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 ## 4. State
 
 - Signed off: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (release 1.0, tag `v1.0`); `signoff/pending` is empty. Later commits change documents and run records only.
-- CI (`.ci/run` from a clean clone of commit `9e6a45a`, empty home): 22 steps passed, 0 failed.
+- CI (`.ci/run` from a clean clone of commit `f67abfc`, empty home): 22 steps passed, 0 failed, among them the clock-tree checks at SS and FF and the divider-phase run.
 - RTL freeze: commit `2927873` is the last RTL change (the ring reply word keeps its value through the core's reset; reason: run `reset_reply` failed).
 - Sizing: cells at each H tried, from flat synthesis (run S1): H = 8: 82,524; H = 16: 89,578; H = 24: 96,770; H = 32: 102,820; H = 40: 109,331. The plan's rule (the H nearest 84,000 cells) would give H = 8. H stays at 32, the size the requirements plan, with its 36 macros: at 8 the block would lose 27 macros and sample 8 instead of 32 of every 144 symbols. The LMS engine (27,160 cells) and the phase tables (14,127) exceed the plan's estimates of 12,000 and 6,000. This is a deviation from the plan's rule.
 
