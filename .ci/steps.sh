@@ -65,6 +65,15 @@ step four_state make four-state
 step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
 step divider_phase make divider-phase TEST_DATABASE=build/lcal/final.odb
 
+# Release 1.1: the ECO on the routed release database
+step eco make eco
+step eco_function signoff_verdict build/ci/eco_function.signoff \
+    signoff run signoff/lcal_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_function
+step eco_router_drc make eco-router-drc
+step eco_routed_slack make eco-slack
+step eco_equivalence make eco-equivalence
+step eco_equivalence_release make eco-equivalence-release
+
 echo "ci: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
 test $failed -eq 0
