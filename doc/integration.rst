@@ -66,7 +66,7 @@ The decoder returns masks for every frame, and the block picks those of its wind
 - Flip bit ``2s+1`` of the mask is the MSB correction and bit ``2s`` the LSB correction of frame symbol ``s = 72w + i``.
 - Let ``Ld`` be the decoder's latency in clk_half cycles, from the clk_half edge at which it captures a frame's ``w`` = 1 word to the clk_half edge at which it launches that frame's mask on ``dec_flip``.
 - Write DELAY = ``Ld`` + 3 over the ring. DELAY runs from 1 to 64, so ``Ld`` can be at most 61 clk_half cycles.
-- For example, the reset value of DELAY (16) suits a decoder with ``Ld`` = 13.
+- For example, the reset value of DELAY suits a decoder with ``Ld`` = 13 in release 1.0 (16) and ``Ld`` = 17 in release 1.1 (20).
 - Launch ``dec_flip`` from a clk_half flop within the 610 ps input budget.
 - A new DELAY takes effect at the next FLUSH or window start, and a window in progress keeps its value.
 - The decoder re-frames its masks on every sync pulse, as the block does.
@@ -223,7 +223,27 @@ total                                                   252.7 mW
 - The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 252.7 mW, and checks it against the whole 2%. The block's drop is 0.94% (6.57 mV on VSS; VDD 0.82%, 5.72 mV; run REL1), which leaves 1.06% for the chip grid down to the M9 pins.
 - Run W2 (layout of commit ``7a6748e``) gave 48.4 mW of cells, 8.6 mW of clock tree and 252.4 mW in total; the SLVT clock tree of the release layout costs 0.5 mW more.
 
-10. Open items
+10. Release 1.1
+---------------
+
+Release 1.1 changes one reset value.
+DELAY (register 0x002) comes out of reset at 20 instead of 16, which suits a decoder with ``Ld`` = 17 clk_half cycles (section 4), four more than the decoder that release 1.0's value was chosen for.
+A lane whose firmware writes DELAY after every reset, as section 6 asks, behaves the same with either release.
+
+- Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0.
+- Registers: the reset value of DELAY, in its pending register and in the value in use (``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``, bit 2 of each). Reads of DELAY after reset return 20, and the value in use after the first FLUSH is 20. Every other register keeps its reset value.
+- Layout: release 1.1 is an ECO on the routed release 1.0 database. Two OR gates put the clk_qtr reset onto bit 2 of the two registers' D inputs, and one inverter gives the reset the polarity that they need. The three cells stand in fill next to their registers, and six nets are routed again. No other cell moves or changes size.
+- Release 1.0 has no spare cells, so a metal-only version of this change is not possible: the three gates are new cells on the base layers, and a chip that has already taped out release 1.0 needs new base masks for it.
+- Build: ``make eco`` applies the patch in ``eco/`` to a copy of the sources, resynthesises that copy for the proofs and runs the ECO script ``flow/eco_delay_reset.tcl`` on the release 1.0 database, rebuilding that database first if it is missing. ``make final`` still builds release 1.0.
+
+``make views`` builds the release 1.1 views into ``build/eco1/handoff`` with the same names and kinds as the release 1.0 views in ``build/lcal/handoff`` (section 8), and compares the two sets (``checks/views_alike.tcl``):
+
+- The LEF abstract and the four SDC files are equal to release 1.0's.
+- Each Liberty model has the same text as release 1.0's once its numbers are set aside: the same pins, arcs, tables and indices. The cell area grows by 0.219 um2, and no other figure moves by more than 0.12 ps (SS), 0.06 ps (TT) or 0.04 ps (FF).
+- The GDS, DEF, database, netlist and SPEF files hold the three new cells and the six rerouted nets.
+- A chip that integrates release 1.1 can therefore keep release 1.0's floorplan and pin connections, and must take the new timing models and parasitics for its flat timing.
+
+11. Open items
 --------------
 
 - The macros have no layout, so the chip must close their DRC and LVS as black boxes.

@@ -255,6 +255,7 @@ Address         Name           Field           Bits   Reset    Access
 ==============  =============  ==============  =====  =======  ================================================================
 
 - Bits not listed read 0 and are ignored on a write.
+- DELAY resets to 16 in release 1.0 and to 20 in release 1.1. The releases differ in nothing else at the ports and registers.
 - A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
 - WINDOW and DELAY writes wait in pending registers, which the sequencer takes on entry to FLUSH and to SAMPLE. A read returns the last value written, as written.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, and STATUS bit 12 is 0. Otherwise it is refused and sets STATUS bit 11. A seed write raises no request, so the seeded table reaches the mappers with the next load.

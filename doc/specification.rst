@@ -678,6 +678,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - Other addresses read 0 and ignore writes.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
 - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
+- DELAY resets to 16 in release 1.0 and to 20 in release 1.1, which suits a decoder four clk_half cycles slower (integration notes, sections 4 and 10).
 
 9. Floorplan
 ------------

@@ -31,14 +31,6 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
       - read/write; a write waits in a pending register
     * - 0x003
       - STATUS
-@@ -675,6 +675,7 @@
-      - read returns the field sign-extended; a write to a shadow field is a seed write
- 
- - Reads of WINDOW and DELAY return the last value written.
-+- DELAY resets to 20 from release 1.1 on. In release 1.0 it reset to 16.
- - Other addresses read 0 and ignore writes.
- - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
- - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
 diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py

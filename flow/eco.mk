@@ -16,7 +16,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) RELEASE_BUILD=$(
     RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/synth.v
 
 .PHONY: eco eco-synth eco-checks eco-slack eco-clock-tree eco-clock-tree-slow eco-clock-tree-fast eco-slvt eco-router-drc
-.PHONY: eco-equivalence eco-equivalence-release eco-four-state eco-scan-flush eco-divider-phase eco-views
+.PHONY: eco-equivalence eco-equivalence-release eco-four-state eco-scan-flush eco-divider-phase eco-views eco-views-alike eco-paths
 
 # These rules belong to the top-level make only; the recursive one works
 # in the ECO's folder with the flow's rules.
@@ -111,8 +111,23 @@ eco-divider-phase: $(ECO_BUILD)/final.gds
 	@$(ECO_MAKE) TEST_DATABASE=$(ECO_BUILD)/final.odb divider-phase
 
 # Hand-off views of the ECO's layout, in a folder of their own
+# The abstract and the constraints must equal release 1.0's, and the
+# Liberty models differ only in their figures.
 eco-views: $(ECO_BUILD)/final.gds
 	@$(ECO_MAKE) views
-views: eco-views
+eco-views-alike: eco-views $(VIEW_FILES)
+	tclsh checks/views_alike.tcl $(VIEWS) $(ECO_BUILD)/handoff
+views: eco-views-alike
+
+# Timing into the changed registers, release 1.0 and ECO, at SS and FF
+ECO_PATH_REPORTS = $(foreach build,release eco,$(foreach corner,slow fast,$(ECO_REPORTS)/eco_paths_$(build)_$(corner).txt))
+$(ECO_REPORTS)/eco_paths_release_%.txt: $(RELEASE_BUILD)/final.gds flow/report_eco_paths.tcl
+	@mkdir -p $(ECO_REPORTS)
+	REPORT_DB=$(RELEASE_BUILD)/final.odb FLOW_CORNER=$* FLOW_BUILD=$(ECO_BUILD) $(LAYOUT) flow/report_eco_paths.tcl > $@ 2>&1
+$(ECO_REPORTS)/eco_paths_eco_%.txt: $(ECO_BUILD)/final.gds flow/report_eco_paths.tcl
+	@mkdir -p $(ECO_REPORTS)
+	REPORT_DB=$(ECO_BUILD)/final.odb FLOW_CORNER=$* FLOW_BUILD=$(ECO_BUILD) $(LAYOUT) flow/report_eco_paths.tcl > $@ 2>&1
+eco-paths: $(ECO_PATH_REPORTS)
+	@grep -h '^report_eco_paths:' $(ECO_PATH_REPORTS)
 
 endif

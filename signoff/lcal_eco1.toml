@@ -17,12 +17,11 @@ gds = "$build/final.gds"
 # The ECO adds two OR gates and one inverter in fill next to their loads and
 # routes only the nets whose pins changed. Logic and netlist are not kept,
 # since the change is functional; base layers are not kept, since release 1.0
-# has no spare cells.
+# has no spare cells. The fill that the new cells replace holds no logic,
+# and the placement check does not count it.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_239_1091", "FILLER_239_1093", "FILLER_239_1095", "FILLER_243_1177", "FILLER_243_1179", "FILLER_243_1181", "FILLER_243_1183", "FILLER_243_1185"]
-reason = "fill cells taken out to make room for the ECO's three gates next to u_ctrl.delay_pending[2] and u_ctrl.delay_value[2]; they hold no logic"
 
 [[mode]]
 name = "func"

@@ -84,10 +84,12 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 |---|---|
 | `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; ends with `N passed, M failed` |
 | `make bench` | all 12 testbench runs on the RTL |
-| `make final` | synthesis to GDS in `build/lcal` (about 5 minutes at the pinned 4 threads) |
-| `make signoff` | the flow to GDS, every own check and the whole sign-off; each runs even when another fails, one summary line each; `SIGNOFF_ARGS=--release` for a release |
+| `make final` | synthesis to GDS of release 1.0 in `build/lcal` (about 12 minutes at the pinned 4 threads) |
+| `make eco` | release 1.1 in `build/eco1`: the patch in `eco/` applied to a copy of the sources, its resynthesis for the proofs, and the ECO script on the release 1.0 database (rebuilt first if missing) |
+| `make eco-checks` | the own checks of the ECO's layout: router, routed slack at SS and FF in both modes, clock trees, SLVT share, proof against the release 1.1 RTL, difference proof against release 1.0, four-state reset, scan flush, divider phase |
+| `make signoff` | for each configuration (`lcal`, then `lcal_eco1`): the flow or the ECO, every own check and the whole sign-off; each runs even when another fails, one summary line each and one line per configuration; `SIGNOFF_ARGS=--release` for a release, `SIGNOFF_NAMES=lcal_eco1` for one configuration |
 | `make slack_table` | `doc/slack_table.rst` from the final layout |
-| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, SPEF at SS, TT and FF, Liberty at SS, TT and FF for each mode (18 files) |
+| `make views` | the hand-off views of release 1.0 in `build/lcal/handoff` and of release 1.1 in `build/eco1/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, SPEF at SS, TT and FF, Liberty at SS, TT and FF for each mode (18 files each), then the comparison of the two sets |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a stage reruns only when the content of its inputs changes.
 
