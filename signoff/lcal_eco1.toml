@@ -108,17 +108,16 @@ figure = "cells_resized"
 max = 0
 
 # Two OR gates (one in front of each changed register) and one inverter for
-# the reset's polarity, plus one half-width filler at most for the part of
-# each fill run that a new cell leaves.
+# the reset's polarity. Fill is not counted, neither the fillers that the new
+# cells replace nor the one that fills the rest of a fill run.
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 3
 
-# Only fill under the new cells: 0.81 um of cells in all, at most fifteen
-# fillers of the narrowest width (0.054 um).
+# No logic cell is taken out: the gates go in front of the D pins.
 [[goal]]
 figure = "cells_removed"
-max = 15
+max = 0
 
 # The six nets whose pins change (two old D nets, the reset net, the
 # inverter's output, two new D nets), and neighbours that the detailed
