@@ -195,3 +195,36 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 100,470 (sign-off's count)
      - die 41,194; cells 17,028
      - ``rel1_release.rst``
+   * - REC2
+     - ``9443136``
+     - ECO on the release 1.0 database, whole sign-off of ``lcal_eco1`` with ``--record``: frozen failed on its configuration
+     - +17.0
+     - 0
+     - +7.9
+     -
+     - 0
+     - 100,407 synthesised (release 1.1 RTL); 3 cells added
+     - die 41,194; cells 17,029
+     - ``e1_eco_delay_reset.rst``
+   * - RC1
+     - ``82b5bec``
+     - release 1.0 rebuilt by ``make final``, partial sign-off of ``lcal`` with the record check
+     - +17.0
+     - 0
+     - +7.9
+     -
+     -
+     - 100,470 (sign-off's count)
+     - die 41,194; cells 17,028
+     - ``rel1_1_release.rst``
+   * - E1
+     - ``82b5bec``
+     - GDS and ECO from a clean clone, whole sign-off of ``lcal_eco1``: SIGNOFF PASS; own checks 15 of 16 (difference proof, fixed in ``f98417b``)
+     - +17.0
+     - 0
+     - +7.9
+     -
+     - 0
+     - 3 cells added, 8 nets rerouted
+     - die 41,194; cells 17,029
+     - ``e1_eco_delay_reset.rst``

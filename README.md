@@ -4,6 +4,7 @@ Hickory-LCAL is the per-lane adaptive LLR calibration block of a 1.6T PAM4 optic
 Every clk_sym cycle it maps 72 seven-bit soft symbols from the slicer to two 6-bit LLRs each for the inner Hamming decoder.
 It gathers histograms of soft codes and decoder corrections in 32 lanes and steps its piecewise-linear mapping tables so that predicted and measured flip rates agree.
 The block is one flat level, `lcal`, with 36 register-file macros, four clocks (clk_sym, clk_half, clk_qtr, clk_ring) and two modes (func, shift).
+There are two releases: release 1.0 (tag `v1.0`, sections 1 and 2) and release 1.1 (section 3, not yet tagged), an ECO of release 1.0's routed layout in which DELAY resets to 20 instead of 16.
 
 <img src="doc/images/layout.png" alt="Routed layout of lcal, M2 to M4 and the macros" width="300">
 
@@ -76,13 +77,54 @@ Open items and weaknesses:
 - The slack table's qualifier column is derived from keywords in the constraint's comment; exceptions written in files that the SDC sources are not scanned.
 - Run C2's setup figure is the repair stage's single-corner report, not a routed timing report.
 
-## 3. Building
+## 3. Release 1.1
+
+Release 1.1 makes DELAY (register 0x002) come out of reset at 20 instead of 16, for a decoder that answers four clk_half cycles later; nothing else at the ports and registers changes.
+It is an ECO on the routed release 1.0 database: the RTL, model, test and specification changes are the patch `eco/delay_reset_20.patch`, applied to a copy in the build folder, and `flow/eco_delay_reset.tcl` adds two OR gates and one inverter in fill next to the two registers that hold the reset value and routes six nets again (`runs/e1_eco_delay_reset.rst`).
+Release 1.0's RTL, constraints and flow scripts are unchanged, so `make final` still builds release 1.0, and `make eco` builds release 1.1 from it.
+Its sign-off configuration is `signoff/lcal_eco1.toml`: the same locked limits, a `[frozen]` table that starts from the release 1.0 layout, and goals on the frozen figures.
+
+<img src="doc/images/eco1_cells.png" alt="The ECO's three cells among their neighbours, M1 and M2" width="300">
+
+Figures of release 1.1 come from run E1: `make signoff SIGNOFF_NAMES=lcal_eco1` from a clean clone of commit `82b5bec` (`runs/e1_eco_delay_reset.rst`). The `--release` run REL1.1 has not been run yet (`runs/rel1_1_release.rst`).
+
+| Target | Limit | Release 1.1 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | E1: SIGNOFF PASS, 30 checks passed; the `--release` run REL1.1 not yet run |
+| Setup, func and shift, SS / TT / FF | positive | +17.0 / +78.2 / +106.6 ps (func); shift +4,563 ps at SS (release 1.0: +17.0 / +78.0 / +106.6) |
+| Hold, func and shift, SS / TT / FF | positive | +26.5 / +15.6 / +7.9 ps (FF: shift +7.904, func +8.435 ps) |
+| No start cell moved, resized or removed | 0 | 0 moved, 0 resized, 0 removed |
+| Cells added | at most 3 | 3 (fill not counted) |
+| Nets rerouted | at most 24 | 8 |
+| Ports, pins, pin order, outline, clock tree | unchanged | unchanged (frozen check) |
+| Equivalence with the release 1.1 RTL | proved | sign-off equiv 6 of 6, rtl 7 of 7; own proof in 80 s |
+| Difference from release 1.0 | only the two reset values | the proof against the release 1.0 netlist fails at exactly `u_ctrl/delay_pending[2]` and `u_ctrl/delay_value[2]`, with the clk_qtr reset asserted |
+| Bench on the release 1.1 RTL and the ECO's netlist | every run | 12 of 12 runs; with DELAY reset 16 put back, runs `delay` and `reset` fail |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% lines, 97.0% branches; 28 of 30 and 20 of 20 |
+| Static IR drop, power | 2% | 0.94% (6.57 mV, VSS); 252.7 mW |
+| DRC, LVS | none | DRC 0 judged; LVS 7 of 7 |
+| Clock trees, SLVT | as release 1.0 | the flow's clock checks print the same lines as release 1.0's; SLVT 12.80% |
+
+Closed:
+- The ECO script, its sign-off configuration and its goals; `make eco`, `make eco-checks`, and `make signoff` for both configurations.
+- The release 1.1 views (`make views`, `build/eco1/handoff`): LEF and SDC equal release 1.0's, Liberty models with the same text and figures within 0.12 ps, area +0.219 um2 (integration notes, section 10).
+- DELAY's reset value for each release in the interface description (section 8) and the specification (section 8.2).
+
+Open items and weaknesses:
+- Not yet released: run REL1.1 (`make signoff SIGNOFF_NAMES=lcal_eco1 SIGNOFF_ARGS=--release`) has not been run, and the tag `v1.1` is not set.
+- E1's own checks passed 15 of 16: the difference proof against release 1.0 failed when eqcheck's suspect search stopped early; the fixed check (commit `f98417b`) passed in E1's clone and in CI, but no whole `make signoff` has run with it.
+- CI took 2,740 s with two sign-off runs beside it, over the 30-minute aim; it has not been timed alone with the ECO steps.
+- Release 1.0 has no spare cells, so this change is not metal-only: the three gates need new base layers.
+- The own proof pairs the two changed registers by name before eqcheck runs; without that it gave no answer in 830 s.
+- Release 1.0's open items above stay open in release 1.1.
+
+## 4. Building
 
 Tools the project needs, all installed on the build machine: `signoff` (the project's sign-off; only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD (pictures), Verilator, Yosys, KLayout, Tcl 8.6 and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; ends with `N passed, M failed` |
+| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; then the ECO, the function group of `lcal_eco1` (lock, design, bench), the ECO's router and routed-slack checks and its two proofs; ends with `N passed, M failed` |
 | `make bench` | all 12 testbench runs on the RTL |
 | `make final` | synthesis to GDS of release 1.0 in `build/lcal` (about 12 minutes at the pinned 4 threads) |
 | `make eco` | release 1.1 in `build/eco1`: the patch in `eco/` applied to a copy of the sources, its resynthesis for the proofs, and the ECO script on the release 1.0 database (rebuilt first if missing) |
@@ -93,11 +135,13 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files, and a stage reruns only when the content of its inputs changes.
 
-## 4. State
+## 5. State
 
-- Signed off: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (release 1.0, tag `v1.0`); `signoff/pending` is empty. Later commits change documents and run records only.
-- CI (`.ci/run` from a clean clone of commit `f67abfc`, empty home): 22 steps passed, 0 failed, among them the clock-tree checks at SS and FF and the divider-phase run.
-- RTL freeze: commit `2927873` is the last RTL change (the ring reply word keeps its value through the core's reset; reason: run `reset_reply` failed).
+- Release 1.0: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (tag `v1.0`). `make final` still rebuilds that layout: in run RC1 (commit `82b5bec`) its record check passed 14 of 14 items.
+- Release 1.1: run E1 gives SIGNOFF PASS for `lcal_eco1` (commit `82b5bec`, clean clone); the `--release` run REL1.1 and the tag `v1.1` are still to come.
+- `signoff/pending` is empty.
+- CI (`.ci/run` from a clean clone of commit `2a09bc4`, empty home): 28 steps passed, 0 failed, in 2,740 s with two sign-off runs on the machine beside it (release 1.0's CI alone took 1,126 s; the six ECO steps took 376 s of this run). Nothing was moved out of CI.
+- RTL freeze: commit `2927873` is the last change of `rtl/`; release 1.1 changes the RTL only through `eco/delay_reset_20.patch`.
 - Sizing: cells at each H tried, from flat synthesis (run S1): H = 8: 82,524; H = 16: 89,578; H = 24: 96,770; H = 32: 102,820; H = 40: 109,331. The plan's rule (the H nearest 84,000 cells) would give H = 8. H stays at 32, the size the requirements plan, with its 36 macros: at 8 the block would lose 27 macros and sample 8 instead of 32 of every 144 symbols. The LMS engine (27,160 cells) and the phase tables (14,127) exceed the plan's estimates of 12,000 and 6,000. This is a deviation from the plan's rule.
 
 Documents: `doc/specification.rst` (the plan of the block), `doc/interface.rst`, `doc/integration.rst` (views, clocks, resets, sync, ring, power), `doc/design_review.rst`, `doc/slack_table.rst`; tools in `tools/README.rst`; runs in `runs/`.
