@@ -228,3 +228,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 3 cells added, 8 nets rerouted
      - die 41,194; cells 17,029
      - ``e1_eco_delay_reset.rst``
+   * - REL1.1
+     - ``200a850``
+     - GDS and ECO from a clean clone, whole sign-off of ``lcal_eco1`` with ``--release``: SIGNOFF PASS; own checks 16 of 16
+     - +17.0
+     - 0
+     - +7.9
+     -
+     - 0
+     - 3 cells added, 8 nets rerouted
+     - die 41,194; cells 17,029
+     - ``rel1_1_release.rst``

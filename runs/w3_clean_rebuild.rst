@@ -7,7 +7,7 @@ Commit ``6c9d9a9`` holds the RTL, constraints and layout scripts of commit ``7a6
 - Flow from synthesis to GDS: 293 s.
 - Own checks: 11 of 11 passed (floorplan at start and after placement, SLVT share, density, router violations, routed slack, clock trees at SS and FF, equivalence of the final netlist in 37 s, four-state reset, scan flush).
 - Sign-off: SIGNOFF PASS, 28 checks passed in 2,804 s; lock, frozen, antenna, rebuilt, levels and faults were not applicable.
-- Sign-off's ``lock`` check found no ``../shared/lock`` beside the clone, so it was not applicable there. ``signoff lock`` in the working copy gives LOCK PASS.
+- Sign-off's ``lock`` check found no locked limits folder beside the clone, so it was not applicable there. ``signoff lock`` in the working copy gives LOCK PASS.
 - ``record`` passed 18 of 18 items: every main figure lies within 2% of ``runs/signoff.csv``, which W2 wrote.
 - The summary line of each own check showed make's last line instead of the check's figure; ``checks/signoff_all.sh`` now takes the figure from the stage's own log.
 

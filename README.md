@@ -4,7 +4,7 @@ Hickory-LCAL is the per-lane adaptive LLR calibration block of a 1.6T PAM4 optic
 Every clk_sym cycle it maps 72 seven-bit soft symbols from the slicer to two 6-bit LLRs each for the inner Hamming decoder.
 It gathers histograms of soft codes and decoder corrections in 32 lanes and steps its piecewise-linear mapping tables so that predicted and measured flip rates agree.
 The block is one flat level, `lcal`, with 36 register-file macros, four clocks (clk_sym, clk_half, clk_qtr, clk_ring) and two modes (func, shift).
-There are two releases: release 1.0 (tag `v1.0`, sections 1 and 2) and release 1.1 (section 3, not yet tagged), an ECO of release 1.0's routed layout in which DELAY resets to 20 instead of 16.
+There are two releases: release 1.0 (tag `v1.0`, sections 1 and 2) and release 1.1 (tag `v1.1`, section 3), an ECO of release 1.0's routed layout in which DELAY resets to 20 instead of 16.
 
 <img src="doc/images/layout.png" alt="Routed layout of lcal, M2 to M4 and the macros" width="300">
 
@@ -54,7 +54,7 @@ Release 1.0 is commit `f67abfc`, tagged `v1.0`.
 It holds the RTL, constraints, flow scripts, the slack and exception tables and the integration notes; `make views` builds the routed database, GDS, DEF, LEF, netlist, SDC per mode, SPEF per corner and Liberty per corner and mode from it.
 
 Closed:
-- Closure (the closure issue): the rebuild from a clean clone gave the same layout (run W3); the clock-tree check runs in CI at SS and FF; margin attempts C1 to C4 raised setup at SS from +3.8 to +17.0 ps and cut clk_sym insertion from 370.6 to 318.7 ps (`runs/c1_margin.rst`).
+- Closure: the rebuild from a clean clone gave the same layout (run W3); the clock-tree check runs in CI at SS and FF; margin attempts C1 to C4 raised setup at SS from +3.8 to +17.0 ps and cut clk_sym insertion from 370.6 to 318.7 ps (`runs/c1_margin.rst`).
 - Divider-phase run on the RTL and the routed netlist, six clock-generator mutants killed (run D1, `runs/d1_divider_phase.rst`); its excerpt is in the Hickory-LCAL specification, section 7.3.
 - Slack table of every ordered pair of clk_sym, clk_half and clk_qtr at SS, TT and FF, and the table of every timing exception with its reason (`doc/slack_table.rst`, generated from the release layout). No multicycle path is used.
 - Hand-off views (`make views`, 18 files) and the integration notes (`doc/integration.rst`).
@@ -86,18 +86,20 @@ Its sign-off configuration is `signoff/lcal_eco1.toml`: the same locked limits, 
 
 <img src="doc/images/eco1_cells.png" alt="The ECO's three cells among their neighbours, M1 and M2" width="300">
 
-Figures of release 1.1 come from run E1: `make signoff SIGNOFF_NAMES=lcal_eco1` from a clean clone of commit `82b5bec` (`runs/e1_eco_delay_reset.rst`). The `--release` run REL1.1 has not been run yet (`runs/rel1_1_release.rst`).
+Release 1.1 is commit `200a850`, tagged `v1.1`.
+Figures of release 1.1 come from run REL1.1: `make signoff SIGNOFF_NAMES=lcal_eco1 SIGNOFF_ARGS=--release` from a fresh clone of `200a850`, empty build folder and home (`runs/rel1_1_release.rst`).
+Run E1 (commit `82b5bec`, `runs/e1_eco_delay_reset.rst`) gave the same sign-off figures.
 
 | Target | Limit | Release 1.1 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | E1: SIGNOFF PASS, 30 checks passed; the `--release` run REL1.1 not yet run |
+| Sign-off | SIGNOFF PASS | REL1.1: SIGNOFF PASS with `--release`, 30 checks passed, 5,757 s; goals 10 of 10, record 18 of 18; own checks 16 of 16 |
 | Setup, func and shift, SS / TT / FF | positive | +17.0 / +78.2 / +106.6 ps (func); shift +4,563 ps at SS (release 1.0: +17.0 / +78.0 / +106.6) |
 | Hold, func and shift, SS / TT / FF | positive | +26.5 / +15.6 / +7.9 ps (FF: shift +7.904, func +8.435 ps) |
 | No start cell moved, resized or removed | 0 | 0 moved, 0 resized, 0 removed |
 | Cells added | at most 3 | 3 (fill not counted) |
 | Nets rerouted | at most 24 | 8 |
 | Ports, pins, pin order, outline, clock tree | unchanged | unchanged (frozen check) |
-| Equivalence with the release 1.1 RTL | proved | sign-off equiv 6 of 6, rtl 7 of 7; own proof in 80 s |
+| Equivalence with the release 1.1 RTL | proved | sign-off equiv 6 of 6, rtl 7 of 7; own proof in 94 s |
 | Difference from release 1.0 | only the two reset values | the proof against the release 1.0 netlist fails at exactly `u_ctrl/delay_pending[2]` and `u_ctrl/delay_value[2]`, with the clk_qtr reset asserted |
 | Bench on the release 1.1 RTL and the ECO's netlist | every run | 12 of 12 runs; with DELAY reset 16 put back, runs `delay` and `reset` fail |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% lines, 97.0% branches; 28 of 30 and 20 of 20 |
@@ -106,16 +108,18 @@ Figures of release 1.1 come from run E1: `make signoff SIGNOFF_NAMES=lcal_eco1` 
 | Clock trees, SLVT | as release 1.0 | the flow's clock checks print the same lines as release 1.0's; SLVT 12.80% |
 
 Closed:
+- Release: run REL1.1 gives SIGNOFF PASS with `--release` from a clean clone of `200a850`, tagged `v1.1`; the frozen check passes 6 of 6 and the goals 10 of 10.
+- CI runs the ECO, its function group and its two proofs, within the 30-minute aim (1,539 s alone at `3e0db3a`).
 - The ECO script, its sign-off configuration and its goals; `make eco`, `make eco-checks`, and `make signoff` for both configurations.
 - The release 1.1 views (`make views`, `build/eco1/handoff`): LEF and SDC equal release 1.0's, Liberty models with the same text and figures within 0.12 ps, area +0.219 um2 (integration notes, section 10).
 - DELAY's reset value for each release in the interface description (section 8) and the specification (section 8.2).
 
 Open items and weaknesses:
-- Not yet released: run REL1.1 (`make signoff SIGNOFF_NAMES=lcal_eco1 SIGNOFF_ARGS=--release`) has not been run, and the tag `v1.1` is not set.
-- E1's own checks passed 15 of 16: the difference proof against release 1.0 failed when eqcheck's suspect search stopped early; the fixed check (commit `f98417b`) passed in E1's clone and in CI, but no whole `make signoff` has run with it.
-- CI took 2,740 s with two sign-off runs beside it, over the 30-minute aim; it has not been timed alone with the ECO steps.
+- E1's own checks passed 15 of 16: the difference proof against release 1.0 failed when eqcheck's suspect search stopped early. The fixed check (commit `f98417b`) judges the comparison's counts; in REL1.1 the search stopped early again (40,823 points undecided) and the check passed on the counts.
+- No whole `make signoff` of both configurations has run at `200a850`; release 1.0 rests on REL1 and RC1.
 - Release 1.0 has no spare cells, so this change is not metal-only: the three gates need new base layers.
 - The own proof pairs the two changed registers by name before eqcheck runs; without that it gave no answer in 830 s.
+- CI's margin to the 30-minute aim is 261 s (run at `3e0db3a`); routing takes 89 s longer with the source checks beside it.
 - Release 1.0's open items above stay open in release 1.1.
 
 ## 4. Building
@@ -124,7 +128,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; then the ECO, the function group of `lcal_eco1` (lock, design, bench), the ECO's router and routed-slack checks and its two proofs; ends with `N passed, M failed` |
+| `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, sign-off function group (bench, coverage, mutants), synthesis to GDS, floorplan, density, router, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; then the ECO, the function group of `lcal_eco1` (lock, design, bench), the ECO's router and routed-slack checks and its two proofs; the source checks run beside the flow and early sign-off beside routing; ends with `N passed, M failed` |
 | `make bench` | all 12 testbench runs on the RTL |
 | `make final` | synthesis to GDS of release 1.0 in `build/lcal` (about 12 minutes at the pinned 4 threads) |
 | `make eco` | release 1.1 in `build/eco1`: the patch in `eco/` applied to a copy of the sources, its resynthesis for the proofs, and the ECO script on the release 1.0 database (rebuilt first if missing) |
@@ -138,9 +142,9 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 ## 5. State
 
 - Release 1.0: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (tag `v1.0`). `make final` still rebuilds that layout: in run RC1 (commit `82b5bec`) its record check passed 14 of 14 items.
-- Release 1.1: run E1 gives SIGNOFF PASS for `lcal_eco1` (commit `82b5bec`, clean clone); the `--release` run REL1.1 and the tag `v1.1` are still to come.
+- Release 1.1: run REL1.1 gives SIGNOFF PASS for `lcal_eco1` with `--release` at commit `200a850` (tag `v1.1`, clean clone), with 16 of 16 own checks.
 - `signoff/pending` is empty.
-- CI (`.ci/run` from a clean clone of commit `2a09bc4`, empty home): 28 steps passed, 0 failed, in 2,740 s with two sign-off runs on the machine beside it (release 1.0's CI alone took 1,126 s; the six ECO steps took 376 s of this run). Nothing was moved out of CI.
+- CI (`.ci/run` from a clean clone of commit `3e0db3a`, empty home, nothing else on the machine): 28 steps passed, 0 failed, in 1,539 s, within the 30-minute aim; the six ECO steps took 390 s. With the steps in series (commit `200a850`) it took 2,868 s alone. Nothing was moved out of CI (`runs/rel1_1_release.rst`, section 4).
 - RTL freeze: commit `2927873` is the last change of `rtl/`; release 1.1 changes the RTL only through `eco/delay_reset_20.patch`.
 - Sizing: cells at each H tried, from flat synthesis (run S1): H = 8: 82,524; H = 16: 89,578; H = 24: 96,770; H = 32: 102,820; H = 40: 109,331. The plan's rule (the H nearest 84,000 cells) would give H = 8. H stays at 32, the size the requirements plan, with its 36 macros: at 8 the block would lose 27 macros and sample 8 instead of 32 of every 144 symbols. The LMS engine (27,160 cells) and the phase tables (14,127) exceed the plan's estimates of 12,000 and 6,000. This is a deviation from the plan's rule.
 
