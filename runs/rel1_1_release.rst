@@ -22,6 +22,14 @@ Run RC1 checked that the rebuilt release 1.0 layout still meets its record: ``si
 - SIGNOFF PARTIAL, as an ``--only`` run is: 9 checks run, 9 passed; ``record`` 14 of 14 items passed.
 - The own checks of the rebuilt release 1.0 layout printed the same figures as run REL1 (setup +15.9 ps at SS and hold +10.0 ps at FF in the flow's timing, clk_sym insertion 318.7 ps at SS and 210.0 ps at FF, SLVT 12.80%).
 
+Run RC2 repeated the check on the release 1.0 layout that REL1.1's clean clone of ``200a850`` had built, with the same command and ``--out build/signoff/rc2``.
+
+- SIGNOFF PARTIAL: 9 checks run, 9 passed, 3,620 s; ``record`` 14 of 14 items passed.
+- Setup +17.016 ps at SS and hold +7.903 ps at FF, as in REL1; 93,960 endpoints timed; power 252.7 mW.
+
+The routed DEF of release 1.0 is the same file in three builds: the working copy (commit ``82b5bec``), E1's clone and REL1.1's clone (SHA-256 ``b5b4967b...``).
+The ECO's routed DEF is the same file in the working copy and in REL1.1's clone (SHA-256 ``68a44111...``).
+
 3. REL1.1
 ---------
 
@@ -75,4 +83,4 @@ Commit ``3e0db3a`` runs the source checks (lock, model, vectors, lint, the sign-
 5. Not run
 ----------
 
-- A whole ``make signoff`` of both configurations has not run at ``200a850``; release 1.0 rests on REL1 and RC1, release 1.1 on E1 and REL1.1.
+- A whole ``make signoff`` of both configurations has not run at ``200a850``; release 1.0 rests on REL1, RC1 and RC2, release 1.1 on E1 and REL1.1.

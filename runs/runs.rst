@@ -239,3 +239,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 3 cells added, 8 nets rerouted
      - die 41,194; cells 17,029
      - ``rel1_1_release.rst``
+   * - RC2
+     - ``200a850``
+     - release 1.0 rebuilt in REL1.1's clean clone, partial sign-off of ``lcal`` with the record check: 9 of 9, record 14 of 14
+     - +17.0
+     - 0
+     - +7.9
+     -
+     -
+     - 100,584 synthesised (sign-off's synth_cells)
+     - die 41,194; cells 17,028
+     - ``rel1_1_release.rst``

@@ -116,7 +116,7 @@ Closed:
 
 Open items and weaknesses:
 - E1's own checks passed 15 of 16: the difference proof against release 1.0 failed when eqcheck's suspect search stopped early. The fixed check (commit `f98417b`) judges the comparison's counts; in REL1.1 the search stopped early again (40,823 points undecided) and the check passed on the counts.
-- No whole `make signoff` of both configurations has run at `200a850`; release 1.0 rests on REL1 and RC1.
+- No whole `make signoff` of both configurations has run at `200a850`; release 1.0 rests on REL1, RC1 and RC2.
 - Release 1.0 has no spare cells, so this change is not metal-only: the three gates need new base layers.
 - The own proof pairs the two changed registers by name before eqcheck runs; without that it gave no answer in 830 s.
 - CI's margin to the 30-minute aim is 261 s (run at `3e0db3a`); routing takes 89 s longer with the source checks beside it.
@@ -141,7 +141,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 ## 5. State
 
-- Release 1.0: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (tag `v1.0`). `make final` still rebuilds that layout: in run RC1 (commit `82b5bec`) its record check passed 14 of 14 items.
+- Release 1.0: run REL1 gives SIGNOFF PASS with `--release` at commit `f67abfc` (tag `v1.0`). `make final` still rebuilds that layout: the routed DEF is the same file in three rebuilds, and in runs RC1 (commit `82b5bec`) and RC2 (clean clone of `200a850`) its record check passed 14 of 14 items.
 - Release 1.1: run REL1.1 gives SIGNOFF PASS for `lcal_eco1` with `--release` at commit `200a850` (tag `v1.1`, clean clone), with 16 of 16 own checks.
 - `signoff/pending` is empty.
 - CI (`.ci/run` from a clean clone of commit `3e0db3a`, empty home, nothing else on the machine): 28 steps passed, 0 failed, in 1,539 s, within the 30-minute aim; the six ECO steps took 390 s. With the steps in series (commit `200a850`) it took 2,868 s alone. Nothing was moved out of CI (`runs/rel1_1_release.rst`, section 4).
