@@ -239,7 +239,7 @@ Address         Name           Field           Bits   Reset    Access
 0x000           CONTROL        gain ``G``      [3:1]  1        read/write, taken with the enable, 0 steps nothing
 0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until ``eq_upd_req`` falls
 0x001           WINDOW         length          [7:0]  1        read/write, pending, in units of 256 frames, 0 acts as 1
-0x002           DELAY          ``D``           [6:0]  16       read/write, pending, 0 acts as 1, above 64 acts as 64
+0x002           DELAY          ``D``           [6:0]  20       read/write, pending, 0 acts as 1, above 64 acts as 64
 0x003           STATUS         windows done    [7:0]  0        read, steps at the end of every DUMP and wraps at 256
 0x003           STATUS         frozen          [8]    0        read, equal to ``eq_frz_ack``
 0x003           STATUS         saturation      [9]    0        read, sticky, write 1 to clear
@@ -255,7 +255,7 @@ Address         Name           Field           Bits   Reset    Access
 ==============  =============  ==============  =====  =======  ================================================================
 
 - Bits not listed read 0 and are ignored on a write.
-- DELAY resets to 16 in release 1.0 and to 20 in release 1.1. The releases differ in nothing else at the ports and registers.
+- DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on. Releases 1.0, 1.1 and 2.0 differ in nothing else at the ports and registers.
 - A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
 - WINDOW and DELAY writes wait in pending registers, which the sequencer takes on entry to FLUSH and to SAMPLE. A read returns the last value written, as written.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, and STATUS bit 12 is 0. Otherwise it is refused and sets STATUS bit 11. A seed write raises no request, so the seeded table reaches the mappers with the next load.

@@ -582,7 +582,7 @@ No run drives a reset shorter than 48 clk_sym cycles.
      - A frame with its header at ``N0+1``, in reset, and a write with its header at ``N0+4``, before an idle word, are dropped. The write has no effect, since WINDOW then reads 1.
      - ``reset``
    * - First ring access after reset
-     - A read with its header at ``N0+5`` is taken and answered with the reset value of CONTROL.
+     - A read with its header at ``N0+5`` is taken and answered with the reset value of DELAY, 20, although DELAY held 16 before the reset. The read of CONTROL that follows returns its reset value.
      - ``reset``
    * - Reply in the last two clk_ring cycles before the node's reset
      - A reply whose data word leaves at ``L0`` or ``L0+1`` carries the value read.
@@ -661,7 +661,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
    * - 0x002
      - DELAY
      - [6:0] delay ``D``; 0 acts as 1, above 64 as 64
-     - 16
+     - 20
      - read/write; a write waits in a pending register
    * - 0x003
      - STATUS
@@ -678,7 +678,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - Other addresses read 0 and ignore writes.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
 - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
-- DELAY resets to 16 in release 1.0 and to 20 in release 1.1, which suits a decoder four clk_half cycles slower (integration notes, sections 4 and 10).
+- DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on, which suits a decoder four clk_half cycles slower (integration notes, sections 4 and 10).
 
 9. Floorplan
 ------------

@@ -55,6 +55,10 @@ REPLY_RESET_LEAD_PS = 6000
 # Latest time from a read's data word to the core's sample of the register
 READ_SAMPLE_PS = 14200
 
+# Reset value of DELAY (Hickory-LCAL specification, section 8.2), typed here and not taken from the
+# model, so that a window run on it checks the model's reset value as well as the design's
+DELAY_RESET = 20
+
 
 def control_word(enable, gain, load_request=0):
     return enable | (gain << 1) | (load_request << 4)
@@ -73,14 +77,22 @@ def seed_burst(scenario, cycle, writes):
 
 
 def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=20000, sync=SYNC_CYCLE):
-    """Reset, configure the registers over the ring and give the first sync pulse (none if sync is None)."""
+    """Reset, configure the registers over the ring and give the first sync pulse (none if sync is None).
+
+    A delay of None leaves DELAY unwritten, at its reset value, and the decoder lags by that value.
+    """
     scenario = Scenario(name, seed, noise, cycles)
     scenario.add(0, "RST", 0)
     scenario.add(RESET_RELEASE, "RST", 1)
-    scenario.add(0, "DEC", delay)
+    scenario.add(0, "DEC", DELAY_RESET if delay is None else delay)
     scenario.ring_write(CONFIGURE_START, ADDRESS_CONTROL, control_word(enable, gain))
     scenario.ring_write(CONFIGURE_START + model.RING_WRITE_SPACING, ADDRESS_WINDOW, window)
-    scenario.ring_write(CONFIGURE_START + 2 * model.RING_WRITE_SPACING, ADDRESS_DELAY, delay)
+
+    # Write DELAY before the first sync pulse. A run that keeps the default writes 16 with the decoder
+    # at 16, so the DELAY reset value reaches none of its windows and its file is release 1.0's
+    # (workload among them: four windows with adaptation and four loads).
+    if delay is not None:
+        scenario.ring_write(CONFIGURE_START + 2 * model.RING_WRITE_SPACING, ADDRESS_DELAY, delay)
     if sync is not None:
         scenario.add(sync, "SYNC")
     return scenario
@@ -119,32 +131,44 @@ def build_forwarding():
 
 
 def build_delay():
-    scenario = start_run("delay", 0x00DE1A70, enable=1, gain=1, delay=1)
+    # Run the first window on the DELAY reset value, never written, with the decoder 20 clk_half
+    # cycles late. This run steps DELAY and the decoder lag together, so the reset value is its first
+    # step; the window's histograms reach llr_out through the tables of the first load.
+    scenario = start_run("delay", 0x00DE1A70, enable=1, gain=1, delay=None)
+    result = probe(scenario)
+    samples = result.entries(SAMPLE)
+
+    # Go to DELAY 1 mid-window; the decoder follows during the dump
+    scenario.ring_write(samples[0] + 20, ADDRESS_DELAY, 1)
+    result = probe(scenario)
+    dumps = result.entries(DUMP)
+    scenario.add(dumps[0] + 200, "DEC", 1)
     result = probe(scenario)
     samples = result.entries(SAMPLE)
 
     # Change DELAY mid-window; the decoder follows during the dump
-    scenario.ring_write(samples[0] + 20, ADDRESS_DELAY, 2)
-    scenario.ring_read(samples[0] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
+    scenario.ring_write(samples[1] + 20, ADDRESS_DELAY, 2)
+    scenario.ring_read(samples[1] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
     result = probe(scenario)
     dumps = result.entries(DUMP)
-    scenario.add(dumps[0] + 200, "DEC", 2)
+    scenario.add(dumps[1] + 200, "DEC", 2)
     result = probe(scenario)
     samples = result.entries(SAMPLE)
 
     # Write DELAY values above 64, which act as 64; reads return the value written
-    scenario.ring_write(samples[1] + 20, ADDRESS_DELAY, 70)
+    scenario.ring_write(samples[2] + 20, ADDRESS_DELAY, 70)
     result = probe(scenario)
     dumps = result.entries(DUMP)
-    scenario.add(dumps[1] + 200, "DEC", 64)
+    scenario.add(dumps[2] + 200, "DEC", 64)
     samples = result.entries(SAMPLE)
-    scenario.ring_write(samples[2] + 20, ADDRESS_DELAY, 65)
-    scenario.ring_read(samples[2] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
+    scenario.ring_write(samples[3] + 20, ADDRESS_DELAY, 65)
+    scenario.ring_read(samples[3] + 20 + model.RING_WRITE_SPACING, ADDRESS_DELAY)
     result = probe(scenario)
     updates = result.entries(UPDATE)
-    finish(scenario, updates[3] + WINDOW_END_MARGIN)
-    scenario.notes.append("windows at DELAY 1, 2, 64 and 64 (written as 70 and 65); DELAY written "
-                          "mid-window; the two DELAY 64 windows each follow a table load")
+    finish(scenario, updates[4] + WINDOW_END_MARGIN)
+    scenario.notes.append("windows at DELAY 20 (reset value, never written), 1, 2, 64 and 64 (written as "
+                          "70 and 65); DELAY written mid-window; the two DELAY 64 windows each follow a "
+                          "table load")
     return scenario
 
 
@@ -293,16 +317,19 @@ def build_reset():
     # A sync pulse captured at R+17, the last edge that ignores it, so WAIT_SYNC holds
     scenario.add(lone_end + SYNC_AFTER_RELEASE - 1, "SYNC")
 
-    # The first header that the node takes after its reset, at N0+5
+    # The first header that the node takes after its reset, at N0+5, reads DELAY. DELAY was written
+    # 16 before the reset, so a reply of 20 shows the reset value. CONTROL follows with its own.
     first = model.cycle_for_header(model.pin_ring_edge(lone_end) + 5)
-    scenario.ring_read(first, ADDRESS_CONTROL)
-    ready = first + model.RING_READ_SPACING
+    scenario.ring_read(first, ADDRESS_DELAY)
+    scenario.ring_read(first + model.RING_READ_SPACING, ADDRESS_CONTROL)
+    ready = first + 2 * model.RING_READ_SPACING
     scenario.ring_write(ready, ADDRESS_CONTROL, control_word(1, 1))
     scenario.ring_read(ready + model.RING_WRITE_SPACING, ADDRESS_STATUS)
-    finish(scenario, lone_end + 2000)
+    finish(scenario, lone_end + 2000 + model.RING_READ_SPACING)
     scenario.notes.append("reset while eq_upd_req is high, with acknowledge and freeze in reset; ring frames "
                           "across the node's reset entry and release; first sync taken at R+18 under a freeze; "
-                          "reset alone mid-window with a sync at R+17 (ignored) and the first ring header at N0+5")
+                          "reset alone mid-window with a sync at R+17 (ignored) and the first ring header at N0+5, "
+                          "a read of DELAY that returns its reset value")
     return scenario
 
 

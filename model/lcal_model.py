@@ -440,12 +440,12 @@ class Block:
         self.sync_latched = False
         self.frz_latched = False
         self.window_active = 1
-        self.delay_active = 16
+        self.delay_active = 20
         self.enable = 0
         self.gain = 1
         self.load_request = 0
         self.window_written = 1
-        self.delay_written = 16
+        self.delay_written = 20
         self.window_pending = False
         self.delay_pending = False
         self.windows_done = 0

@@ -216,6 +216,19 @@ class SequencerTest(unittest.TestCase):
         self.assertEqual(block.result.update_counts[0], 256 * 2 * model.LANES)
 
 
+class RegisterTest(unittest.TestCase):
+
+    def test_delay_reset(self):
+        print("registers: DELAY reads 20 out of reset, and a window with DELAY unwritten pairs frames after 20 clk_half cycles")
+        scenario = scenario_with_sync(300, 300 + 4 * 400)
+        block = run_with_registers(scenario, enable=0, gain=1)
+        self.assertEqual(block.read_register(model.ADDRESS_DELAY), 20)
+        self.assertEqual(block.result.windows[0]["delay"], 20)
+        self.assertGreater(len(block.result.valid_frames), 0)
+        for write_edge, pair_edge, delay in block.result.valid_frames:
+            self.assertEqual((delay, pair_edge - write_edge), (20, 2 * 20))
+
+
 class StepTest(unittest.TestCase):
 
     def test_sign_below_code_64(self):

@@ -378,10 +378,10 @@ module lcal_ctrl (
     always @(posedge clk_qtr) begin
         if (rst_qtr) begin
             window_pending <= 8'd1;
-            delay_pending <= 7'd16;
+            delay_pending <= 7'd20;
             write_pending <= 1'b0;
             window_last <= 8'd0;
-            delay_value <= 7'd16;
+            delay_value <= 7'd20;
         end else begin
             if (write_now && to_window) begin
                 window_pending <= command_data[7:0];
