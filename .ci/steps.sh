@@ -53,7 +53,7 @@ source_lane() {
     step function signoff_verdict build/ci/function.signoff make function
 }
 
-# Run the flow, its checks and the ECO, with early sign-off beside them
+# Run the flow and its checks, with early sign-off beside them
 # Early sign-off reads the placed DEF only and runs no make rule that the
 # flow's stages share.
 flow_lane() {
@@ -76,22 +76,13 @@ flow_lane() {
     step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
     step divider_phase make divider-phase TEST_DATABASE=build/lcal/final.odb
 
-    # Release 1.1: the ECO on the routed release database
-    step eco make eco
-    step eco_function signoff_verdict build/ci/eco_function.signoff \
-        signoff run signoff/lcal_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_function
-    step eco_router_drc make eco-router-drc
-    step eco_routed_slack make eco-slack
-    step eco_equivalence make eco-equivalence
-    step eco_equivalence_release make eco-equivalence-release
     wait $early_pid
 }
 
 STEPS="lock model vectors lint function synth place check_floorplan_start
 check_floorplan_placed check_density early timing route check_slvt
 check_router_drc check_routed_slack check_clock_tree_slow check_clock_tree_fast
-equivalence four_state scan_flush divider_phase eco eco_function eco_router_drc
-eco_routed_slack eco_equivalence eco_equivalence_release"
+equivalence four_state scan_flush divider_phase"
 
 source_lane &
 source_pid=$!
