@@ -46,7 +46,7 @@ define run_stage
 endef
 
 # Synthesis
-$(STAMPS)/synth.sha: $(RTL_FILES) tools/synthesize.tcl tools/unit_counts.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/synth.sha: $(RTL_FILES) tools/synthesize.tcl tools/unit_counts.tcl flow/libraries.tcl $(FUNC_SDC) FORCE
 	$(stamp_inputs)
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.sha
 	$(call run_stage,synth,$(SYNTHESIZE) netlist $(FLOW_BUILD) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES))

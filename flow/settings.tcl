@@ -11,7 +11,7 @@ set shift_sdc constraints/lcal_shift.sdc
 # Libraries at the slow corner
 # LVT comes first: it gives the flops; RVT and SLVT follow.
 # The macros have a typical view only.
-set vt_flavors {LVT RVT SLVT}
+source flow/libraries.tcl
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -23,18 +23,13 @@ set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.
 # Read LEF and Liberty
 # Every stage reads the same views before its database.
 proc read_views {} {
-    global tech_lef cell_lefs macro_lefs platform_dir vt_flavors macro_masters
+    global tech_lef cell_lefs macro_lefs platform_dir macro_masters
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach vt $vt_flavors {
-        foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-            if {[string match *FAKE* $lib]} {
-                continue
-            }
-            read_liberty $lib
-        }
+    foreach lib [corner_libraries $platform_dir SS] {
+        read_liberty $lib
     }
     foreach macro $macro_masters {
         read_liberty $platform_dir/lib/NLDM/$macro.lib
@@ -144,7 +139,7 @@ set scan_ring_chain 15
 set corners {slow fast}
 set corner_tags {slow SS typical TT fast FF}
 proc read_views_corners {{names ""}} {
-    global tech_lef cell_lefs macro_lefs platform_dir vt_flavors macro_masters corners corner_tags
+    global tech_lef cell_lefs macro_lefs platform_dir macro_masters corners corner_tags
     if {$names eq ""} {
         set names $corners
     }
@@ -155,13 +150,8 @@ proc read_views_corners {{names ""}} {
     define_corners {*}$names
     foreach corner $names {
         set tag [dict get $corner_tags $corner]
-        foreach vt $vt_flavors {
-            foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
-                if {[string match *FAKE* $lib]} {
-                    continue
-                }
-                read_liberty -corner $corner $lib
-            }
+        foreach lib [corner_libraries $platform_dir $tag] {
+            read_liberty -corner $corner $lib
         }
         foreach macro $macro_masters {
             set lib $platform_dir/lib/NLDM/$macro.lib
