@@ -12,16 +12,13 @@ set lib_dir $platform/lib/NLDM
 file mkdir $build_dir/reports
 
 # Read slow libraries, LVT first
-# The FAKE libraries hold flops that have no layout.
-# The first library read sets the time unit (ps) and wins cell-name ties, so
-# the macros' Liberty (in ns) comes last.
-foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-        if {[string match *FAKE* $lib]} {
-            continue
-        }
-        read_liberty $lib
-    }
+# The flow's list names one version of each library, the set that the
+# layout stages and sign-off read. The first library read sets the time
+# unit (ps) and wins cell-name ties, so the macros' Liberty (in ns) comes
+# last.
+source flow/libraries.tcl
+foreach lib [corner_libraries $platform SS] {
+    read_liberty $lib
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $lib_dir/$macro.lib
