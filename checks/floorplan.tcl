@@ -38,6 +38,7 @@ set core_urx [expr {double([$core xMax]) / $dbu}]
 set core_ury [expr {double([$core yMax]) / $dbu}]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -47,16 +48,29 @@ foreach inst [$block getInsts] {
         }
     }
     set used [expr {$used + [area_of $master]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area_of $master]}]
+    }
 }
 set utilisation [expr {100.0 * $used / $core_area}]
 finding [expr {$utilisation >= $::env(CHECK_UTIL_MIN) && $utilisation <= $::env(CHECK_UTIL_MAX)}] \
     [format "utilisation %.2f%% within %s%% to %s%%" $utilisation $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
+puts [format "utilisation without the spare cells %.2f%%, spare cells %.1f um2 (%.2f%% of the core)" \
+    [expr {100.0 * ($used - $spare_area) / $core_area}] $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 # Check the outline
+# The core is the fixed outline of the settings; north-south is 1.2 times
+# east-west, as the specification's outline is.
 set width [expr {$core_urx - $core_llx}]
 set height [expr {$core_ury - $core_lly}]
+set aspect_ratio 1.2
 finding [expr {abs($height / $width - $aspect_ratio) <= 0.01}] \
     [format "core %.2f x %.2f um, north-south %.3f times east-west" $width $height [expr {$height / $width}]]
+set site [[lindex [$block getRows] 0] getSite]
+set fixed_width [expr {$core_sites * double([$site getWidth]) / $dbu}]
+set fixed_height [expr {$core_rows * double([$site getHeight]) / $dbu}]
+finding [expr {abs($width - $fixed_width) < 0.001 && abs($height - $fixed_height) < 0.001}] \
+    [format "core equals the fixed outline of %.3f x %.3f um" $fixed_width $fixed_height]
 
 # Check macros
 # Every macro is placed, R0 (pins on the west edge, facing its channel) and

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core on the placement grid
+# Lay out the fixed core on the placement grid
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -49,10 +49,6 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_sites [expr {int(ceil($core_width / $site_width))}]
-set core_rows [expr {int(ceil($core_width * $aspect_ratio / $row_height))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -60,6 +56,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 (scan areas), macros %.1f um2, core %.2f x %.2f um, utilisation %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

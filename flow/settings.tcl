@@ -52,10 +52,14 @@ proc set_layout_parasitics {} {
 }
 
 # Floorplan
-# Every flop counts at the area of the scan flop that replaces it, so that
-# the scan swap after the floorplan keeps the 63% start.
-set target_utilisation 0.63
-set aspect_ratio 1.2
+# The outline is release 1.0's and stays fixed, so that the chip keeps its
+# floorplan: a core of 3,393 sites by 815 rows (183.222 x 220.05 um) and a
+# 1.08 um margin, a die of 185.382 x 222.21 um. Release 1.0 sized it to 63%
+# of its cells and macros, every flop at the area of its scan twin, with
+# north-south 1.2 times east-west; the spare cells take their room from
+# that outline's whitespace.
+set core_sites 3393
+set core_rows 815
 set site_name asap7sc7p5t
 set core_margin 1.08
 set edge_keepout 20.0
