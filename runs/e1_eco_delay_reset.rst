@@ -53,23 +53,11 @@ The list was removed (commit ``1a3671b``), and the goals on added and removed ce
 --------------
 
 - Sign-off, REC2: ``equiv`` 6 of 6 items (the ECO's netlist against the resynthesised release 1.1 RTL) and ``rtl`` 7 of 7 items (against the release 1.1 Verilog; 2,047 of 57,912 compare points rest on 20,000 random cycles, as in release 1.0).
-- Own proof (``make eco-equivalence``): the ECO's netlist against the release 1.1 RTL, with the release 1.1 resynthesis's stages as hints, EQUIVALENT in 80 s (mode replace, reset held 48 cycles, scan_en = 0).
-- Synthesis names the two changed registers ``$_SDFFE_PP1P_`` in the resynthesis (reset to 1) and the ECO's netlist keeps ``$_SDFFE_PP0P_``. With those names apart the proof ended INCONCLUSIVE twice (600 s with the release 1.0 stages, 830 s with the release 1.1 stages). ``tests/pair_register_names.tcl`` gives the proof's copy of the ECO's netlist the resynthesised names, and the proof then passed in 73 s.
-- Difference proof against the release 1.0 netlist (``make eco-equivalence-release``, registers paired by name), which must fail at exactly the two registers:
-
-.. code-block:: text
-
-   Found difference for PO: u_ctrl/delay_pending[2]$_SDFFE_PP0P_:data (index 0)
-   Found difference for PO: u_ctrl/delay_value[2]$_SDFFE_PP0P_:data (index 1)
-   diagnosis: points that differ, with registers paired by name or behaviour (2): u_ctrl/delay_pending[2]$_SDFFE_PP0P_:data, u_ctrl/delay_value[2]$_SDFFE_PP0P_:data
-   diagnosis: suspect: eco1_reset_inverter (INVx1_ASAP7_75t_R) net eco1_reset_inverted, should be 0; a change here can mend all
-   Verdict: NOT-EQUIVALENT (exit 1)
-   equivalence-release: u_ctrl/delay_pending[2]$_SDFFE_PP0P_:data differs with u_clkgen/rst_qtr$_SDFF_PP1_:q=0, u_ctrl/delay_pending[2]$_SDFFE_PP0P_:q=1, u_ctrl/window_pending[5]$_SDFFE_PP0P_:q=1
-   equivalence-release: u_ctrl/delay_value[2]$_SDFFE_PP0P_:data differs with u_clkgen/rst_qtr$_SDFF_PP1_:q=0, u_ctrl/count[9]$_SDFF_PP0_:q=1
-   equivalence-release: PASS, the ECO differs from release 1.0 at exactly 2 register inputs
-
+- Own proof (``make eco-equivalence``): the ECO's netlist against the release 1.1 RTL, with the release 1.1 resynthesis's stages as hints, proved equal in 80 s (mode replace, reset held 48 cycles, scan_en = 0).
+- Synthesis names the two changed registers ``$_SDFFE_PP1P_`` in the resynthesis (reset to 1) and the ECO's netlist keeps ``$_SDFFE_PP0P_``. With those names apart the proof ended twice without an answer (600 s with the release 1.0 stages, 830 s with the release 1.1 stages). ``tests/pair_register_names.tcl`` gives the proof's copy of the ECO's netlist the resynthesised names, and the proof then passed in 73 s.
+- Difference proof against the release 1.0 netlist (``make eco-equivalence-release``, registers paired by name), which must fail at exactly the two registers. It passed: the equivalence tool exited 1 with differences at the data inputs of ``u_ctrl/delay_pending[2]`` and ``u_ctrl/delay_value[2]`` alone, and named the ECO's inverter ``eco1_reset_inverter`` as the suspect cell. The tool's lines and the check's are in ``tools/logs/e1_difference_proof.txt``.
 - All 883 outputs and the other 75,343 compare points agree; the two points differ only with the output of ``u_clkgen/rst_qtr`` at 0. That flop has only a QN pin, so its output is 0 while the clk_qtr reset is asserted, and the difference is the reset value alone.
-- The check was seen to fail: the release 1.0 netlist against itself (eqcheck exit 0) and a register list without ``u_ctrl/delay_value[2]`` both made it exit 1.
+- The check was seen to fail: the release 1.0 netlist against itself (the equivalence tool's exit status 0) and a register list without ``u_ctrl/delay_value[2]`` both made it exit 1.
 
 4. Timing before and after
 --------------------------
@@ -125,7 +113,7 @@ The OR gate adds its delay to every path into the two D pins; the worst setup pa
 
 - REC2: frozen, on the configuration's ``except`` list (section 2). Every other check passed; the run took 5,131 s, with other runs on the machine beside it.
 - The patched copy in ``build/eco1/src`` was written again twice while REC2 ran, with the same content (a documentation edit changes the copy's inputs). No check of REC2 failed from it, but that copy was not held still during the run.
-- The own proof needs the register names paired first (section 3); eqcheck alone gave no answer.
+- The own proof needs the register names paired first (section 3); the equivalence tool alone gave no answer.
 
 7. Run E1
 ---------
@@ -136,5 +124,5 @@ E1 ran ``make signoff SIGNOFF_NAMES=lcal_eco1`` from a fresh clone of ``82b5bec`
 - ``frozen`` passed 6 of 6 items: cells added 3, removed 0, moved 0, resized 0, nets rerouted 8. ``goals`` 10 of 10, ``record`` 18 of 18 against REC2's figures.
 - Setup +17.0 ps at SS (func), +78.2 ps at TT, +106.6 ps at FF; shift +4,563 ps at SS. Hold +26.5 ps at SS, +15.6 ps at TT, +8.435 ps (func) and +7.904 ps (shift) at FF.
 - IR drop 0.94% (6.57 mV, VSS); power 252.7 mW; DRC 0 judged; LVS 7 of 7; coverage 98.47% of lines and 96.98% of branches; mutants 28 of 30 and 20 of 20.
-- Own checks: 15 of 16 passed (``build/signoff_all/lcal_eco1/summary.txt``). The difference proof against release 1.0 failed with "the tool cut its list of differences short": eqcheck had compared all 75,345 points and found the two differences, but its suspect search left 40,823 points undecided. Commit ``f98417b`` makes the check judge the comparison's counts; run again in E1's clone at ``2a09bc4``, it passed (``runs/rel1_1_release.rst``, section 1).
+- Own checks: 15 of 16 passed (``build/signoff_all/lcal_eco1/summary.txt``). The difference proof against release 1.0 failed because the equivalence tool flagged its list of differences as cut (the check's line is quoted in ``tools/README.rst``, section Log excerpts): the tool had compared all 75,345 points and found the two differences, but its suspect search left 40,823 points undecided. Commit ``f98417b`` makes the check judge the comparison's counts; run again in E1's clone at ``2a09bc4``, it passed (``runs/rel1_1_release.rst``, section 1).
 - ``make signoff`` therefore ended with exit status 2, as it must with a failed own check.

@@ -8,8 +8,8 @@ Between E1's commit ``82b5bec`` and ``200a850`` only the difference proof's scri
 1. E1's own check that failed
 -----------------------------
 
-In E1 (and once in CI at ``1a3671b``), the difference proof against release 1.0 failed with "the tool cut its list of differences short".
-eqcheck had compared all 75,345 compare points and found the same two differences, but its search for suspect cells, which follows the comparison, left 40,823 points undecided and flagged its list as cut.
+In E1 (and once in CI at ``1a3671b``), the difference proof against release 1.0 failed on a list of differences that the equivalence tool had cut short (the check's line is quoted in ``tools/README.rst``, section Log excerpts).
+The tool had compared all 75,345 compare points and found the same two differences, but its search for suspect cells, which follows the comparison, left 40,823 points undecided and flagged its list as cut.
 The same job, run again by hand in the CI clone, decided every point. The fixed check, run in E1's clone after ``git pull`` to ``2a09bc4`` (``make eco-equivalence-release``), passed.
 Commit ``f98417b`` makes the check judge the comparison's counts (every compare point compared, every difference listed, exactly the two named registers) and print a note when the diagnosis stops early.
 CI at ``2a09bc4`` (clean clone, empty home) then passed 28 of 28 steps in 2,740 s, with two sign-off runs on the machine beside it; its six ECO steps took 376 s.
@@ -54,16 +54,10 @@ It took 7,224 s: 984 s for the release 1.0 flow and the ECO, 483 s for the other
 - IR drop 0.939% (6.57 mV, VSS) and 0.817% (5.72 mV, VDD); power 252.7 mW; DRC 0 judged (83,099 markers in 14 rules that stock blocks also break); LVS 7 of 7; coverage 98.47% of lines and 96.98% of branches; mutants 28 of 30 and 20 of 20, survivors 14 and 32 as in release 1.0.
 - Own checks: 16 of 16 passed (``build/signoff_all/lcal_eco1/summary.txt``), the fixed difference proof among them.
 
-The difference proof of this run (``equivalence_release.log``) stopped its diagnosis early again, and the fixed check judged the comparison's counts, as intended:
-
-.. code-block:: text
-
-   equivalence-release: eqcheck exit 1 after 6 s
-   equivalence-release: Found difference for PO: u_ctrl/delay_pending[2]$_SDFFE_PP0P_:data (index 0)
-   equivalence-release: Found difference for PO: u_ctrl/delay_value[2]$_SDFFE_PP0P_:data (index 1)
-   equivalence-release: note: the diagnosis left 40823 points undecided and flagged its list; every one of 75345 compare points was compared, and 2 differ
-   equivalence-release: points that differ: u_ctrl/delay_pending[2], u_ctrl/delay_value[2]
-   equivalence-release: PASS, the ECO differs from release 1.0 at exactly 2 register inputs
+The difference proof of this run (``equivalence_release.log``) stopped its diagnosis early again, and the fixed check judged the comparison's counts, as intended.
+The equivalence tool exited 1 after 6 s with differences at the data inputs of ``u_ctrl/delay_pending[2]`` and ``u_ctrl/delay_value[2]``.
+Its diagnosis left 40,823 points undecided, while every one of the 75,345 compare points was compared and 2 differ, and the check passed.
+The check's lines are in ``tools/logs/rel1_1_difference_proof.txt``.
 
 4. CI at the release commit
 ---------------------------
