@@ -96,7 +96,7 @@ if {[dict size $delays] != $band_count || $lanes_per_band * $band_count != [dict
 # lane logic in the channel west of the macro. y snaps to a multiple of
 # 2.16 um from the die origin, 8 rows and 45 M4 pitches, so that every M4
 # pin of the macro lies on an M4 track; on the row grid alone the router
-# found no access point for any macro pin (DRT-0073).
+# found no access point for any macro pin (message in tools/README.rst).
 set macro_y_grid 2.16
 proc place_macro_at {inst x y} {
     global dbu site_width core_llx macro_y_grid
