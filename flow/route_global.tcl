@@ -15,15 +15,74 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_edge_layer [[[ord::get_db] getTech] findLayer M5]
+
+# List the M5 supply shapes
+# An obstruction over or touching a supply strap is a short to the
+# router's final check, so the obstructions leave out each strap's width
+# and the layer's spacing on both sides. A strap there keeps vias off the
+# pin edge by itself.
+set strap_gap [$pin_edge_layer getSpacing]
+set supply_shapes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+                lappend supply_shapes [list [expr {[$shape xMin] - $strap_gap}] [$shape yMin] \
+                    [expr {[$shape xMax] + $strap_gap}] [$shape yMax]]
+            }
+        }
+    }
+}
+
+# Cut the supply shapes out of one edge's x span
+# The result is the list of x spans that no strap crosses over the
+# macro's height.
+proc free_spans {x_low x_high y_low y_high} {
+    global supply_shapes
+    set spans [list [list $x_low $x_high]]
+    foreach shape $supply_shapes {
+        lassign $shape shape_xl shape_yl shape_xh shape_yh
+        if {$shape_yh <= $y_low || $shape_yl >= $y_high} {
+            continue
+        }
+        set cut {}
+        foreach span $spans {
+            lassign $span low high
+            if {$shape_xh <= $low || $shape_xl >= $high} {
+                lappend cut $span
+                continue
+            }
+            if {$shape_xl > $low} {
+                lappend cut [list $low $shape_xl]
+            }
+            if {$shape_xh < $high} {
+                lappend cut [list $shape_xh $high]
+            }
+        }
+        set spans $cut
+    }
+    return $spans
+}
+
+# Obstruct each macro's pin edge
+set obstructions 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $pin_edge_layer \
-        [expr {[$box xMin] - round($macro_pin_edge_west * $dbu)}] [$box yMin] \
-        [expr {[$box xMin] + round($macro_pin_edge_east * $dbu)}] [$box yMax]
+    set x_low [expr {[$box xMin] - round($macro_pin_edge_west * $dbu)}]
+    set x_high [expr {[$box xMin] + round($macro_pin_edge_east * $dbu)}]
+    foreach span [free_spans $x_low $x_high [$box yMin] [$box yMax]] {
+        lassign $span low high
+        odb::dbObstruction_create $block $pin_edge_layer $low [$box yMin] $high [$box yMax]
+        incr obstructions
+    }
 }
+puts "route_global: $obstructions M5 obstructions at the macro pin edges, clear of [llength $supply_shapes] M5 supply shapes"
 
 # Route
 # The route fails on any overflow that is left; the congestion report
