@@ -50,6 +50,7 @@ source_lane() {
     step model make model-test
     step vectors make vectors-check
     step lint make lint
+    step check_library_lists make build/lcal/reports/check_library_lists.txt
     step function signoff_verdict build/ci/function.signoff make function
 }
 
@@ -68,6 +69,8 @@ flow_lane() {
     step route make final
     step check_slvt make build/lcal/reports/check_slvt.txt
     step check_router_drc make build/lcal/reports/check_router_drc.txt
+    step check_spare_cells make build/lcal/reports/check_spare_cells.txt
+    step check_footprint make build/lcal/reports/check_footprint.txt
     step check_routed_slack make build/lcal/reports/check_routed_slack.txt
     step check_clock_tree_slow make build/lcal/reports/check_clock_tree_slow.txt
     step check_clock_tree_fast make build/lcal/reports/check_clock_tree_fast.txt
@@ -79,9 +82,9 @@ flow_lane() {
     wait $early_pid
 }
 
-STEPS="lock model vectors lint function synth place check_floorplan_start
+STEPS="lock model vectors lint check_library_lists function synth place check_floorplan_start
 check_floorplan_placed check_density early timing route check_slvt
-check_router_drc check_routed_slack check_clock_tree_slow check_clock_tree_fast
+check_router_drc check_spare_cells check_footprint check_routed_slack check_clock_tree_slow check_clock_tree_fast
 equivalence four_state scan_flush divider_phase"
 
 source_lane &

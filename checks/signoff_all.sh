@@ -51,6 +51,9 @@ check() {
 checks_lcal() {
     STAGE_DIR=$FLOW_BUILD
 
+    # One version of each library at every corner
+    check check_library_lists 'library_lists: ' make "$REPORTS/check_library_lists.txt"
+
     # Build the layout to GDS
     check flow 'flow: finish' make final
 
@@ -62,6 +65,8 @@ checks_lcal() {
 
     # Routed layout: router violations, slack, clock trees
     check check_router_drc 'router violations' make "$REPORTS/check_router_drc.txt"
+    check check_spare_cells 'spare cells in' make "$REPORTS/check_spare_cells.txt"
+    check check_footprint 'footprint check' make "$REPORTS/check_footprint.txt"
     check check_routed_slack 'worst' make "$REPORTS/check_routed_slack.txt"
     check check_clock_tree_slow 'clk_sym insertion' make "$REPORTS/check_clock_tree_slow.txt"
     check check_clock_tree_fast 'clk_sym insertion' make "$REPORTS/check_clock_tree_fast.txt"

@@ -683,8 +683,10 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 9. Floorplan
 ------------
 
-The outline is a rectangle, north-south 1.2 times east-west, at 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
-The flow derives it from the synthesised netlist, so the figures below, from the flow of commit ``7a6748e``, move with the RTL.
+The outline is a rectangle, north-south 1.2 times east-west, sized to 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
+It was derived from release 1.0's synthesised netlist, and from release 2.0 on the floorplan takes it as fixed: a die of 185.382 x 222.21 um, a core of 3,393 sites by 815 rows (183.222 x 220.05 um) and a 1.08 um margin.
+The chip's floorplan, pins and pin order therefore stay those of release 1.0, and the spare-cell islands of section 9.1 take their room from the outline's whitespace.
+The derivation below is the original one, from the flow of commit ``7a6748e``; release 1.0's final netlist gave a core 0.43 um narrower and 0.54 um shorter, which is the fixed outline.
 
 .. list-table::
    :header-rows: 1

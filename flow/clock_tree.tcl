@@ -228,6 +228,43 @@ $root setLocation $root_x [[$block getCoreArea] yMin]
 $root setPlacementStatus PLACED
 puts "clock_tree: [$root getName] moved to the clk_sym pin"
 
+# Hang the divider on the root
+# The divider flops and its clock gates belong at the root, so that both
+# divided clocks branch from clk_sym there. The tree builder may cluster
+# them behind a leaf buffer of their own, which delays clk_half, clk_qtr
+# and the dividers by one buffer (+19 ps of source latency, seen once the
+# spare flops had joined clk_sym).
+set root_net [[$root findITerm Y] getNet]
+set rehung 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set matched 0
+    foreach pattern $clock_root_cells {
+        if {[string match $pattern $name]} {
+            set matched 1
+        }
+    }
+    if {!$matched} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net} {
+        continue
+    }
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match clkbuf* [$leaf getName]] || [[$leaf findITerm A] getNet] ne $root_net} {
+        continue
+    }
+    $clock_pin connect $root_net
+    incr rehung
+    if {[llength [[[$leaf findITerm Y] getNet] getITerms]] == 1} {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+}
+puts "clock_tree: $rehung divider cells moved from a leaf buffer to the root net"
+
 # Time with the built tree
 # The constraints count port delays from the mean clock arrival, which is
 # known only once the tree exists.

@@ -7,13 +7,13 @@ FLOW_BUILD ?= build/lcal
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC = constraints/lcal_func.sdc
 SHIFT_SDC = constraints/lcal_shift.sdc
-SETTINGS = flow/settings.tcl
+SETTINGS = flow/settings.tcl flow/libraries.tcl
 STAMPS = $(FLOW_BUILD)/stamps
 REPORTS = $(FLOW_BUILD)/reports
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 export FLOW_BUILD
 
-.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table pictures views FORCE
+.PHONY: synth floorplan place timing picture checks cts route final check_clock_tree routed_timing slack_table pictures views footprint FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -77,8 +77,14 @@ $(STAMPS)/scan_stitch.sha: $(FLOW_BUILD)/place_global.odb flow/scan_stitch.tcl $
 $(FLOW_BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call run_stage,scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
 
+# Spare-cell islands
+$(STAMPS)/place_spares.sha: $(FLOW_BUILD)/scan_stitch.odb flow/place_spares.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp_inputs)
+$(FLOW_BUILD)/place_spares.odb: $(STAMPS)/place_spares.sha
+	$(call run_stage,place_spares,$(LAYOUT) flow/place_spares.tcl)
+
 # Port buffers, repair and detailed placement
-$(STAMPS)/place_detail.sha: $(FLOW_BUILD)/scan_stitch.odb flow/place_detail.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(STAMPS)/place_detail.sha: $(FLOW_BUILD)/place_spares.odb flow/place_detail.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp_inputs)
 $(FLOW_BUILD)/place_detail.odb: $(STAMPS)/place_detail.sha
 	$(call run_stage,place_detail,$(LAYOUT) flow/place_detail.tcl)
@@ -141,8 +147,32 @@ routed_timing: $(ROUTED_TIMING)
 
 # Hold the detailed router to no violation
 $(REPORTS)/check_router_drc.txt: $(FLOW_BUILD)/final.gds checks/router_drc.tcl
-	$(call run_stage,check_router_drc,tclsh checks/router_drc.tcl $(REPORTS)/route_drc.rpt $(REPORTS)/trim_port_hold_drc.rpt)
+	$(call run_stage,check_router_drc,tclsh checks/router_drc.tcl $(REPORTS) $(REPORTS)/route_drc.rpt \
+	    $(REPORTS)/repair_hold_drc.rpt $(REPORTS)/trim_port_hold_drc.rpt)
 	@cp $(FLOW_BUILD)/check_router_drc.log $@
+
+# Spare-cell islands of the final layout
+$(REPORTS)/check_spare_cells.txt: $(FLOW_BUILD)/final.gds checks/spare_cells.tcl $(SETTINGS)
+	$(call run_stage,check_spare_cells,CHECK_DB=$(FLOW_BUILD)/final.odb $(LAYOUT) checks/spare_cells.tcl)
+	@cp $(FLOW_BUILD)/check_spare_cells.log $@
+
+# Die, rows and pins of the final layout against release 1.0's
+FOOTPRINT = tests/cases/release_1_0_footprint.def
+$(REPORTS)/check_footprint.txt: $(FLOW_BUILD)/final.gds checks/footprint.py $(FOOTPRINT)
+	$(call run_stage,check_footprint,python3 checks/footprint.py $(FOOTPRINT) $(FLOW_BUILD)/final.def)
+	@cp $(FLOW_BUILD)/check_footprint.log $@
+
+# One version of each library at every corner
+$(REPORTS)/check_library_lists.txt: checks/library_lists.tcl flow/libraries.tcl
+	$(call run_stage,check_library_lists,tclsh checks/library_lists.tcl flow/libraries.tcl)
+	@cp $(FLOW_BUILD)/check_library_lists.log $@
+
+# Write release 1.0's footprint
+# RELEASE_DEF names the routed DEF of a build of tag v1.0.
+RELEASE_DEF ?=
+footprint:
+	test -n "$(RELEASE_DEF)" || { echo "footprint: name release 1.0's routed DEF in RELEASE_DEF"; exit 1; }
+	python3 flow/write_footprint.py $(RELEASE_DEF) "release 1.0" $(FOOTPRINT)
 
 # Hold the routed timing to zero slack
 $(REPORTS)/check_routed_slack.txt: $(ROUTED_TIMING) checks/slack_positive.tcl
@@ -249,9 +279,9 @@ $(REPORTS)/placement.png: $(STAMPS)/picture.sha
 	$(call run_stage,picture,$(PICTURE) flow/picture.tcl)
 
 # Routed and clock tree pictures
-$(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png: $(REPORTS)/%.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
+$(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png $(REPORTS)/spares.png: $(REPORTS)/%.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
 	$(call run_stage,picture_$*,PICTURE_KIND=$* $(PICTURE) flow/picture.tcl)
-pictures: $(REPORTS)/placement.png $(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png
+pictures: $(REPORTS)/placement.png $(REPORTS)/routed.png $(REPORTS)/layout.png $(REPORTS)/clock.png $(REPORTS)/spares.png
 
 # Floorplan targets at the start of placement and after it
 # The floorplan sizes cells and macros to 63%; taps add about a point, and

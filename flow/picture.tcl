@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build_dir/[dict get {placement place_detail.def routed final.def layout final.def clock final.def} $kind]
+read_def $build_dir/[dict get {placement place_detail.def routed final.def layout final.def clock final.def spares final.def} $kind]
 
 # Choose what shows
 # Placement shows cells, macros and pins; the routed picture adds the signal
@@ -15,7 +15,8 @@ read_def $build_dir/[dict get {placement place_detail.def routed final.def layou
 # power grid stays hidden in all of them, since it covers everything else.
 # The layout picture shows the routed cells with wires on M2 to M4 only and
 # no fill, since the M5 and M6 wires alone cover the macros and bands at a
-# small size.
+# small size. The spare-cell picture highlights the spare cells over the
+# placed cells and macros.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -37,6 +38,11 @@ switch $kind {
         gui::set_display_controls "Layers/*" visible true
         gui::set_display_controls "Nets/Signal" visible false
         gui::set_display_controls "Nets/Clock" visible true
+    }
+    spares {
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        select -type Inst -name spare_* -highlight 0
     }
 }
 

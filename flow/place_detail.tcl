@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 read_views
-read_db $build_dir/scan_stitch.odb
+read_db $build_dir/place_spares.odb
 read_sdc $func_sdc
 set_layout_parasitics
 set_dont_use $layout_dont_use

@@ -125,6 +125,40 @@ set port_column_rows 2
 set port_strip_fill 0.5
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 
+# Spare cells
+# Islands of one fixed mix let a metal-only ECO build the usual late
+# fixes: a gate in a register's D cone, a new reset value, an enable or
+# mux, a sticky status bit, an inverted polarity. Each island has two rows
+# (lower row first, role then master) and stands on a checkerboard of the
+# pitch, which puts every point within one pitch (Manhattan) of an island;
+# the plan keeps every logic cell within a reach below the 25 um rule, since
+# later stages move cells. Islands keep a margin from the macro halos and
+# the port strips, and clear of the clock root by its margin. The south
+# strip gets islands at half the pitch, and each register group gets one
+# where a pitch-sized bin holds enough of its flops and no island lies
+# within the gap.
+set spare_rows {
+    {flop_0 SDFHx1_ASAP7_75t_L flop_1 SDFHx1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L tielo_0 TIELOx1_ASAP7_75t_L}
+    {inv_1 INVx1_ASAP7_75t_L inv_3 INVx3_ASAP7_75t_L buf_2 BUFx2_ASAP7_75t_L buf_4 BUFx4_ASAP7_75t_L
+     nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+     aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L}
+}
+set spare_reach 25.0
+set spare_pitch 24.0
+set spare_plan_reach 24.0
+set spare_search 24.0
+set spare_macro_margin 1.0
+set spare_strip_margin 1.0
+set spare_root_margin 20.0
+set spare_groups {
+    ring {u_ring/*}
+    control {u_ctrl/*}
+    lms_step {u_lms/step_* u_lms/shadow_* u_lms/changed* u_lms/saturated* u_lms/lower_done* u_lms/g_phase*u_channel/lower_error*}
+    lane_control {g_lane*u_hlane/rmw_valid* g_lane*u_hlane/read_select* g_lane*u_hlane/forward_select* g_lane*u_hlane/rmw_flips*}
+}
+set spare_group_flops 4
+set spare_group_gap 12.0
+
 # Clock root
 # The divider flops and the clock gates that make clk_half and clk_qtr stay
 # in a box at clk_sym's pin (width and height in um, from the core's south
