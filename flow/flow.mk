@@ -163,9 +163,15 @@ $(REPORTS)/clock_pairs_%.tsv: $(FLOW_BUILD)/final.gds flow/report_clock_pairs.tc
 	$(call run_stage,clock_pairs_$*,FLOW_CORNER=$* PAIRS_DB=$(FLOW_BUILD)/final.odb $(if $(PAIRS_SPEF_DIR),PAIRS_SPEF=$(PAIRS_SPEF_DIR)/$(PAIRS_SPEF_$*)) $(LAYOUT) flow/report_clock_pairs.tcl)
 
 # Slack table and exception table
-# The exceptions are read from both modes' constraints.
-slack_table: $(PAIRS_REPORTS) flow/write_slack_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	tclsh flow/write_slack_table.tcl $(PAIRS_REPORTS) $(FUNC_SDC) $(SHIFT_SDC) doc/slack_table.rst
+# The exceptions are those that the timer holds after reading each mode's
+# constraints on the final layout; each is matched to its command and written
+# reason in the constraints or in a file that they source. Both modes are
+# read again on every call, since make can't see a change to a sourced file.
+slack_table: $(PAIRS_REPORTS) flow/write_slack_table.tcl flow/report_clock_pairs.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run_stage,held_constraints_func,PAIRS_HELD_MODE=func PAIRS_DB=$(FLOW_BUILD)/final.odb $(LAYOUT) flow/report_clock_pairs.tcl)
+	$(call run_stage,held_constraints_shift,PAIRS_HELD_MODE=shift PAIRS_DB=$(FLOW_BUILD)/final.odb $(LAYOUT) flow/report_clock_pairs.tcl)
+	tclsh flow/write_slack_table.tcl $(PAIRS_REPORTS) $(FUNC_SDC) $(REPORTS)/held_constraints_func.sdc \
+		$(SHIFT_SDC) $(REPORTS)/held_constraints_shift.sdc doc/slack_table.rst
 
 # Hand-off views of the final layout
 # Every timing view comes from a session that loads one corner alone, and

@@ -22,6 +22,18 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     set ::clock_tree_built 1
 }
+
+# Write one mode's constraints as the timer holds them
+# PAIRS_HELD_MODE asks for this alone. The exception table is made from the
+# written copy, so that it shows what the timer read from the constraints and
+# every file that they source, and not what a scan of their text finds.
+if {[info exists ::env(PAIRS_HELD_MODE)]} {
+    set mode $::env(PAIRS_HELD_MODE)
+    read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+    write_sdc -no_timestamp $report_dir/held_constraints_$mode.sdc
+    puts "clock pairs: $mode constraints as held written to $report_dir/held_constraints_$mode.sdc"
+    exit
+}
 read_sdc $func_sdc
 set_layout_parasitics
 if {[info exists ::env(PAIRS_SPEF)]} {

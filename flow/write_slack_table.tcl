@@ -1,15 +1,21 @@
 # Slack and exception tables for the documents
-# Seen to fail once each: a copy of the func constraints without the comment
-# above the clk_ring hold false path, and a copy of the shift constraints with
-# a set_multicycle_path whose comment held no enable: word, made it exit 1.
+# Seen to fail once each, with exit 1 (runs/t1_tables.rst): func constraints
+# without the comment above the clk_ring hold false path; shift constraints
+# with a set_multicycle_path whose comment held no enable: word; func
+# constraints that source a file holding a false path without a comment; a
+# false path to a pin that the layout lacks, which the timer drops; a false
+# path in a branch that the timer skips on the routed layout; and the timer's
+# copy of constraints with that sourced false path, read beside constraints
+# without it.
 
 # Read the arguments
 # The words are the slow, typical and fast corners' pair reports, the func
-# and shift constraints, and the output file.
-if {[llength $argv] != 6} {
-    error "slack table: expected SLOW_TSV TYPICAL_TSV FAST_TSV FUNC_SDC SHIFT_SDC OUTPUT, got [llength $argv] words"
+# constraints and the timer's copy of them as held, the same two of shift,
+# and the output file.
+if {[llength $argv] != 8} {
+    error "slack table: expected SLOW_TSV TYPICAL_TSV FAST_TSV FUNC_SDC FUNC_HELD_SDC SHIFT_SDC SHIFT_HELD_SDC OUTPUT, got [llength $argv] words"
 }
-lassign $argv slow_report typical_report fast_report func_sdc shift_sdc output
+lassign $argv slow_report typical_report fast_report func_sdc func_held shift_sdc shift_held output
 set corners [list slow SS $slow_report typical TT $typical_report fast FF $fast_report]
 
 # Read one pair report
@@ -74,7 +80,63 @@ set flag_options {
 }
 set object_options {-from -to -through -rise_from -rise_to -rise_through
     -fall_from -fall_to -fall_through -group -source -master_clock -clocks -pins}
-set qualifier_words {qualif enable toggle synchronis synchroniz gate}
+
+# Make an interpreter that evaluates the words of a command
+# Object queries return kind:name tokens and nothing else is defined, so a
+# word that needs the design or an unknown command fails to evaluate.
+proc new_evaluator {} {
+    set evaluator [interp create -safe]
+    foreach kind {clocks ports pins cells nets lib_cells} {
+        $evaluator alias get_$kind query_objects $kind
+    }
+    return $evaluator
+}
+proc query_objects {kind args} {
+    set patterns [lindex $args end]
+    foreach option [lrange $args 0 end-1] {
+        if {$option ne "-quiet"} {
+            error "get_$kind with option $option"
+        }
+    }
+    return [lmap pattern $patterns { string cat $kind : [string map {\\/ /} $pattern] }]
+}
+
+# Evaluate one word as Tcl would substitute it
+proc evaluate_word {evaluator word} {
+    return [lindex [$evaluator eval "list $word"] 0]
+}
+
+# Flatten nested lists of object tokens
+proc flatten_objects {value} {
+    set tokens {}
+    foreach item $value {
+        if {[llength $item] > 1} {
+            lappend tokens {*}[flatten_objects $item]
+        } elseif {[regexp {^\w+:} $item]} {
+            lappend tokens $item
+        } else {
+            error "unread object $item"
+        }
+    }
+    return $tokens
+}
+
+# Write a value in one form
+# The timer writes 677.5 as 677.5000; a list is braced.
+proc normal_value {value} {
+    if {[string is double -strict $value]} {
+        return [format %.6g $value]
+    }
+    if {[llength $value] > 1} {
+        return "{[join $value { }]}"
+    }
+    return $value
+}
+
+# Write a command without its objects
+proc command_text {row} {
+    return [join [concat [dict get $row command] [dict get $row options] [dict get $row numbers]] " "]
+}
 
 # Tell a comment line
 proc is_comment {line} {
@@ -129,28 +191,6 @@ proc comment_after {lines index} {
     return [list $first $last]
 }
 
-# Find the note of the section that holds a command
-# The note is the last comment paragraph above the command that opens after
-# a blank line with a heading and at least one line of explanation.
-proc section_note {lines index} {
-    for {set line [expr {$index - 1}]} {$line > 0} {incr line -1} {
-        if {![is_comment [lindex $lines $line]] || [is_comment [lindex $lines [expr {$line - 1}]]]} {
-            continue
-        }
-        if {[string trim [lindex $lines [expr {$line - 1}]]] ne ""} {
-            continue
-        }
-        set end $line
-        while {[is_comment [lindex $lines [expr {$end + 1}]]]} {
-            incr end
-        }
-        if {$end > $line} {
-            return [list $line [comment_text $lines $line $end]]
-        }
-    }
-    return {}
-}
-
 # Split a command into its Tcl words without running it
 # A bracketed or braced word may hold spaces; pieces are joined until the
 # word is complete.
@@ -170,69 +210,89 @@ proc command_words {text} {
     return $words
 }
 
-# Name the objects of one word
-# A word is a get_* or all_* query, a bare name or a known variable.
-proc describe_objects {word variables} {
-    if {[regexp {^\[(get_\w+)\s+(.*)\]$} $word -> query names]} {
-        if {[regexp {^\{(.*)\}$} [string trim $names] -> inner]} {
-            set names $inner
+# Read one exception command into its comparable parts
+# Returns the options with their values, the numbers, and the objects of each
+# option (objects for the bare ones), or nothing for a clock on a port.
+proc read_command {words evaluator} {
+    global flag_options value_options object_options
+    set options {}
+    set numbers {}
+    set objects {}
+    for {set index 1} {$index < [llength $words]} {incr index} {
+        set item [lindex $words $index]
+        if {$item in $flag_options} {
+            lappend options $item
+            continue
         }
-        return "[string range $query 4 end] $names"
-    }
-    if {[regexp {^\[(all_\w+)\]$} $word -> query]} {
-        return "all [string range $query 4 end]"
-    }
-    if {[regexp {^\$(\w+)$} $word -> name] && [dict exists $variables $name]} {
-        return [dict get $variables $name]
-    }
-    if {[regexp {^[\w/.*\[\]]+$} $word]} {
-        return $word
-    }
-    error "unread object $word"
-}
-
-# Resolve a plain value or a known variable
-proc resolve_value {word variables} {
-    if {[regexp {^\$(\w+)$} $word -> name]} {
-        if {![dict exists $variables $name]} {
-            error "unknown variable $word"
+        if {[string match -* $item] && $item ni $value_options} {
+            error "unread option $item"
         }
-        return [dict get $variables $name]
-    }
-    return $word
-}
-
-# Pick the sentence that names a command's qualifier or enable
-# The command's own comment is searched first, then its section's note.
-proc find_qualifier {texts} {
-    global qualifier_words
-    foreach {text where} $texts {
-        set sentences [split [regsub -all {\.\s+} $text ".\n"] "\n"]
-        foreach sentence $sentences {
-            foreach word $qualifier_words {
-                if {[regexp -nocase "\\m$word" $sentence]} {
-                    return "[string trim $sentence] ($where)"
-                }
+        set option objects
+        if {$item in $value_options} {
+            set option [string trimleft $item -]
+            incr index
+            if {$index >= [llength $words]} {
+                error "$item without a value"
             }
+            set item [lindex $words $index]
+        }
+        if {[catch {evaluate_word $evaluator $item} value]} {
+            error "unread word $item ($value)"
+        }
+        if {"-$option" in $value_options && "-$option" ni $object_options} {
+            lappend options "-$option [normal_value $value]"
+        } elseif {$option eq "objects" && [string is double -strict $value]} {
+            lappend numbers [normal_value $value]
+        } else {
+            dict lappend objects $option {*}[flatten_objects $value]
         }
     }
-    return ""
+    set command [lindex $words 0]
+    if {$command in {create_clock create_generated_clock}} {
+        set pins [dict get $objects objects]
+        if {[llength [lsearch -all -inline -not $pins ports:*]] == 0} {
+            return {}
+        }
+    }
+    return [dict create command $command options [lsort $options] numbers $numbers objects $objects]
 }
 
-# Read the exceptions of one mode's constraints
+# Describe the objects of a command for the table
+proc describe_objects {objects} {
+    set parts {}
+    dict for {option tokens} $objects {
+        set kinds {}
+        foreach token $tokens {
+            regexp {^(\w+):(.*)$} $token -> kind name
+            dict lappend kinds $kind $name
+        }
+        dict for {kind names} $kinds {
+            set text "$kind [join [lsort $names] { }]"
+            lappend parts [expr {$option eq "objects" ? $text : "$option $text"}]
+        }
+    }
+    return $parts
+}
+
+# Read the exception commands of one mode's constraints and their sources
 # Every exception needs its written reason in a comment right above or after
-# it; a missing reason, an unread line or an unread word stops the table, since
-# a check that can't read its input must not pass.
-proc read_exceptions {file mode} {
-    global exception_commands value_options flag_options object_options
+# it; a missing reason, an unread line or an unread word stops the table,
+# since a check that can't read its input must not pass. A file that the
+# constraints source is read the same way.
+proc read_source_exceptions {file mode evaluator {visited {}}} {
+    global exception_commands
     if {![file readable $file]} {
         error "slack table: can't read $file"
     }
+    if {[file normalize $file] in $visited} {
+        error "slack table: $file sources itself"
+    }
+    lappend visited [file normalize $file]
+    puts "slack table: reading the $mode exceptions of $file"
     set channel [open $file]
     set lines [split [read $channel] "\n"]
     close $channel
     set pattern "\\m([join $exception_commands |])\\M"
-    set variables {}
     set rows {}
     for {set index 0} {$index < [llength $lines]} {incr index} {
         set line [string trim [lindex $lines $index]]
@@ -241,13 +301,20 @@ proc read_exceptions {file mode} {
             continue
         }
 
-        # Keep plain numeric variables for bounds and values
-        if {[regexp {^set\s+(\w+)\s+(\S+)$} $line -> name value]} {
-            if {[string is double -strict $value]} {
-                dict set variables $name $value
-            } elseif {[regexp {^\$(\w+)$} $value -> source] && [dict exists $variables $source]} {
-                dict set variables $name [dict get $variables $source]
+        # Keep the variables that a command's words may use
+        # A value that needs the design can't be evaluated here and is left
+        # unset, so an exception that uses it stops the table.
+        if {[regexp {^set\s+\S+\s+\S} $line] && [info complete $line]} {
+            catch {$evaluator eval $line}
+        }
+
+        # Read a sourced file in turn
+        if {[regexp {^source\s+(.+)$} $line -> word]} {
+            if {[catch {evaluate_word $evaluator $word} sourced]} {
+                error "slack table: unread source file $word at $where"
             }
+            lappend rows {*}[read_source_exceptions $sourced $mode $evaluator $visited]
+            continue
         }
 
         # Take only commands that open a line
@@ -274,68 +341,16 @@ proc read_exceptions {file mode} {
             set text [string trim $text]
         }
 
-        # Read the options and the objects
-        if {[catch {command_words $text} words]} {
-            error "slack table: unread command at $where: $words"
+        # Read the command
+        if {[catch {read_command [command_words $text] $evaluator} parts]} {
+            error "slack table: unread command at $where: $parts"
         }
-        set flags {}
-        set targets {}
-        set values {}
-        for {set word 1} {$word < [llength $words]} {incr word} {
-            set item [lindex $words $word]
-            if {$item in $flag_options} {
-                lappend flags $item
-                continue
-            }
-            if {$item in $value_options} {
-                incr word
-                set value [lindex $words $word]
-                if {$value eq ""} {
-                    error "slack table: $item without a value at $where"
-                }
-                if {[catch {
-                    if {$item in $object_options} {
-                        lappend targets "[string trimleft $item -] [describe_objects $value $variables]"
-                    } else {
-                        lappend flags "$item [resolve_value $value $variables]"
-                    }
-                } message]} {
-                    error "slack table: $message at $where"
-                }
-                continue
-            }
-            if {[string match -* $item]} {
-                error "slack table: unread option $item at $where"
-            }
-            lappend values $item
-        }
-
-        # Keep clock commands only on inner pins
-        if {$command in {create_clock create_generated_clock}} {
-            set pin [lindex $values end]
-            if {[regexp {^\[get_ports\s} $pin]} {
-                continue
-            }
-            if {![regexp {^\[get_pins\s} $pin]} {
-                error "slack table: clock on an unread source $pin at $where"
-            }
-        }
-
-        # Split the values into objects and numbers
-        set numbers {}
-        foreach value $values {
-            if {[catch {resolve_value $value $variables} number] == 0 && [string is double -strict $number]} {
-                lappend numbers $number
-            } elseif {[catch {describe_objects $value $variables} objects]} {
-                error "slack table: $objects at $where"
-            } else {
-                set targets [linsert $targets 0 $objects]
-            }
+        if {$parts eq ""} {
+            continue
         }
 
         # Take the written reason
         set reason $trailing
-        set reason_line [expr {$index + 1}]
         if {$reason eq ""} {
             set block [comment_above $lines $first]
             if {$block eq ""} {
@@ -345,37 +360,211 @@ proc read_exceptions {file mode} {
                 error "slack table: $command at $where has no reason comment right above or after it"
             }
             set reason [comment_text $lines {*}$block]
-            set reason_line [expr {[lindex $block 0] + 1}]
         }
 
         # Tie a multicycle path to its enable
-        if {$command eq "set_multicycle_path" && ![regexp -nocase {\menable:} $reason]} {
+        set enable ""
+        if {$command eq "set_multicycle_path" && ![regexp -nocase {\menable:\s*([^.;)]+)} $reason -> enable]} {
             error "slack table: set_multicycle_path at $where has no enable: word in its comment"
         }
-
-        # Name the qualifier or enable
-        if {$command eq "set_case_analysis"} {
-            set qualifier "[join [lmap target $targets { lrange $target 1 end }] { }] = [lindex $numbers 0]"
-        } elseif {$command eq "set_multicycle_path"} {
-            regexp -nocase {enable:\s*([^.;)]+)} $reason -> qualifier
-        } else {
-            set texts [list $reason "line $reason_line"]
-            set note [section_note $lines $first]
-            if {$note ne ""} {
-                lappend texts [lindex $note 1] "line [expr {[lindex $note 0] + 1}]"
-            }
-            set qualifier [find_qualifier $texts]
-        }
-        lappend rows [dict create mode $mode line [expr {$first + 1}] command $command \
-            flags [concat $flags $numbers] targets $targets qualifier $qualifier reason $reason]
+        lappend rows [dict merge $parts [dict create mode $mode file $file line [expr {$first + 1}] \
+            reason $reason enable [string trim $enable]]]
     }
     return $rows
+}
+
+# Read the exceptions that the timer holds in one mode
+# The timer writes each command on one line or on lines continued with a
+# backslash.
+proc read_held_exceptions {file mode} {
+    global exception_commands
+    if {![file readable $file]} {
+        error "slack table: can't read $file"
+    }
+    puts "slack table: reading the $mode exceptions that the timer holds, $file"
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set evaluator [new_evaluator]
+    set rows {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set text [string trim [lindex $lines $index]]
+        set first $index
+        while {[string index $text end] eq "\\"} {
+            incr index
+            set text "[string trimright $text "\\"] [string trim [lindex $lines $index]]"
+        }
+        if {[lindex [regexp -inline {^[\w:]+} $text] 0] ni $exception_commands} {
+            continue
+        }
+        if {[catch {read_command [command_words $text] $evaluator} parts]} {
+            error "slack table: unread command at $file line [expr {$first + 1}]: $parts"
+        }
+        if {$parts ne ""} {
+            lappend rows [dict merge $parts [dict create mode $mode]]
+        }
+    }
+    interp delete $evaluator
+    return $rows
+}
+
+# Tell whether a source command and a held one are of one kind
+# Both have the same command, options, numbers and object options.
+proc same_kind {source held} {
+    foreach key {command options numbers} {
+        if {[dict get $source $key] ne [dict get $held $key]} {
+            return 0
+        }
+    }
+    return [expr {[lsort [dict keys [dict get $source objects]]] eq [lsort [dict keys [dict get $held objects]]]}]
+}
+
+# Find the pattern of a list that names an object
+proc named_by {token patterns} {
+    foreach pattern $patterns {
+        if {$token eq $pattern || [string match $pattern $token]} {
+            return $pattern
+        }
+    }
+    return ""
+}
+
+# Tell whether every object of one command is named by another
+# The inner command's objects are held ones, or source patterns matched
+# against held objects.
+proc objects_within {inner outer {inner_is_source 0}} {
+    dict for {option tokens} [dict get $inner objects] {
+        set others [dict get $outer objects $option]
+        foreach token $tokens {
+            set found 0
+            foreach other $others {
+                if {$inner_is_source} {
+                    set found [expr {[named_by $other [list $token]] ne ""}]
+                } else {
+                    set found [expr {[named_by $token [list $other]] ne ""}]
+                }
+                if {$found} {
+                    break
+                }
+            }
+            if {!$found} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Count the object options in which a group of source commands differ
+proc differing_options {sources} {
+    set count 0
+    dict for {option tokens} [dict get [lindex $sources 0] objects] {
+        foreach source [lrange $sources 1 end] {
+            if {[lsort [dict get $source objects $option]] ne [lsort $tokens]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# Find the source commands that give one held exception
+# The timer may split a source command into several exceptions (one that
+# names several objects) or merge several into one (same command and objects
+# but for one option, as it does with false paths from several ports).
+# Returns the indices of the sources, or nothing.
+proc giving_sources {sources held} {
+    set merged {}
+    for {set index 0} {$index < [llength $sources]} {incr index} {
+        set source [lindex $sources $index]
+        if {![same_kind $source $held]} {
+            continue
+        }
+        if {[objects_within $held $source]} {
+            return [list $index]
+        }
+        if {[objects_within $source $held 1]} {
+            lappend merged $index
+        }
+    }
+    if {[llength $merged] < 2} {
+        return {}
+    }
+    set group [lmap index $merged { lindex $sources $index }]
+    if {[differing_options $group] > 1} {
+        return {}
+    }
+    set union {}
+    foreach source $group {
+        dict for {option tokens} [dict get $source objects] {
+            dict lappend union $option {*}$tokens
+        }
+    }
+    if {![objects_within $held [dict create objects $union]]} {
+        return {}
+    }
+    return $merged
+}
+
+# Match the held exceptions of one mode to their source commands
+# An exception that the timer holds without a source command, or a source
+# command, or one of its objects, that the timer doesn't hold, stops the
+# table. Each held row takes the files, lines, reasons and enables of its
+# sources, and the rows keep the order of their first sources.
+proc match_exceptions {sources helds mode} {
+    set used {}
+    set matched {}
+    foreach held $helds {
+        set found [giving_sources $sources $held]
+        if {$found eq ""} {
+            error "slack table: the timer holds [command_text $held] [join [describe_objects [dict get $held objects]] {, }] in $mode, which no command of the constraints or their sourced files gives"
+        }
+        set givers {}
+        foreach index $found {
+            set source [lindex $sources $index]
+            dict for {option tokens} [dict get $held objects] {
+                foreach token $tokens {
+                    set pattern [named_by $token [dict get $source objects $option]]
+                    if {$pattern ne ""} {
+                        dict set used $index $pattern 1
+                    }
+                }
+            }
+            lappend givers [dict filter $source key file line reason enable]
+        }
+        lappend matched [list [lindex $found 0] [dict merge $held [dict create sources $givers]]]
+    }
+    for {set index 0} {$index < [llength $sources]} {incr index} {
+        set source [lindex $sources $index]
+        set where "[dict get $source file] line [dict get $source line]"
+        if {![dict exists $used $index]} {
+            error "slack table: [dict get $source command] at $where is not held by the timer in $mode"
+        }
+        dict for {option patterns} [dict get $source objects] {
+            foreach pattern $patterns {
+                if {![dict exists $used $index $pattern]} {
+                    error "slack table: [dict get $source command] at $where names $pattern, which the timer doesn't hold in $mode"
+                }
+            }
+        }
+    }
+    return [lmap pair [lsort -integer -index 0 $matched] { lindex $pair 1 }]
 }
 
 # Escape text for a table cell
 proc escape_text {text} {
     set text [string map {\\ \\\\ * \\* ` \\` | \\|} $text]
     return [regsub -all {_(?=\W|$)} $text {\\_}]
+}
+
+# Write the texts of one table cell
+# A cell of several texts, from merged source commands, is a bullet list.
+proc cell_text {texts} {
+    if {[llength $texts] == 1} {
+        return [lindex $texts 0]
+    }
+    return "- [join $texts "\n       - "]"
 }
 
 # Read every input before the output is written
@@ -389,21 +578,30 @@ foreach {corner tag report} $corners {
         error "slack table: $report is of $corner_database, the other corners of $database"
     }
 }
-set exceptions [concat [read_exceptions $func_sdc func] [read_exceptions $shift_sdc shift]]
-set multicycles 0
+set exceptions {}
+foreach {mode sdc held} [list func $func_sdc $func_held shift $shift_sdc $shift_held] {
+    set evaluator [new_evaluator]
+    set sources [read_source_exceptions $sdc $mode $evaluator]
+    interp delete $evaluator
+    set helds [read_held_exceptions $held $mode]
+    lappend exceptions {*}[match_exceptions $sources $helds $mode]
+    puts "slack table: $mode, [llength $helds] exceptions held by the timer and [llength $sources] source commands, each matched"
+}
+set multicycles {}
 foreach row $exceptions {
     if {[dict get $row command] eq "set_multicycle_path"} {
-        incr multicycles
+        foreach source [dict get $row sources] {
+            lappend multicycles [list [dict get $row mode] [dict get $source enable]]
+        }
     }
 }
-puts "slack table: [llength $exceptions] exceptions read from $func_sdc and $shift_sdc, $multicycles multicycle paths"
-
+puts "slack table: [llength $exceptions] exceptions in both modes, [llength $multicycles] multicycle paths"
 # Write the header
 set text {}
 lappend text "Slack between clock pairs"
 lappend text "========================="
 lappend text ""
-lappend text "This file is generated by flow/write_slack_table.tcl (make slack_table) from the reports of flow/report_clock_pairs.tcl and from the constraints $func_sdc and $shift_sdc. You regenerate it rather than edit it."
+lappend text "This file is generated by flow/write_slack_table.tcl (make slack_table) from the reports of flow/report_clock_pairs.tcl, from each mode's constraints as the timer holds them after reading $func_sdc and $shift_sdc on the layout below, and from the reasons written in those constraints and the files that they source. You regenerate it rather than edit it."
 lappend text ""
 lappend text "Layout"
 lappend text "------"
@@ -460,11 +658,17 @@ lappend text ""
 lappend text "Multicycle paths"
 lappend text "----------------"
 lappend text ""
-if {$multicycles == 0} {
+if {[llength $multicycles] == 0} {
     lappend text "No multicycle path is used, because the divided clocks are timed within one cycle of the faster clock."
 } else {
-    lappend text "The constraints hold $multicycles [expr {$multicycles == 1 ? "multicycle path" : "multicycle paths"}], each with its enable in the exception table."
+    lappend text "The timer holds [llength $multicycles] multicycle [expr {[llength $multicycles] == 1 ? "path" : "paths"}], each tied to its enable:"
+    lappend text ""
+    foreach multicycle $multicycles {
+        lassign $multicycle mode enable
+        lappend text "- [escape_text $enable] ($mode)"
+    }
 }
+lappend text ""
 lappend text "A multicycle path that is added later must be tied to its enable and backed by a bench assertion or a proof."
 lappend text "Its comment in the constraints must hold the word enable: followed by that enable, or this file's generator fails."
 lappend text ""
@@ -473,30 +677,29 @@ lappend text ""
 lappend text "Timing exceptions"
 lappend text "-----------------"
 lappend text ""
-lappend text "Every exception of both modes is listed with the reason written right above or after it in the constraints."
-lappend text "The qualifier is the sentence of that comment, or of its section's note, that names the enable, synchroniser or clock gate, with the line that it comes from."
-lappend text "Line is the command's line in that mode's constraints."
-lappend text "A command without a reason stops the generator."
+lappend text "Every exception that the timer holds in either mode is listed, as the timer holds it."
+lappend text "Source is the command that gives it, in the mode's constraints or in a file that they source, and Reason is the comment written right above or after that command."
+lappend text "The generator fails on an exception that the timer holds without a source command, on a source command that the timer doesn't hold, and on a command without a reason."
 lappend text ""
 lappend text ".. list-table::"
 lappend text "   :header-rows: 1"
 lappend text ""
 lappend text "   * - Mode"
-lappend text "     - Line"
 lappend text "     - Exception"
 lappend text "     - Applies to"
-lappend text "     - Qualifier or enable"
+lappend text "     - Source"
 lappend text "     - Reason"
 foreach row $exceptions {
-    set applies [lmap target [dict get $row targets] { string cat "``" $target "``" }]
-    set qualifier [dict get $row qualifier]
+    set applies [lmap part [describe_objects [dict get $row objects]] { string cat "``" $part "``" }]
     lappend text "   * - [dict get $row mode]"
-    lappend text "     - [dict get $row line]"
-    lappend text "     - ``[string trim "[dict get $row command] [join [dict get $row flags] { }]"]``"
+    lappend text "     - ``[command_text $row]``"
     lappend text "     - [join $applies {; }]"
-    lappend text "     - [expr {$qualifier eq "" ? "none stated" : [escape_text $qualifier]}]"
-    lappend text "     - [escape_text [dict get $row reason]]"
+    set places [lmap source [dict get $row sources] { escape_text "[dict get $source file] line [dict get $source line]" }]
+    set reasons [lmap source [dict get $row sources] { escape_text [dict get $source reason] }]
+    lappend text "     - [cell_text $places]"
+    lappend text "     - [cell_text $reasons]"
 }
+lappend text ""
 
 # Write the file
 set channel [open $output w]
