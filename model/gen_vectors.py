@@ -17,12 +17,46 @@ DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 # Ring latencies, in clk_sym cycles, under which every run must give the same file
 RING_LATENCY_SWEEP = (24, 60, 120, 200, model.RING_LATENCY)
 
-# Least gap between seed writes listed as a burst: two words and the one idle word that the
-# specification asks between frames to a node, 3 clk_ring cycles (44.3 clk_sym cycles)
-RING_BURST_SPACING = 45
+TIMING_FILE = os.path.join(REPOSITORY, "tests", "cases", "bench_timing.cfg")
+
+
+def read_timing(path):
+    """NAME VALUE pairs of the testbench's timing file, shared with the testbench."""
+    timing = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2 or words[0] in timing:
+                raise SystemExit("gen_vectors: unread or repeated line %d of %s: %s" % (number, path, line.strip()))
+            value = float(words[1])
+            timing[words[0]] = int(value) if value.is_integer() else value
+    return timing
+
+
+def timing_value(name):
+    if name not in TIMING:
+        raise SystemExit("gen_vectors: %s has no %s" % (TIMING_FILE, name))
+    return TIMING[name]
+
+
+TIMING = read_timing(TIMING_FILE)
+
+# Take the testbench's clocks and pin delay into the model, whose edge functions read them
+model.SYM_PERIOD_PS = timing_value("SYM_PERIOD_PS")
+model.RING_PERIOD_PS = timing_value("RING_PERIOD_PS")
+model.RING_FIRST_EDGE_PS = timing_value("RING_FIRST_EDGE_PS")
+model.PIN_DRIVE_DELAY_PS = timing_value("PIN_DRIVE_DELAY_PS")
+
+# clk_ring edges of one frame: two words and the idle words after them
+RING_FRAME_EDGES = 2 + timing_value("RING_GAP_WORDS")
+
+# Least gap between seed writes listed as a burst, one frame in clk_sym cycles
+RING_BURST_SPACING = math.ceil(RING_FRAME_EDGES * model.RING_PERIOD_PS / model.SYM_PERIOD_PS)
 
 # Common run start
-RESET_RELEASE = 48
+RESET_RELEASE = timing_value("RESET_RELEASE_CYCLES")
 CONFIGURE_START = 140
 SYNC_CYCLE = 760
 INITIAL_EXPECT = 24
@@ -38,22 +72,12 @@ RING_READ = 1
 # Reset long enough for ring frames on both sides of the node's reset, against the least of 48 cycles
 LONG_RESET = 120
 
-# The first sync pulse after reset is the one on the pins 18 cycles after rst_n rises (captured at R+18)
-SYNC_AFTER_RELEASE = 18
-
-# Least distance of an rst_n change from a clk_ring edge, so that the bench and the node sample one value
-RESET_EDGE_MARGIN_PS = 100
-
-# Least time from rst_n falling to the node's first low sample, so that the core is in reset (R0+2, at
-# most 2,033 ps after the fall) before that clk_ring edge
-CORE_RESET_LEAD_PS = 3000
-
-# Least time from rst_n falling to the node's first low sample, so that the core's first clk_qtr edge
-# in reset (R0+6 at the latest, 4,743 ps after the fall) comes before that clk_ring edge
-REPLY_RESET_LEAD_PS = 6000
-
-# Latest time from a read's data word to the core's sample of the register
-READ_SAMPLE_PS = 14200
+# Reset and ring timing of the testbench runs
+SYNC_AFTER_RELEASE = timing_value("SYNC_AFTER_RELEASE_CYCLES")
+RESET_EDGE_MARGIN_PS = timing_value("RESET_EDGE_MARGIN_PS")
+CORE_RESET_LEAD_PS = timing_value("CORE_RESET_LEAD_PS")
+REPLY_RESET_LEAD_PS = timing_value("REPLY_RESET_LEAD_PS")
+READ_SAMPLE_PS = timing_value("READ_SAMPLE_PS")
 
 # Reset value of DELAY (Hickory-LCAL specification, section 8.2), typed here and not taken from the
 # model, so that a window run on it checks the model's reset value as well as the design's
@@ -679,7 +703,7 @@ def ring_frames(scenario):
     """Ring frames in the order of the vector file, with the clk_ring edge that samples each header.
 
     The bench starts a frame at the first clk_ring edge after its listed cycle once the previous frame's
-    two words and one idle word have gone.
+    two words and the idle words after them have gone.
     """
     accesses = [(cycle, kind, arguments) for cycle, kind, arguments, _ in scenario.events if kind in RING_KINDS]
     accesses.sort(key=lambda access: (access[0], KIND_ORDER.index(access[1])))
@@ -688,7 +712,7 @@ def ring_frames(scenario):
     for cycle, kind, arguments in accesses:
         start = max(free, model.ring_edge_after(model.sym_edge_ps(cycle)))
         frames.append((cycle, kind, arguments, start + 1))
-        free = start + 3
+        free = start + RING_FRAME_EDGES
     return frames
 
 

@@ -2,7 +2,6 @@
 
 BENCH_DIR ?= build/bench
 BENCH_VECTORS ?= tests/cases
-BENCH_PERIOD_NS ?= 0.6775
 BENCH_RUNS ?= $(sort $(basename $(notdir $(wildcard $(BENCH_VECTORS)/*.txt))))
 BENCH_SOURCES ?= $(wildcard rtl/*.v) $(wildcard macros/*.v) tb/kit_cells.v tb/lcal_tb.sv
 BENCH_FILES ?= -f tb/bench.f $(wildcard rtl/*.v)
@@ -33,7 +32,7 @@ bench: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$$run.log; \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BINARY) +test=$$run +vector_dir=$(BENCH_VECTORS) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH_BINARY) +test=$$run +vector_dir=$(BENCH_VECTORS) $(BENCH_PLUSARGS) > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
@@ -51,4 +50,4 @@ bench: $(BENCH_BINARY)
 # run one vector file with its full log
 bench-run: $(BENCH_BINARY)
 	@test -n "$(TEST)" || { echo "bench-run: give TEST=name"; exit 1; }
-	$(BENCH_BINARY) +test=$(TEST) +vector_dir=$(BENCH_VECTORS) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS)
+	$(BENCH_BINARY) +test=$(TEST) +vector_dir=$(BENCH_VECTORS) $(BENCH_PLUSARGS)

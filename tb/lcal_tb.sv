@@ -39,16 +39,6 @@ module lcal_tb;
     localparam int CLASS_RING = 3;
     localparam int CLASS_FILE = 4;
 
-    // timing within a clk_sym cycle, in ps
-    localparam longint FIRST_EDGE_PS = 1000;
-    localparam longint DRIVE_DELAY_PS = 100;
-    localparam longint SAMPLE_LEAD_PS = 50;
-    // clk_ring's first edge lies 3,000 ps after clk_sym edge 0, which sits at 1,000 ps.
-    localparam longint RING_FIRST_EDGE_PS = FIRST_EDGE_PS + 3000;
-    localparam longint RING_HALF_PS = 5000;
-    localparam longint RING_DRIVE_DELAY_PS = 1000;
-    localparam longint RING_SAMPLE_DELAY_PS = 9000;
-
     // run limits
     localparam int HISTORY = 16;
     localparam int REPLY_CYCLES = 2000;
@@ -57,9 +47,6 @@ module lcal_tb;
     localparam int PROGRESS_CYCLES = 1000;
     localparam int MAX_LATENCY = 8;
     localparam int NOMINAL_LATENCY = 5;
-
-    // The first sync pulse after reset is the one on the pins 18 cycles after rst_n rises (captured at R+18).
-    localparam int SYNC_AFTER_RELEASE = 18;
 
     typedef struct packed {
         int           cycle;
@@ -138,6 +125,20 @@ module lcal_tb;
     string        vector_dir;
     string        vector_path;
     real          period_ps;
+    real          period_ns;
+
+    // run timing, in ps, from the timing file that the vector generator also reads
+    string        timing_path;
+    real          timing_values [string];
+    longint       first_edge_ps;
+    longint       drive_delay_ps;
+    longint       sample_lead_ps;
+    longint       ring_first_edge_ps;
+    longint       ring_half_ps;
+    longint       ring_drive_delay_ps;
+    longint       ring_sample_delay_ps;
+    int           ring_gap_words;
+    int           sync_after_release;
     int unsigned  seed;
     int           noise_gain;
     int           run_cycles;
@@ -386,15 +387,72 @@ module lcal_tb;
         return llr;
     endfunction
 
+    // read the NAME VALUE pairs of the timing file
+    function automatic void read_timing_file();
+        int    file;
+        int    line_number;
+        string line;
+        string name;
+        string word;
+        string rest;
+        real   value;
+        file = $fopen(timing_path, "r");
+        if (file == 0) begin
+            report_error(CLASS_FILE, $sformatf("can't read the timing file %s", timing_path));
+            return;
+        end
+        line_number = 0;
+        while ($fgets(line, file) != 0) begin
+            line_number = line_number + 1;
+            if ($sscanf(line, "%s", name) != 1 || name.substr(0, 0) == "#") begin
+                continue;
+            end
+            if ($sscanf(line, "%s %f", name, value) != 2 || $sscanf(line, "%s %s %s", name, word, rest) == 3
+                || timing_values.exists(name)) begin
+                report_error(CLASS_FILE, $sformatf("%s line %0d: unread or repeated line", timing_path, line_number));
+                continue;
+            end
+            timing_values[name] = value;
+        end
+        $fclose(file);
+    endfunction
+
+    // take one value of the timing file, a whole number unless fractions are allowed
+    function automatic real timing_value(input string name, input bit fraction = 0);
+        if (!timing_values.exists(name)) begin
+            report_error(CLASS_FILE, $sformatf("the timing file %s has no %s", timing_path, name));
+            return 0.0;
+        end
+        if (!fraction && timing_values[name] != real'(longint'($rtoi(timing_values[name])))) begin
+            report_error(CLASS_FILE, $sformatf("the timing file's %s is not a whole number", name));
+        end
+        return timing_values[name];
+    endfunction
+
+    // set the run's timing from the timing file
+    function automatic void load_timing();
+        read_timing_file();
+        period_ps = timing_value("SYM_PERIOD_PS", 1);
+        first_edge_ps = longint'($rtoi(timing_value("SYM_FIRST_EDGE_PS")));
+        drive_delay_ps = longint'($rtoi(timing_value("PIN_DRIVE_DELAY_PS")));
+        sample_lead_ps = longint'($rtoi(timing_value("PIN_SAMPLE_LEAD_PS")));
+        ring_first_edge_ps = first_edge_ps + longint'($rtoi(timing_value("RING_FIRST_EDGE_PS")));
+        ring_half_ps = longint'($rtoi(timing_value("RING_PERIOD_PS"))) / 2;
+        ring_drive_delay_ps = longint'($rtoi(timing_value("RING_DRIVE_DELAY_PS")));
+        ring_sample_delay_ps = longint'($rtoi(timing_value("RING_SAMPLE_DELAY_PS")));
+        ring_gap_words = $rtoi(timing_value("RING_GAP_WORDS"));
+        sync_after_release = $rtoi(timing_value("SYNC_AFTER_RELEASE_CYCLES"));
+    endfunction
+
     // time of clk_sym edge n, truncated to the ps per edge so that the mean period is exact
     // Truncation keeps "the first clk_ring edge after edge n" the same as with exact times.
     function automatic longint edge_time(input int edge_index);
-        return FIRST_EDGE_PS + longint'($rtoi(real'(edge_index) * period_ps));
+        return first_edge_ps + longint'($rtoi(real'(edge_index) * period_ps));
     endfunction
 
     // time of the falling edge after edge n
     function automatic longint fall_time(input int edge_index);
-        return FIRST_EDGE_PS + longint'($rtoi((real'(edge_index) + 0.5) * period_ps));
+        return first_edge_ps + longint'($rtoi((real'(edge_index) + 0.5) * period_ps));
     endfunction
 
     // read one event line
@@ -587,7 +645,7 @@ module lcal_tb;
                     origin = -1;
                 end
                 if (events[index].arg0 == 1 && level == 0) begin
-                    accept_from = events[index].cycle + SYNC_AFTER_RELEASE;
+                    accept_from = events[index].cycle + sync_after_release;
                 end
                 level = events[index].arg0;
             end else if (events[index].kind == KIND_SYNC && level == 1 && events[index].cycle >= accept_from) begin
@@ -789,12 +847,12 @@ module lcal_tb;
 
     // clk_ring
     task automatic run_clk_ring();
-        #(RING_FIRST_EDGE_PS);
+        #(ring_first_edge_ps);
         forever begin
             clk_ring = 1'b1;
-            #(RING_HALF_PS);
+            #(ring_half_ps);
             clk_ring = 1'b0;
-            #(RING_HALF_PS);
+            #(ring_half_ps);
         end
     endtask
 
@@ -909,11 +967,11 @@ module lcal_tb;
             end
 
             // start the next access once its cycle has passed
-            #(RING_DRIVE_DELAY_PS);
+            #(ring_drive_delay_ps);
             ring_i_vld = 1'b0;
             ring_i_dat = 16'd0;
             if (words_left == 0 && gap == 0 && next_access < ring_accesses.size()
-                && edge_time(ring_accesses[next_access].cycle) < $time - RING_DRIVE_DELAY_PS) begin
+                && edge_time(ring_accesses[next_access].cycle) < $time - ring_drive_delay_ps) begin
                 access = ring_accesses[next_access];
                 next_access = next_access + 1;
                 words_left = 2;
@@ -948,14 +1006,16 @@ module lcal_tb;
                     expect_ring_word(RING_WORD, access.data);
                 end
                 words_left = 0;
-                gap = 1;
+                gap = ring_gap_words;
             end else begin
                 expect_ring_word(RING_IDLE, 0);
-                gap = 0;
+                if (gap > 0) begin
+                    gap = gap - 1;
+                end
             end
 
             // sample the output word shortly before the next edge
-            #(RING_SAMPLE_DELAY_PS - RING_DRIVE_DELAY_PS);
+            #(ring_sample_delay_ps - ring_drive_delay_ps);
             check_ring_word();
             if (ring_cycle >= 2) begin
                 ring_rst_low.delete(ring_cycle - 2);
@@ -986,7 +1046,7 @@ module lcal_tb;
             ack_at_edge = ack_driven;
 
             // drive the inputs of this cycle
-            #(DRIVE_DELAY_PS);
+            #(drive_delay_ps);
             sync_pulse = 1'b0;
             apply_drive_events(drive_index);
             draw_word(word, flips);
@@ -1002,7 +1062,7 @@ module lcal_tb;
             ack_driven = eq_upd_ack;
 
             // sample the outputs shortly before the next edge
-            #(edge_time(cycle + 1) - SAMPLE_LEAD_PS - $time);
+            #(edge_time(cycle + 1) - sample_lead_ps - $time);
             apply_check_events(check_index);
             if (cycle < run_cycles) begin
                 check_llr();
@@ -1104,10 +1164,15 @@ module lcal_tb;
         if (!$value$plusargs("vectors=%s", vector_path)) begin
             vector_path = {vector_dir, "/", test_name, ".txt"};
         end
-        if (!$value$plusargs("period_ns=%f", period_ps)) begin
-            period_ps = 0.6775;
+        if (!$value$plusargs("timing=%s", timing_path)) begin
+            timing_path = "tests/cases/bench_timing.cfg";
         end
-        period_ps = period_ps * 1000.0;
+        load_timing();
+
+        // The vectors are made for the timing file's clk_sym period, so a given period must be that one.
+        if ($value$plusargs("period_ns=%f", period_ns) && (period_ns * 1000.0 - period_ps > 0.5 || period_ps - period_ns * 1000.0 > 0.5)) begin
+            report_error(CLASS_FILE, $sformatf("+period_ns=%0.4f differs from the timing file's clk_sym period of %0.1f ps", period_ns, period_ps));
+        end
         load_vectors();
         if (error_count > 0) begin
             $display("BENCH FAIL %0d errors", error_count);
