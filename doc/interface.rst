@@ -180,15 +180,54 @@ Port                           While the logic behind it is in reset          Fi
 ``sync_pulse``                 ignored, no re-phase                           pulse captured at ``R+18``
 ``eq_frz_req eq_upd_ack``      ignored                                        flops take them at ``R+18``
 ``eq_frz_ack eq_upd_req``      0                                              low until the sequencer leaves WAIT_SYNC
-``ring_i_*`` (node in reset)   words dropped, ``ring_o_*`` idle               header at ``N0+5``
-``ring_i_*`` (core in reset)   words dropped until an idle word after reset   as the line above
+``ring_i_* ring_o_*``          by span, in the ring table below               header taken at ``N0+5`` at the earliest
 =============================  =============================================  ===========================================
 
 - ``0x830`` is the LLR pair of code 0 in the default table (MSB -32, LSB -16). The word captured at ``R+3`` is the first on ``llr_out``, from ``R+7``.
 - After reset the sequencer waits in WAIT_SYNC, as FLUSH, with ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` ignored, until a sync pulse (section 3).
-- ``N0`` is the first clk_ring edge at which the node's synchroniser samples ``rst_n`` high. The node leaves reset at ``N0+2``. Its view of the core's readiness passes a second synchroniser, and it drops every word until that view is ready and an idle word has passed, so its first frame has its header at ``N0+5`` at the earliest.
-- The node enters reset two clk_ring edges after its synchroniser samples ``rst_n`` low. A frame that is passing at that time is cut.
 - Registers, tables and counters take the reset values of section 8. The banks and the delay line are cleared by FLUSH before the first window.
+
+The ring node has a reset synchroniser of its own on clk_ring, so its reset starts and ends later than the core's (the clk_sym, clk_half and clk_qtr logic).
+``L0`` and ``N0`` are the first clk_ring edges at which that synchroniser samples ``rst_n`` low and high.
+The node is in reset from ``L0+2`` to ``N0+2``.
+It also keeps a view of the core's readiness through a second synchroniser, which is cleared in the node's reset and set two clk_ring edges after the core's first clk_qtr edge out of reset.
+With ``rst_n`` low for 48 cycles or more, the spans below follow one another, and the core is in reset alone only in the first.
+A word is said to leave at the clk_ring edge after which ``ring_o_*`` carries it, and an idle word is ``ring_o_vld`` = 0 with ``ring_o_dat`` = 0.
+``N`` is the edge that takes the data word of a read, whose reply header leaves at ``N+5`` and data word at ``N+6`` (section 7.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Core and node
+     - Words on ``ring_i_*``
+     - Words on ``ring_o_*``
+     - Shown by
+   * - ``R0+2`` to ``L0+2``, from 1.4 to 2.0 ns until 20 to 30 ns after ``rst_n`` falls
+     - The core is in reset. The node runs and sees the core ready.
+     - Taken and passed as out of reset (section 7.2). A frame for another node passes with its hop count lowered, and a reply passes unchanged. A request with hop count 0 is taken, and the core acknowledges it without executing it.
+     - Each word leaves one clk_ring cycle after it enters, and the words of a taken request leave as idle words. A reply whose data word leaves by ``L0+1`` is complete and carries the value that the core sampled before its reset. A read with ``N`` = ``L0-4`` gets its reply header at ``L0+1`` and no data word. A read with ``N`` at ``L0-3`` or later gets no reply.
+     - ``reset``: a frame for the next node with its header at ``L0`` passes, and a read with ``N`` = ``L0-2`` gets no reply. ``reset_reply``: replies whose data words leave at ``L0`` and ``L0+1`` carry the values read. No run shows a reply header without its data word, since the testbench fails a reply that the node's reset cuts; a ``reset_reply`` read with ``N`` = ``L0-4`` and a testbench that expects the lone header would show it. No run drives a reply into ``ring_i_*``.
+   * - ``L0+2`` to ``N0+2``
+     - The node is in reset. The core leaves reset at ``R+2`` and ``R+17``, within this span.
+     - Every word is dropped, frames for other nodes and replies included.
+     - Idle. A frame whose header leaves at ``L0+1`` leaves without its data word.
+     - ``reset``: a frame for a node two hops on with its header at ``L0+3`` is dropped. Every run checks that ``ring_o_*`` is idle through its first reset.
+   * - ``N0+2`` until the node's view of the core is set and an idle word has entered
+     - Both run. The node sees the core not ready.
+     - Every word is dropped, frames for other nodes and replies included. A header at ``N0+4`` is dropped, and the first header that the node takes or passes is at ``N0+5`` at the earliest.
+     - Idle.
+     - ``reset``: a frame for the next node whose header enters at ``N0+1`` and a write with its header at ``N0+4`` are dropped, and the first read, with its header at ``N0+5``, returns the reset value of DELAY. No run drops a frame for another node whose header enters in this span; a ``reset`` frame for the next node with its header at ``N0+4`` would show it.
+
+A pulse on ``rst_n`` shorter than 48 cycles is outside the specification.
+One that no clk_ring edge samples resets the core alone, and the node behaves as follows:
+
+- The node keeps its state, the overrun flag included.
+- Let ``C0`` be the first clk_ring edge at which the node's second synchroniser samples the core in reset, after the core's first clk_qtr edge in reset. From ``C0+3`` the node takes and passes no header until its view of the core is set again and an idle word has entered. Those words are dropped, frames for other nodes and replies included, and ``ring_o_*`` is idle for them.
+- A read in flight is answered, because the core acknowledges it in reset. The reply data word holds the value of the last read that the core completed before the reset, not the register, and the reply header can leave at ``N+4``.
+
+No bench run drives such a pulse.
+A ``reset`` run with an 8-cycle pulse between two clk_ring edges during a read would show it.
 
 7. Ring
 -------
