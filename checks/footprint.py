@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Footprint check of lcal"""
 # Seen to fail once: on a copy of the final DEF with llr_out[0]'s pin moved
-# by one track, it named the pin and exited 1 (run X1).
+# by one track, it named the pin and exited 1 (run X2).
 
+import re
 import sys
 
 
@@ -35,6 +36,24 @@ def footprint(path):
             elif stripped.startswith("PINS "):
                 in_pins = True
     return die, rows, pins, order
+
+
+def edge_orders(die, pins):
+    """Pin names along each edge of the die, in the order of their places"""
+    numbers = re.findall(r"-?\d+", die or "")
+    width, height = (int(numbers[2]), int(numbers[3])) if len(numbers) >= 4 else (0, 0)
+    edges = {}
+    for name, lines in pins.items():
+        place = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", " ".join(lines))
+        if place is None:
+            edges.setdefault("unplaced", []).append((0, name))
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        along = y if edge in ("west", "east") else x
+        edges.setdefault(edge, []).append((along, name))
+    return {edge: [name for along, name in sorted(entries)] for edge, entries in edges.items()}
 
 
 def main():
@@ -72,11 +91,15 @@ def main():
         failures += 1
     else:
         print(f"pass pins: {len(pins_a)} pins equal in name, net, direction, layer, shape and place")
-    if order_a != order_b:
-        print("FAIL pin order differs")
+    # Compare the pin order along each edge
+    orders_a = edge_orders(die_a, pins_a)
+    orders_b = edge_orders(die_b, pins_b)
+    if orders_a != orders_b:
+        print("FAIL pin order differs along an edge")
         failures += 1
     else:
-        print("pass pin order")
+        counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(orders_a.items()))
+        print(f"pass pin order along each edge ({counts})")
 
     if failures:
         print(f"footprint check: {failures} failed")

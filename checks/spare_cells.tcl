@@ -1,8 +1,8 @@
 # Spare-cell check of lcal
 # Seen to fail once: on a copy of the final database with one island's
-# NAND2 removed, one spare input moved to a logic net, one spare output
-# connected and one island removed, it named each fault and exited 1
-# (run X1).
+# NAND2 removed, one spare output connected to another island's tie net
+# and one island removed, it named each fault (126 cells beyond 25 um)
+# and exited 1 (run X2).
 
 # Read the database
 # CHECK_DB names it.

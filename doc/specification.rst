@@ -548,7 +548,7 @@ A domain is alone in reset, or alone out of it, only in the spans below.
 
 A pulse on ``rst_n`` shorter than 48 clk_sym cycles is outside this specification.
 One that no clk_ring edge samples resets the core alone.
-The node then keeps its state, the overrun flag included, a read in flight is answered with 0, and the node drops ring words, also those of frames for other nodes, until it sees the core ready and an idle word.
+The node then keeps its state, the overrun flag included, and a read in flight is answered with the data of the last read that the core completed, since the reply data register has no reset (run T1 shows it with an 8-cycle pulse, outside the twelve bench runs). The node then drops ring words, also those of frames for other nodes, until it sees the core ready and an idle word.
 
 The ``reset`` and ``reset_reply`` testbench runs check the cases below against the reference model.
 Every run also checks ``llr_out`` and ``ring_o_*`` through its first reset.
@@ -726,6 +726,54 @@ The derivation below is the original one, from the flow of commit ``7a6748e``; r
 - Local density is at most 70% in every 10 um bin at placement.
 - Signals route on M2 to M7 (M1 stays inside the cells); clock wires on M5 to M7. M8 and M9 carry power, with the block's supply pins on M9.
 - Power grid: M1 and M2 rails; M5 and M6 straps, also over the macros, whose supply stripes are on M4; M7, M8 and M9 straps.
+
+9.1 Spare-cell islands
+^^^^^^^^^^^^^^^^^^^^^^
+
+From release 2.0 on, the block holds islands of spare cells, so that a later change can be made in metal only.
+Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and every cell of it is named ``spare_NNN_ROLE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Serves
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1 (LVT), the flop that scan uses
+     - a new register, a sticky status bit, a retimed enable
+   * - ``inv_1``, ``inv_3``
+     - INVx1, INVx3
+     - an inverted polarity, a constant one from the tie net
+   * - ``buf_2``, ``buf_4``
+     - BUFx2, BUFx4
+     - a repeater or a hold delay
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - a gate in a register's D cone, a new reset value, an enable
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - a two-input mux or a gated load
+   * - ``xor2``
+     - XOR2x1
+     - a polarity under control, a compare bit
+   * - ``tielo_0``
+     - TIELOx1
+     - the island's tie net
+
+- Every input but a flop's clock is tied to the island's own TIELO, and every output is open. Gates and the tie cell are dont_touch and FIRM; the flops are FIRM only, so that the tree builder can balance them.
+- Each spare flop is clocked by the root of the clock domain that most flops within 12 um of its island use (clk_sym, clk_half or clk_qtr), so that a new register near its group needs no new clock wire. The flops join the tree like any other sink.
+- The spare flops are in no scan chain. Their D, SI and SE inputs are tied low, so in a chain they would add only constant bits, and an ECO that takes one would have to restitch a chain and change its length. A flop that an ECO uses is therefore not scan-tested, and the ECO's run record must say so.
+- Islands lie on a checkerboard of 24 um, every other point of a square grid, which puts every point of the core within 24 um (Manhattan) of an island. A grid point inside a keep-out takes the nearest free place, and a logic cell still beyond 24 um of every island after global placement gets an island of its own. The rule is that every logic cell lies within 25 um of an island, Manhattan distance from the cell's centre to the island's outline; the 1 um between plan and rule covers legalisation and later buffers.
+- Islands are denser where late changes land most often. The south strip (clock generation, resets, control, LMS engine, ring node) gets islands every 12 um along its middle where none lies within 12 um. The ring node, the control and status registers, the LMS step logic and the histogram lanes' control registers each get an island at the centre of every 24 um bin that holds four or more of their flops and has no island within 12 um.
+- Islands keep 1 um clear of the macro halos and of the port strips along the west and east edges, and 20 um clear of the clock root box, so that the divider's clock gates stay at the root of the clk_sym tree.
+- The stage finds every place by query (macros, port-strip regions, the clock root region, rows, taps and register groups), after global placement and scan stitching and before detailed placement, and writes the islands with their clock and reason to ``spare_islands.txt`` among the flow's reports.
+- The flow's checks count the spare cells apart from the logic cells: the floorplan check gives utilisation with and without them, and the SLVT check its share both ways.
+
+.. figure:: images/spare_cells.png
+   :width: 60%
+
+   Spare-cell islands (highlighted) over the placed cells and macros of release 2.0.
 
 10. Budgets
 -----------

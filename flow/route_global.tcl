@@ -19,9 +19,12 @@ set pin_edge_layer [[[ord::get_db] getTech] findLayer M5]
 # List the M5 supply shapes
 # An obstruction over or touching a supply strap is a short to the
 # router's final check, so the obstructions leave out each strap's width
-# and the layer's spacing on both sides. A strap there keeps vias off the
+# and the spacing to a wide M5 wire on both sides. A strap there keeps vias off the
 # pin edge by itself.
-set strap_gap [$pin_edge_layer getSpacing]
+# The M5 spacing table asks 0.072 um next to a wire wider than 0.025 um,
+# which the straps and the obstructions are; the plain 0.024 um left a
+# spacing marker against the strap.
+set strap_gap [expr {round(0.072 * $dbu)}]
 set supply_shapes {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
