@@ -168,19 +168,20 @@ slack_table: $(PAIRS_REPORTS) flow/write_slack_table.tcl $(FUNC_SDC) $(SHIFT_SDC
 	tclsh flow/write_slack_table.tcl $(PAIRS_REPORTS) $(FUNC_SDC) $(SHIFT_SDC) doc/slack_table.rst
 
 # Hand-off views of the final layout
-# Every timing view comes from a session that loads one corner alone, and
-# each Liberty model from a session of its own mode.
+# Every timing model comes from a session that loads one corner alone and
+# one mode. The one SPEF serves every corner, since the kit's extraction
+# rules hold one model.
 VIEWS = $(FLOW_BUILD)/handoff
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_LAYOUT = $(VIEWS)/lcal.gds $(VIEWS)/lcal.def $(VIEWS)/lcal.odb
 VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/lcal_$(mode).sdc $(VIEWS)/lcal_$(mode)_model.sdc)
-VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcal_$(corner).spef)
+VIEW_SPEF = $(VIEWS)/lcal.spef
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/lcal_$(corner)_$(mode).lib))
 VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS)/lcal.lef $(VIEWS)/lcal.v $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIBERTY)
 
 # Keep the views' stamps, which make would delete as intermediate files
-.PRECIOUS: $(STAMPS)/views_sdc_%.sha $(STAMPS)/views_spef_%.sha $(STAMPS)/views_model_%_func.sha $(STAMPS)/views_model_%_shift.sha
+.PRECIOUS: $(STAMPS)/views_sdc_%.sha $(STAMPS)/views_model_%_func.sha $(STAMPS)/views_model_%_shift.sha
 
 # The finish stage writes the database and the DEF with the GDS
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.gds ;
@@ -209,23 +210,25 @@ $(VIEWS)/lcal_func_model.sdc $(VIEWS)/lcal_shift_model.sdc: $(VIEWS)/lcal_%_mode
 	echo "# Model constraints of lcal, written by make views from constraints/lcal_$*.sdc without set_driving_cell" > $@
 	grep -v '^[[:space:]]*set_driving_cell' constraints/lcal_$*.sdc >> $@
 
-# Extract each corner's parasitics
-$(STAMPS)/views_spef_%.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
+# Extract the parasitics once for every corner
+# Earlier builds wrote one copy a corner, which the hand-off must not carry.
+$(STAMPS)/views_spef.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
 	$(stamp_inputs)
-$(VIEWS)/lcal_%.spef: $(STAMPS)/views_spef_%.sha
-	$(call run_stage,views_spef_$*,VIEW_KIND=parasitics FLOW_CORNER=$* VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+$(VIEW_SPEF): $(STAMPS)/views_spef.sha
+	$(call run_stage,views_spef,VIEW_KIND=parasitics VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+	rm -f $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcal_$(corner).spef)
 
 # Write the functional model at each corner
-$(STAMPS)/views_model_%_func.sha: $(FLOW_BUILD)/final.odb $(VIEWS)/lcal_%.spef $(VIEWS)/lcal_func_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
+$(STAMPS)/views_model_%_func.sha: $(FLOW_BUILD)/final.odb $(VIEW_SPEF) $(VIEWS)/lcal_func_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
 	$(stamp_inputs)
 $(VIEWS)/lcal_%_func.lib: $(STAMPS)/views_model_%_func.sha
-	$(call run_stage,views_model_$*_func,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEWS)/lcal_$*.spef VIEW_SDC=$(VIEWS)/lcal_func_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+	$(call run_stage,views_model_$*_func,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS)/lcal_func_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
 
 # Write the shift model at each corner
-$(STAMPS)/views_model_%_shift.sha: $(FLOW_BUILD)/final.odb $(VIEWS)/lcal_%.spef $(VIEWS)/lcal_shift_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
+$(STAMPS)/views_model_%_shift.sha: $(FLOW_BUILD)/final.odb $(VIEW_SPEF) $(VIEWS)/lcal_shift_model.sdc flow/write_views.tcl $(SETTINGS) FORCE
 	$(stamp_inputs)
 $(VIEWS)/lcal_%_shift.lib: $(STAMPS)/views_model_%_shift.sha
-	$(call run_stage,views_model_$*_shift,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEWS)/lcal_$*.spef VIEW_SDC=$(VIEWS)/lcal_shift_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+	$(call run_stage,views_model_$*_shift,VIEW_KIND=model FLOW_CORNER=$* VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS)/lcal_shift_model.sdc VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
 
 # Write the abstract and the routed netlist
 $(STAMPS)/views_abstract.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
