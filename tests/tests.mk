@@ -86,3 +86,6 @@ divider-phase-netlist: $(TEST_NETLIST)/placed.v $(KIT_MODELS) tests/lcal_divider
 	    > $(TESTS_BUILD)/divider_phase/netlist.log 2>&1; \
 	    status=$$?; grep '^divider-phase\|DIVIDER-PHASE' $(TESTS_BUILD)/divider_phase/netlist.log; \
 	    test $$status -eq 0 && grep -q '^DIVIDER-PHASE PASS' $(TESTS_BUILD)/divider_phase/netlist.log
+
+# Hand-off models against sign-off
+include tests/liberty.mk
