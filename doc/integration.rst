@@ -139,7 +139,7 @@ capture                 1              0            clk_sym and clk_ring at 100 
 
 ``make views`` builds every view from the final routed database into ``build/lcal/handoff``, after the flow if the layout is not yet built.
 Each file is also a make target of its own, and is rebuilt only when the content of its inputs changes.
-Every timing view comes from a session that loads one corner alone, and each Liberty model from a session of its own mode.
+Every Liberty model comes from a session that loads one corner alone and one mode.
 
 ==========  ===================================  ====================================================================  ===================
 View        File (make target)                   Use                                                                   Corner or mode
@@ -155,9 +155,7 @@ Liberty     ``lcal_typical_func.lib``            port timing of the routed block
 Liberty     ``lcal_typical_shift.lib``           port timing of the routed block                                       TT, shift
 Liberty     ``lcal_fast_func.lib``               port timing of the routed block                                       FF, func
 Liberty     ``lcal_fast_shift.lib``              port timing of the routed block                                       FF, shift
-SPEF        ``lcal_slow.spef``                   parasitics, for flat timing of the chip                               SS
-SPEF        ``lcal_typical.spef``                parasitics, for flat timing of the chip                               TT
-SPEF        ``lcal_fast.spef``                   parasitics, for flat timing of the chip                               FF
+SPEF        ``lcal.spef``                        parasitics, for flat timing of the chip and for every model           every corner
 SDC         ``lcal_func.sdc``                    the block's constraints as sign-off reads them, for flat timing       func
 SDC         ``lcal_shift.sdc``                   the block's constraints as sign-off reads them, for flat timing       shift
 SDC         ``lcal_func_model.sdc``              the constraints that the func models were written from                func
@@ -176,10 +174,14 @@ FF      0.77 V      0 C
 
 - The kit gives the macros a LEF and a typical Liberty view only, and no GDS. Every corner's model takes that typical view with the flow's 10% derate, so the figures of paths through the macros are estimates.
 - The GDS holds the two register-file macros as cells without layout. The chip must close their DRC and LVS as black boxes, or merge a layout of its own.
-- The setup and hold checks of the models' inputs carry the block's 5% derate of cells and wires, and the clock-to-output arcs and clock tree paths do not. At the chip level, derate the ``lcal`` cell's delays (``set_timing_derate -cell_delay``) but not its checks.
+- Every model carries the block's 5% derate of cells and wires, as sign-off times the block: its setup, hold, pulse-width and period checks, its clock-to-output arcs (early tables at 0.95, late tables at 1.05) and its clock tree paths.
+- Do not derate the ``lcal`` cell again. Where your timing run derates the whole design, give the instance a derate of 1 for its delays and checks (``set_timing_derate -early 1.0 -cell_delay``, ``-late 1.0 -cell_delay``, and the same with ``-cell_check``).
+- A derate of the cell at the chip level cannot stand in for the model's own. It would scale the arcs exactly, but a check holds the late data path and the early clock path of the block together, so scaling it misses the block's derate by about 5% of its clock insertion (16 ps at SS, run V1).
+- ``make liberty-test`` times the func models of SS and FF in a wrapper with the block's port budgets and compares each port group's worst setup (SS) and hold (FF) slack with a sign-off run of the same layout. Run V1 gives its figures and the groups that still differ by more than 2 ps.
 - The model constraints differ from sign-off's only in leaving out ``set_driving_cell``, since a driving cell would be counted into every arc of the model. Your own cells drive the pins.
 - Port delays in the SDC views count from the clocks' mean arrival at this layout's port registers. They source sign-off's port-budget procedures, which you need to read them in your own timing runs.
-- The kit's extraction rules hold one model, so every net has the same total capacitance in the three SPEF files.
+- The kit's extraction rules hold one model, so one SPEF, ``lcal.spef``, serves every corner. Read it at each corner of your flat timing.
+- The SPEF comes from the flow's extraction, and sign-off extracts again with its own. On the port paths of the release 1.0 layout the two differ by up to 9 ps (run V1).
 - A model has only pins, so it relates the clk_half and clk_qtr ports (``dec_flip`` and ``eq_*``) to clk_sym, with the divider's clock gate in their clock path, and times them at the clk_sym period. Time these ports flat with the SDC and SPEF views, which create the divided clocks.
 - The model writer leaves out path exceptions with ``-to``. In these constraints they are the bounds between clk_ring and the core clocks, which lie inside the block and join no port.
 - The shift model differs from the functional one in the arcs of ``scan_en``, which the functional mode holds at 0, and in the minimum clk_sym period. Its other arcs agree with the functional ones within a picosecond.
