@@ -38,29 +38,29 @@ The extraction with the kit's via resistances set first gave the same file byte 
 Each group's figure is its worst slack, setup at SS and hold at FF, with the budgets of ``constraints/lcal_func.sdc`` counted from sign-off's reference registers.
 Sign-off gives no ``eq_in`` setup figure (0 of 2 ports) and 13 of 17 ``ring_in`` ports, since it keeps only the worst path of each end.
 For these two the flow's own timing of the routed block with ``lcal.spef`` stands in.
+The columns give the reference, then the wrapper's figure with the new models, with models written with the derate left out of the model SDC, and with release 1.0's models.
 
-=============  ========  ==============  ==============  ==============  ==============
-Group, check   Ref.      Reference (ps)  New view (ps)   Derate left     Release 1.0
-                                                         out (ps)        view (ps)
-=============  ========  ==============  ==============  ==============  ==============
-slc_soft su    sign-off  17.02           16.69           34.37           16.69
-dec_flip su    sign-off  463.46          450.70          471.54          450.70
-sync_pulse su  sign-off  98.54           97.89           116.52          97.89
-eq_in su       flow      1038.51         1038.84         1058.38         1038.84
-ring_in su     flow      5117.27         5117.27         5145.92         5117.27
-llr_out su     sign-off  62.85           60.37           81.22           81.22
-eq_out su      sign-off  1051.72         1043.63         1068.37         1068.37
-ring_out su    sign-off  5428.57         5419.83         5437.75         5437.75
-slc_soft ho    sign-off  8.43            10.08           21.09           10.08
-dec_flip ho    sign-off  27.52           20.99           32.39           20.99
-sync_pulse ho  sign-off  29.59           29.81           41.39           29.81
-eq_in ho       sign-off  35.80           29.97           41.77           29.97
-ring_in ho     sign-off  14.49           14.66           18.68           14.66
-llr_out ho     sign-off  39.50           40.02           51.14           51.14
-eq_out ho      sign-off  83.21           86.15           99.63           99.63
-ring_out ho    sign-off  47.14           47.79           53.47           53.47
-groups within 2 ps                       9               0               7
-=============  ========  ==============  ==============  ==============  ==============
+==========  =====  ========  =========  =========  =========  =========
+Group       Check  Ref.      Ref. ps    New ps     No der.    Rel. 1.0
+==========  =====  ========  =========  =========  =========  =========
+slc_soft    setup  sign-off  17.02      16.69      34.37      16.69
+dec_flip    setup  sign-off  463.46     450.70     471.54     450.70
+sync_pulse  setup  sign-off  98.54      97.89      116.52     97.89
+eq_in       setup  flow      1038.51    1038.84    1058.38    1038.84
+ring_in     setup  flow      5117.27    5117.27    5145.92    5117.27
+llr_out     setup  sign-off  62.85      60.37      81.22      81.22
+eq_out      setup  sign-off  1051.72    1043.63    1068.37    1068.37
+ring_out    setup  sign-off  5428.57    5419.83    5437.75    5437.75
+slc_soft    hold   sign-off  8.43       10.08      21.09      10.08
+dec_flip    hold   sign-off  27.52      20.99      32.39      20.99
+sync_pulse  hold   sign-off  29.59      29.81      41.39      29.81
+eq_in       hold   sign-off  35.80      29.97      41.77      29.97
+ring_in     hold   sign-off  14.49      14.66      18.68      14.66
+llr_out     hold   sign-off  39.50      40.02      51.14      51.14
+eq_out      hold   sign-off  83.21      86.15      99.63      99.63
+ring_out    hold   sign-off  47.14      47.79      53.47      53.47
+within      2 ps                        9          0          7
+==========  =====  ========  =========  =========  =========  =========
 
 The failing run on the models without the derate ended with these lines:
 
