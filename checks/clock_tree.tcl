@@ -86,9 +86,10 @@ proc is_generation {name} {
 
 # Collect register and macro clock pins by clock
 # Arrivals are the late rising edge at each pin, from the clk_sym or
-# clk_ring pin, derates included.
+# clk_ring pin, derates included. Spare flops are reported apart.
 set arrivals [dict create]
 set generation [dict create]
+set spare_arrivals [dict create]
 set unclocked 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -112,6 +113,8 @@ foreach inst [$block getInsts] {
         set arrival [get_property $pin arrival_max_rise]
         if {[is_generation $name]} {
             dict lappend generation [lindex $clocks 0] [list $name $arrival]
+        } elseif {[string match spare_* $name]} {
+            dict lappend spare_arrivals [lindex $clocks 0] [list $pin $arrival]
         } else {
             dict lappend arrivals [lindex $clocks 0] [list $pin $arrival]
         }
@@ -127,6 +130,14 @@ proc spread {pairs} {
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     return [list [lindex $values 0] [lindex $values end] $mean \
         [get_full_name [lindex $sorted 0 0]] [get_full_name [lindex $sorted end 0]]]
+}
+
+# Report the spare flops apart
+# They drive nothing until an ECO uses one, so they stay out of the
+# domains' insertion and skew; the ECO times the flop that it takes.
+dict for {clock pairs} $spare_arrivals {
+    lassign [spread $pairs] low high mean first last
+    puts [format "spare flops on %s: %d, %.1f to %.1f ps, latest %s" $clock [llength $pairs] $low $high $last]
 }
 
 # Check insertion and skew within each domain

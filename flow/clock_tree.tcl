@@ -193,6 +193,21 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [llength $detached] macro clock pins detached"
 
+# Detach the spare flops' clock pins
+# The spare flops carry no data, so the tree builder need not balance
+# them; they join a leaf of their domain once the tree is built. On the
+# root nets they took part in clustering (runs X1 and X2).
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    lappend spare_flops [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "clock_tree: [llength $spare_flops] spare flop clock pins detached"
+
 # Build the trees
 # One call builds clk_sym, both gated branches behind the divider's clock
 # gates, and clk_ring.
@@ -346,6 +361,126 @@ proc gate_inputs {net} {
     }
     return $gates
 }
+
+# Find the leaf nets below a clock net
+# The walk passes buffers and inverters of the tree and stops at clock
+# gates; a leaf net is driven by one of the tree builder's leaf buffers
+# and drives the clock pin of at least one flop. A net higher up that
+# drives a flop put spare flops up to 170 ps early (run X3).
+proc leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        set is_leaf 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![$master isBlock]} {
+                set is_leaf 1
+            } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        set driver [$current getFirstOutput]
+        if {$is_leaf && $current ne $net && $driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+# Tell a leaf net's clock and arrival
+# Taken at the clock pin of the first flop that the net drives.
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+            set pin [get_pins "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1} {
+                return ""
+            }
+            return [list [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]]
+        }
+    }
+    return ""
+}
+
+# Hang each spare flop on the nearest leaf of its domain
+# Nearest by the leaf buffer's place; an ungated leaf keeps the flop free
+# of any enable. Only leaves whose flops are clocked within the tolerance
+# of their clock's mean arrival qualify, since some leaves of a gated
+# domain sit at the clock gates' level, 170 ps early (runs X3 and X4).
+# Only 14 clk_qtr leaves qualify, and a spare flop 158 um from the nearest
+# put 40 ps on that leaf's registers (run X4); a flop with no qualifying
+# leaf within 20 um takes the nearest leaf of its domain instead.
+# Pick the leaf nearest to a place
+proc nearest_leaf {leaves flop_x flop_y} {
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set leaf_cache [dict create]
+set any_leaf_cache [dict create]
+set mean_cache [dict create]
+set spare_leaf_reach [expr {round(20.0 * $dbu)}]
+set spare_leaf_tolerance 10.0
+set farthest_leaf 0
+foreach entry $spare_flops {
+    lassign $entry iterm root_name
+    if {![dict exists $leaf_cache $root_name]} {
+        set leaves {}
+        set all_leaves {}
+        foreach leaf [leaf_nets [$block findNet $root_name]] {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+            lappend all_leaves [list $leaf $x $y]
+            set timing [leaf_arrival $leaf]
+            if {$timing eq ""} {
+                continue
+            }
+            lassign $timing clock arrival
+            if {![dict exists $mean_cache $clock]} {
+                dict set mean_cache $clock [register_mean_arrival $clock]
+            }
+            if {abs($arrival - [dict get $mean_cache $clock]) > $spare_leaf_tolerance} {
+                continue
+            }
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+            lappend leaves [list $leaf $x $y]
+        }
+        if {[llength $leaves] == 0 || [llength $all_leaves] == 0} {
+            error "clock_tree: no leaf net below $root_name near its clock's mean for [[$iterm getInst] getName]"
+        }
+        puts "clock_tree: [llength $leaves] of [llength $all_leaves] leaves below $root_name within $spare_leaf_tolerance ps of their clock's mean"
+        dict set leaf_cache $root_name $leaves
+        dict set any_leaf_cache $root_name $all_leaves
+    }
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    lassign [nearest_leaf [dict get $leaf_cache $root_name] $flop_x $flop_y] best best_distance
+    if {$best_distance > $spare_leaf_reach} {
+        lassign [nearest_leaf [dict get $any_leaf_cache $root_name] $flop_x $flop_y] best best_distance
+    }
+    $iterm connect $best
+    set farthest_leaf [expr {max($farthest_leaf, $best_distance)}]
+}
+puts [format "clock_tree: %d spare flops hung on the nearest leaf of their domain, the farthest %.1f um away" \
+    [llength $spare_flops] [expr {double($farthest_leaf) / $dbu}]]
 
 # Hang each macro beside the nearest clock gate of its domain
 # The lane registers sit behind their lane's clock gate. A buffer at the

@@ -335,11 +335,19 @@ foreach clock [all_clocks] {
 }
 
 # Name the clock domain of an island
-# The clock that most flops within half a pitch use, else the nearest
-# flop's; a flop behind a clock gate counts for its gate's clock.
+# The clock that most ungated flops within half a pitch use, else the
+# nearest ungated flop's. Only a flop on a root net counts: the spare
+# flops join a leaf of that domain's ungated tree after the tree is built,
+# and the LMS engine's gated clk_qtr flops had no such leaf within 140 um
+# (run X6).
+set root_net_names [lmap net [dict values $root_nets] { $net getName }]
 set flop_points {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ni $root_net_names} {
         continue
     }
     set clocks [get_property [get_pins -quiet "[string map {\\ ""} [$inst getName]]/CLK"] clocks]

@@ -52,12 +52,24 @@ proc path_buffers {path_end} {
 # in the hold slack above the margin and a guard are taken out.
 set port_setup_aim 20.0
 set port_hold_guard 1.0
+
+# Find a port's worst setup and hold path
+# Slicer inputs start their paths, LLR outputs end them. The LLR outputs
+# have a minimum output delay of 0 too, and with one library version at
+# FF their padding bound setup at SS (run X6).
+set trimmed_ports [concat [get_ports slc_soft*] [get_ports llr_out*]]
+proc port_paths {port} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set setup_end [lindex [find_timing_paths $side $port -path_delay max] 0]
+    set hold_end [lindex [find_timing_paths $side $port -path_delay min] 0]
+    return [list $setup_end $hold_end]
+}
+
 set removals {}
 set ports_trimmed 0
 set ports_left 0
-foreach port [get_ports slc_soft*] {
-    set setup_end [lindex [find_timing_paths -from $port -path_delay max] 0]
-    set hold_end [lindex [find_timing_paths -from $port -path_delay min] 0]
+foreach port $trimmed_ports {
+    lassign [port_paths $port] setup_end hold_end
     if {$setup_end eq "" || $hold_end eq ""} {
         error "trim_port_hold: no timed path from [get_full_name $port]"
     }
@@ -86,8 +98,8 @@ foreach port [get_ports slc_soft*] {
         }
     }
 }
-puts "trim_port_hold: $ports_left slicer inputs under the setup aim keep their padding"
-puts "trim_port_hold: [llength $removals] buffers on $ports_trimmed slicer inputs to take out"
+puts "trim_port_hold: $ports_left slicer and LLR ports under the setup aim keep their padding"
+puts "trim_port_hold: [llength $removals] buffers on $ports_trimmed slicer and LLR ports to take out"
 
 # Take a buffer out
 # Its loads move to its input net, which loses its wires to be routed
@@ -157,9 +169,8 @@ proc slvt_master {inst} {
 }
 
 set swaps [dict create]
-foreach port [get_ports slc_soft*] {
-    set setup_end [lindex [find_timing_paths -from $port -path_delay max] 0]
-    set hold_end [lindex [find_timing_paths -from $port -path_delay min] 0]
+foreach port $trimmed_ports {
+    lassign [port_paths $port] setup_end hold_end
     if {[get_property $setup_end slack] >= $port_setup_aim} {
         continue
     }
@@ -185,7 +196,7 @@ foreach port [get_ports slc_soft*] {
 set swapped 0
 set undone 0
 dict for {port_name entries} $swaps {
-    set hold_end [lindex [find_timing_paths -from [get_ports $port_name] -path_delay min] 0]
+    set hold_end [lindex [port_paths [get_ports $port_name]] 1]
     if {[get_property $hold_end slack] < $hold_margin} {
         foreach entry $entries {
             replace_cell {*}$entry
@@ -195,7 +206,7 @@ dict for {port_name entries} $swaps {
         incr swapped [llength $entries]
     }
 }
-puts "trim_port_hold: $swapped hold buffers on [dict size $swaps] slicer inputs made SLVT, $undone put back"
+puts "trim_port_hold: $swapped hold buffers on [dict size $swaps] slicer and LLR ports made SLVT, $undone put back"
 
 # Save
 write_db $build_dir/trim_port_hold.odb
