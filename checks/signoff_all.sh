@@ -79,6 +79,10 @@ checks_lcal() {
 
     # The whole sign-off
     check signoff '^SIGNOFF ' signoff run signoff/lcal.toml -j 4 --out "$SIGNOFF_OUT/lcal" $SIGNOFF_ARGS
+
+    # Hand-off views, and their port timing against this sign-off run
+    check views 'lcal' make views
+    check liberty_test 'LIBERTY-TEST (PASS|FAIL)' make liberty-test LIBERTY_TEST_SIGNOFF="$SIGNOFF_OUT/lcal"
 }
 
 # Run each configuration's checks
