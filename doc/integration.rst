@@ -225,25 +225,22 @@ total                                                   252.7 mW
 - The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 252.7 mW, and checks it against the whole 2%. The block's drop is 0.94% (6.57 mV on VSS; VDD 0.82%, 5.72 mV; run REL1), which leaves 1.06% for the chip grid down to the M9 pins.
 - Run W2 (layout of commit ``7a6748e``) gave 48.4 mW of cells, 8.6 mW of clock tree and 252.4 mW in total; the SLVT clock tree of the release layout costs 0.5 mW more.
 
-10. Release 1.1
+10. Release 2.0
 ---------------
 
-Release 1.1 changes one reset value.
-DELAY (register 0x002) comes out of reset at 20 instead of 16, which suits a decoder with ``Ld`` = 17 clk_half cycles (section 4), four more than the decoder that release 1.0's value was chosen for.
-A lane whose firmware writes DELAY after every reset, as section 6 asks, behaves the same with either release.
+Release 2.0 is a re-spin of the block for the chip's next tape-out, on release 1.0's footprint.
 
-- Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0.
-- Registers: the reset value of DELAY, in its pending register and in the value in use (``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``, bit 2 of each). Reads of DELAY after reset return 20, and the value in use after the first FLUSH is 20. Every other register keeps its reset value.
-- Layout: release 1.1 is an ECO on the routed release 1.0 database. Two OR gates put the clk_qtr reset onto bit 2 of the two registers' D inputs, and one inverter gives the reset the polarity that they need. The three cells stand in fill next to their registers, and six nets are routed again. No other cell moves or changes size.
-- Release 1.0 has no spare cells, so a metal-only version of this change is not possible: the three gates are new cells on the base layers, and a chip that has already taped out release 1.0 needs new base masks for it.
-- Build: ``make eco`` applies the patch in ``eco/`` to a copy of the sources, resynthesises that copy for the proofs and runs the ECO script ``flow/eco_delay_reset.tcl`` on the release 1.0 database, rebuilding that database first if it is missing. ``make final`` still builds release 1.0.
+- Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0. The LEF abstract equals release 1.0's (release 2.0 record), and the flow holds the die, rows and pins to release 1.0's by its footprint check.
+- Registers: DELAY (register 0x002) resets to 20, as in release 1.1; it was 16 in release 1.0. The change is in the RTL now, in ``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``. Every other register keeps its reset value.
+- Spare cells: 79 islands of 14 cells, named ``spare_NNN_ROLE``, stand on a 24 um checkerboard with more in the south strip and next to the ring node, the control and status registers, the LMS step logic and the histogram lanes' control (Hickory-LCAL specification, section 9.1). Every logic cell lies within 25 um of an island.
+- Views: one SPEF, ``lcal.spef``, serves every corner, and every model carries the 5% derate on its arcs as on its checks (section 8).
 
-``make views`` builds the release 1.1 views into ``build/eco1/handoff`` with the same names and kinds as the release 1.0 views in ``build/lcal/handoff`` (section 8), and compares the two sets (``checks/views_alike.tcl``):
+A metal-only ECO on release 2.0 uses the islands as follows:
 
-- The LEF abstract and the four SDC files are equal to release 1.0's.
-- Each Liberty model has the same text as release 1.0's once its numbers are set aside: the same pins, arcs, tables and indices. The cell area grows by 0.219 um2, and no other figure moves by more than 0.12 ps (SS), 0.06 ps (TT) or 0.04 ps (FF).
-- The GDS, DEF, database, netlist and SPEF files hold the three new cells and the six rerouted nets.
-- A chip that integrates release 1.1 can therefore keep release 1.0's floorplan and pin connections, and must take the new timing models and parasitics for its flat timing.
+1. Pick an island within 25 um of the registers that the change touches; ``spare_islands.txt`` among the flow's reports lists each island with its place, its flops' clock domain and why it stands there.
+2. Disconnect the chosen cells' inputs from the island's tie net and connect them to the nets of the change. Keep the tie net on every input that the change leaves unused.
+3. Connect the outputs. A spare flop is already on a clock leaf of its island's domain; its SI and SE stay tied low, so it is not in a scan chain, and the ECO's record must say so.
+4. Route the touched nets again in metal only: incremental global route, the wires of each touched net destroyed, detailed route. The base layers (cells and their places) must not change, which sign-off's frozen check (``base_layers``) proves against the release 2.0 database.
 
 11. Open items
 --------------

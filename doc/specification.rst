@@ -761,8 +761,9 @@ Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and ev
      - TIELOx1
      - the island's tie net
 
-- Every input but a flop's clock is tied to the island's own TIELO, and every output is open. Gates and the tie cell are dont_touch and FIRM; the flops are FIRM only, so that the tree builder can balance them.
-- Each spare flop is clocked by the root of the clock domain that most flops within 12 um of its island use (clk_sym, clk_half or clk_qtr), so that a new register near its group needs no new clock wire. The flops join the tree like any other sink.
+- Every input but a flop's clock is tied to the island's own TIELO, and every output is open. Gates and the tie cell are dont_touch and FIRM; the flops are FIRM only, since the tree stages connect their clock pins.
+- Each island's flops take the clock domain that most ungated flops within 12 um of the island use, else the nearest ungated flop's (clk_sym, clk_half, clk_qtr or clk_ring), so that a new register near its group needs no new clock wire and no enable.
+- The spare flops stay out of the tree builder's clustering, since they carry no data. Once the tree is built, each is hung on the nearest leaf net of its domain whose registers are clocked within 10 ps of their clock's mean arrival, or on the nearest leaf of its domain where no such leaf lies within 20 um. The clock check reports their arrival apart from the domains' skew.
 - The spare flops are in no scan chain. Their D, SI and SE inputs are tied low, so in a chain they would add only constant bits, and an ECO that takes one would have to restitch a chain and change its length. A flop that an ECO uses is therefore not scan-tested, and the ECO's run record must say so.
 - Islands lie on a checkerboard of 24 um, every other point of a square grid, which puts every point of the core within 24 um (Manhattan) of an island. A grid point inside a keep-out takes the nearest free place, and a logic cell still beyond 24 um of every island after global placement gets an island of its own. The rule is that every logic cell lies within 25 um of an island, Manhattan distance from the cell's centre to the island's outline; the 1 um between plan and rule covers legalisation and later buffers.
 - Islands are denser where late changes land most often. The south strip (clock generation, resets, control, LMS engine, ring node) gets islands every 12 um along its middle where none lies within 12 um. The ring node, the control and status registers, the LMS step logic and the histogram lanes' control registers each get an island at the centre of every 24 um bin that holds four or more of their flops and has no island within 12 um.

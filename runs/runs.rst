@@ -250,3 +250,80 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 100,584 synthesised (sign-off's synth_cells)
      - die 41,194; cells 17,028
      - ``rel1_1_release.rst``
+   * - L1
+     - ``b67a9ee``
+     - release 1.0's database timed at FF with one SIMPLE_RVT version; library and router checks on release 1.0's files
+     - +106.4 (FF)
+     -
+     - +10.0 (FF)
+     -
+     - 4 (repair_hold_drc.rpt, unread before)
+     -
+     -
+     - ``l1_library_lists.rst``
+   * - T1
+     - ``8d44e66``
+     - exception table from the timer's held constraints; bench timing in one file
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t1_tables.rst``
+   * - V1
+     - ``dda5423``
+     - hand-off views with the derate on arcs and one SPEF; Liberty view test on release 1.0's layout, 9 of 16 groups within 2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v1_views.rst``
+   * - X1
+     - ``27abc40``
+     - release 2.0 RTL, fixed outline, 74 spare islands; GDS and own checks
+     - +13.7
+     - 0
+     - +10.3
+     -
+     - 4 (cut obstructions touching the strap)
+     - 1,036 spare cells
+     - die 41,194
+     - ``x1_spare_cells.rst``
+   * - X2
+     - ``caf3035``
+     - 79 islands, divider hung on the root, 0.072 um strap gap; GDS, own checks, sign-off structure, equiv, crossings, electrical, rtl
+     - +0.5
+     - 0
+     - +9.1
+     -
+     - 0
+     - 1,106 spare cells
+     - die 41,194
+     - ``x1_spare_cells.rst``
+   * - X4
+     - working copy
+     - spare flops hung after the tree on leaves near their clock's mean; GDS and own checks
+     - +14.1
+     - 0
+     - +9.4
+     -
+     - 0
+     - 1,106 spare cells
+     - die 41,194
+     - ``x1_spare_cells.rst``
+   * - X8
+     - working copy
+     - island domains from ungated flops, hold trim on LLR outputs; GDS and own checks
+     - +7.1
+     - 0
+     - +10.1
+     -
+     - 0
+     - 1,106 spare cells
+     - die 41,194
+     - ``x1_spare_cells.rst``
