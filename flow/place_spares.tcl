@@ -95,6 +95,86 @@ foreach row $spare_rows {
 set island_width [tcl::mathfunc::max {*}$row_widths]
 puts "place_spares: island [to_um $island_width] x [to_um [expr {2 * $row_height}]] um"
 
+# Map the density of 10 um bins
+# The bins are those of the flow's density check, which bounds every bin
+# to 70% at placement. Cells count at their global placement, rows give
+# the free area. An island may not take a bin over the bin limit.
+set core_box [$block getCoreArea]
+set bin_columns [expr {int(round(double([$core_box dx]) / $dbu / 10.0))}]
+set bin_lines [expr {int(round(double([$core_box dy]) / $dbu / 10.0))}]
+set bin_width [expr {double([$core_box dx]) / $bin_columns}]
+set bin_height [expr {double([$core_box dy]) / $bin_lines}]
+proc add_to_bins {name box} {
+    upvar #0 $name bins
+    global core_box bin_width bin_height bin_columns bin_lines
+    lassign $box xl yl xh yh
+    set c0 [expr {max(0, int(($xl - [$core_box xMin]) / $bin_width))}]
+    set c1 [expr {min($bin_columns - 1, int(($xh - [$core_box xMin]) / $bin_width))}]
+    set r0 [expr {max(0, int(($yl - [$core_box yMin]) / $bin_height))}]
+    set r1 [expr {min($bin_lines - 1, int(($yh - [$core_box yMin]) / $bin_height))}]
+    for {set c $c0} {$c <= $c1} {incr c} {
+        for {set r $r0} {$r <= $r1} {incr r} {
+            set bxl [expr {[$core_box xMin] + $c * $bin_width}]
+            set byl [expr {[$core_box yMin] + $r * $bin_height}]
+            set dx [expr {min($xh, $bxl + $bin_width) - max($xl, $bxl)}]
+            set dy [expr {min($yh, $byl + $bin_height) - max($yl, $byl)}]
+            if {$dx > 0 && $dy > 0} {
+                set bins($c,$r) [expr {$bins($c,$r) + double($dx) * $dy}]
+            }
+        }
+    }
+}
+for {set c 0} {$c < $bin_columns} {incr c} {
+    for {set r 0} {$r < $bin_lines} {incr r} {
+        set bin_cells($c,$r) 0.0
+        set bin_rows($c,$r) 0.0
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_to_bins bin_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    add_to_bins bin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Tell whether an island keeps its bins under the limit
+# A bin takes the island's share of it on top of its cells. Legalisation
+# and repair raised release 1.0's bins by up to 5.3 points from global
+# placement, and the narrow bins beside the delay macros, with under half
+# a bin of rows, by up to 7.1 points; so each class has its own limit
+# under the density check's 70%. Without it the ring island took such a
+# bin from 60.9% at global placement to 70.3% (run X9).
+proc bins_allow {box} {
+    global spare_bin_limit spare_narrow_bin_limit core_box bin_width bin_height bin_columns bin_lines
+    upvar #0 bin_cells cells bin_rows rows
+    lassign $box xl yl xh yh
+    set c0 [expr {max(0, int(($xl - [$core_box xMin]) / $bin_width))}]
+    set c1 [expr {min($bin_columns - 1, int(($xh - [$core_box xMin]) / $bin_width))}]
+    set r0 [expr {max(0, int(($yl - [$core_box yMin]) / $bin_height))}]
+    set r1 [expr {min($bin_lines - 1, int(($yh - [$core_box yMin]) / $bin_height))}]
+    for {set c $c0} {$c <= $c1} {incr c} {
+        for {set r $r0} {$r <= $r1} {incr r} {
+            set bxl [expr {[$core_box xMin] + $c * $bin_width}]
+            set byl [expr {[$core_box yMin] + $r * $bin_height}]
+            set dx [expr {min($xh, $bxl + $bin_width) - max($xl, $bxl)}]
+            set dy [expr {min($yh, $byl + $bin_height) - max($yl, $byl)}]
+            if {$dx <= 0 || $dy <= 0 || $rows($c,$r) <= 0} {
+                continue
+            }
+            set limit [expr {$rows($c,$r) < 0.5 * $bin_width * $bin_height ? $spare_narrow_bin_limit : $spare_bin_limit}]
+            if {100.0 * ($cells($c,$r) + double($dx) * $dy) / $rows($c,$r) > $limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # Tell whether an island fits with its lower left corner at x, row y
 proc island_fits {x y} {
     global row_pieces fixed_by_row keep_out island_width row_height islands
@@ -127,7 +207,7 @@ proc island_fits {x y} {
             }
         }
     }
-    return 1
+    return [bins_allow $box]
 }
 
 # Find the free place nearest to a point
@@ -183,6 +263,7 @@ proc add_island {x y reason} {
     lassign $place px py
     set index [dict size $islands]
     dict set islands $index [list $px $py [expr {$px + $island_width}] [expr {$py + 2 * $row_height}]]
+    add_to_bins bin_cells [dict get $islands $index]
     dict set island_reasons $index $reason
     return 1
 }

@@ -31,7 +31,7 @@ set extraction_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extraction_args
 read_sdc $func_sdc
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -spread_off_track]
-repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extraction_args -route_args $route_args
 
 # Save

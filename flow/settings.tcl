@@ -158,6 +158,12 @@ set spare_groups {
 }
 set spare_group_flops 4
 set spare_group_gap 12.0
+# Island bin limits at global placement: the density check's 70% less the
+# largest rise of release 1.0's bins from global to detailed placement,
+# for full bins (5.3 points) and for bins with under half their area in
+# rows (7.1 points).
+set spare_bin_limit 64.7
+set spare_narrow_bin_limit 62.9
 
 # Clock root
 # The divider flops and the clock gates that make clk_half and clk_qtr stay
@@ -229,6 +235,10 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set hold_margin 10
+# Setup repair at global and detailed route aims past zero, so that the
+# routed block keeps release 1.0's +17.0 ps at SS in sign-off; with no
+# margin release 2.0's trials ended at +4.5 to +14.1 ps (runs X1 to X8).
+set setup_margin 20
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_tolerance 12

@@ -120,13 +120,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $out
 
 # Count the scan flops outside every chain
+# Spare flops stand in no chain by design (Hickory-LCAL specification,
+# section 9.1); each must have SI and SE tied, which the spare check
+# proves, and they are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
-puts "trace_scan_chains: $total_flops of $scan_flops scan flops in $scan_chain_count chains"
+puts "trace_scan_chains: $total_flops of $scan_flops scan flops in $scan_chain_count chains, $spare_flops spare flops outside them"
 if {$total_flops != $scan_flops} {
     error "trace_scan_chains: [expr {$scan_flops - $total_flops}] scan flops lie in no chain"
 }
