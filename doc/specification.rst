@@ -767,6 +767,7 @@ Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and ev
 - The spare flops are in no scan chain. Their D, SI and SE inputs are tied low, so in a chain they would add only constant bits, and an ECO that takes one would have to restitch a chain and change its length. A flop that an ECO uses is therefore not scan-tested, and the ECO's run record must say so.
 - Islands lie on a checkerboard of 24 um, every other point of a square grid, which puts every point of the core within 24 um (Manhattan) of an island. A grid point inside a keep-out takes the nearest free place, and a logic cell still beyond 24 um of every island after global placement gets an island of its own. The rule is that every logic cell lies within 25 um of an island, Manhattan distance from the cell's centre to the island's outline; the 1 um between plan and rule covers legalisation and later buffers.
 - Islands are denser where late changes land most often. The south strip (clock generation, resets, control, LMS engine, ring node) gets islands every 12 um along its middle where none lies within 12 um. The ring node, the control and status registers, the LMS step logic and the histogram lanes' control registers each get an island at the centre of every 24 um bin that holds four or more of their flops and has no island within 12 um.
+- An island does not take a 10 um bin of the density check over 64.7% at global placement, or 62.9% for a bin with under half its area in rows. These are the 70% limit less the largest rise of release 1.0's bins from global to detailed placement (5.3 and 7.1 points).
 - Islands keep 1 um clear of the macro halos and of the port strips along the west and east edges, and 20 um clear of the clock root box, so that the divider's clock gates stay at the root of the clk_sym tree.
 - The stage finds every place by query (macros, port-strip regions, the clock root region, rows, taps and register groups), after global placement and scan stitching and before detailed placement, and writes the islands with their clock and reason to ``spare_islands.txt`` among the flow's reports.
 - The flow's checks count the spare cells apart from the logic cells: the floorplan check gives utilisation with and without them, and the SLVT check its share both ways.

@@ -327,3 +327,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,106 spare cells
      - die 41,194
      - ``x1_spare_cells.rst``
+   * - X10
+     - working copy
+     - density limits for the islands, setup repair margin 20 ps; GDS and own checks
+     - +11.0
+     - 0
+     - +7.0
+     -
+     - 0
+     - 1,120 spare cells
+     - die 41,194
+     - ``x1_spare_cells.rst``

@@ -1,7 +1,7 @@
-X1 to X8: spare-cell islands, first runs
-========================================
+X1 to X10: spare-cell islands, first runs
+=========================================
 
-Runs X1 to X8 are the first runs of the spare-cell stage (``flow/place_spares.tcl``) on release 2.0's RTL (DELAY resets to 20) and fixed outline.
+Runs X1 to X10 are the first runs of the spare-cell stage (``flow/place_spares.tcl``) on release 2.0's RTL (DELAY resets to 20) and fixed outline.
 Each ran ``make final`` at 8 threads in a build folder of its own, then the flow's own checks at 4 or 2 threads, on the working copy of the commits named below.
 No whole sign-off has run on any of them; run X2's layout went through sign-off's structure, equivalence and crossings checks.
 
@@ -16,22 +16,22 @@ The placed figures are those of the floorplan and density checks on each ``place
 
    * - Figure
      - Release 1.0
-     - X8
+     - X10
    * - Islands / spare cells
      - 0 / 0
-     - 79 / 1,106
+     - 80 / 1,120
    * - Spare share of logic cells (final)
      - 0
-     - see section 4
-   * - Utilisation at placement, all cells
-     - 65.93%
-     - see section 4
+     - 0.94% of 118,653
+   * - Utilisation at placement, with / without spare cells
+     - 65.93% / 65.93%
+     - 66.28% / 65.91%
    * - Placed worst setup slack, SS, ideal clocks
      - -52.8 ps
      - -12.2 ps (X2)
    * - Fullest 10 um bin at placement
      - 65.5%
-     - see section 4
+     - 69.4% (column 7 row 4, beside a delay macro)
 
 The stage's log (X2 to X4, same islands):
 
@@ -108,7 +108,19 @@ The share of 1.01% counts the logic cells after global placement; the final data
      - +7.1
      - +10.1 / +10.1
      - 342.7 / 34.4
-     - spare flops within 22.3 um of their leaf; trim took 53 buffers off, 619 made SLVT; clk_half skew 43.6 ps
+     - spare flops within 22.3 um of their leaf; trim took 53 buffers off, 619 made SLVT; clk_half skew 43.6 ps. A clean-clone CI of this state (commit ``4d65511``, 1,172 s) passed 23 of 25: the density check failed (70.3% in the bin beside a delay macro that the ring island touched), and the scan flush counted the spare flops as flops outside every chain
+   * - X9
+     - setup repair aims at +20 ps at global and detailed route
+     - +15.7
+     - +10.1 / +9.4
+     - 342.9 / 34.7
+     - area +0.4% at route; density still 70.3%
+   * - X10
+     - islands keep each density bin under 64.7% at global placement (62.9% for narrow bins); scan trace counts spare flops apart
+     - +11.0
+     - +10.2 / +7.0
+     - 340.2 / 20.4
+     - density 69.4%, every own check passes; setup and hold at FF short of release 1.0's
 
 - X2 and X3 give the same clk_sym insertion with and without the spare flops in the tree (342.7 and 338.9 ps), so the 20 ps over release 1.0 does not come from the spare flops' clustering. X3's tree has the same 17,195 clk_sym sinks as release 1.0 and one level more (path depth 8 to 11 against 8 to 10).
 - The clock-tree stage of X8's scripts, run on release 1.0's placed database (run ISO), rebuilds release 1.0's tree: the root drives BUFx16f trunk buffers and both divider clock gates, and the stage ends at +2.36 / +10.00 ps as release 1.0's did. On release 2.0's placement the tree builder puts a BUFx8 below the root ahead of the whole trunk and builds the trunk of BUFx8 and BUFx6f. The cause is therefore the placement: the islands move the sinks by legalisation, and the tree builder's clustering follows. No setting of the tree stage has been changed for it.

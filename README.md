@@ -7,30 +7,30 @@ The block is one flat level, `lcal`, with 36 register-file macros, four clocks (
 
 <img src="doc/images/spare_cells.png" alt="Placed cells and macros of lcal, spare-cell islands highlighted" width="300">
 
-The picture is the release 2.0 candidate layout of run X8 (185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 79 spare-cell islands highlighted.
+The picture is the release 2.0 candidate layout of run X10 (185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
 
 ## 1. Targets
 
 Release 2.0 is not signed off: its release run (REL2.0) has not been made.
-The release 2.0 column holds the flow's own figures of the candidate layout, run X8 (`runs/x1_spare_cells.rst`), beside release 1.0's signed-off figures (run REL1).
+The release 2.0 column holds the flow's own figures of the candidate layout, run X10 (`runs/x1_spare_cells.rst`), beside release 1.0's signed-off figures (run REL1).
 
-| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1, sign-off) | Release 2.0 candidate (X8, flow's checks) |
+| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1, sign-off) | Release 2.0 candidate (X10, flow's checks) |
 |---|---|---|---|
 | Symbols mapped per clk_sym cycle | 72 | 72 | 72 (bench `workload` on the release 2.0 RTL) |
 | Slicer pin to LLR pin | at most 6 clk_sym cycles | 5 | 5 |
-| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +7.1 ps (flow's routed timing; release 1.0's flow figure +15.9 ps) |
-| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +10.1 / +10.1 ps (flow; release 1.0's flow figures +10.0 / +10.0 ps) |
-| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 34.4, clk_half 43.6, clk_qtr 34.4, clk_ring 2.1 ps (flow's clock check, spare flops reported apart) |
-| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 342.7 / 144.8 ps |
-| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 339.2 / 340.7 ps |
-| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 24.8 / 26.9 ps |
-| SLVT share | at most 35% | 12.80% | 14.32% of logic cells, 14.19% with the 1,106 spare cells (all LVT) |
+| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +11.0 ps (flow's routed timing; release 1.0's flow figure +15.9 ps) |
+| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +10.2 / +7.0 ps (flow; release 1.0's flow figures +10.0 / +10.0 ps) |
+| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 20.4, clk_half 26.4, clk_qtr 15.1, clk_ring 4.1 ps (flow's clock check, spare flops reported apart) |
+| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 340.2 / 161.3 ps |
+| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 329.3 / 340.2 ps |
+| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 26.0 / 13.8 ps |
+| SLVT share | at most 35% | 12.80% | 13.65% of logic cells, 13.53% with the 1,120 spare cells (all LVT) |
 | Static IR drop per rail | 2% | 0.94% (VSS) | not measured |
 | Router violations (every router report) | none | 0 (route and trim reports; repair_hold_drc.rpt held 4 shorts, unread) | 0 in route_drc.rpt, repair_hold_drc.rpt and trim_port_hold_drc.rpt |
 | DRC, LVS | none | DRC 0 judged, LVS 7 of 7 | not run |
 | Equivalence, structure, crossings | proved | 6 of 6, structure and crossings pass | sign-off on X2's layout: equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11, electrical 13 of 13, constrained and exceptions pass (93,960 timed endpoints, as release 1.0) |
 | Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check) |
-| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 79 islands, 1,106 cells, 0.92% of 119,793 logic cells; farthest logic cell 23.8 um from an island |
+| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.94% of 118,653 logic cells; every logic cell within 25 um; utilisation at placement 66.28% with them, 65.91% without |
 
 Macro timing and power rest on the register files' typical-only Liberty, derated 10%: those figures are estimates.
 
@@ -47,8 +47,8 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 ## 3. Open items
 
 - REL2.0, the whole `make signoff SIGNOFF_ARGS=--release` from a clean clone, has not run. No DRC, LVS, IR, power, coverage or mutant figure exists for release 2.0 yet.
-- Release 2.0's routed setup at SS is +7.1 ps in the flow's own timing, against release 1.0's +15.9 ps there (+17.0 ps at sign-off), so the margin that the re-spin must keep is not met. clk_sym's insertion is 342.7 ps against 318.7 ps, and the skews are up to 43.6 ps against 27.8 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change (`runs/x1_spare_cells.rst`, section 2).
-- The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um. Their arrival is reported apart from the domains' skew (X8 at SS: clk_sym 116 flops, clk_half 34, clk_qtr 4, clk_ring 4).
+- Release 2.0's margins are not yet those of release 1.0. In the flow's own timing of X10, setup at SS is +11.0 ps against release 1.0's +15.9 ps there (+17.0 ps at sign-off), and hold at FF in shift mode +7.0 ps against +10.0 ps (+7.9 ps at sign-off). clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_ring's 161.3 ps against 145.3 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change. Setup repair now aims at +20 ps at global and detailed route; the trials moved between +4.5 and +15.7 ps (`runs/x1_spare_cells.rst`).
+- The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um. Their arrival is reported apart from the domains' skew (X10 at SS: clk_sym 120 flops at 322.2 to 338.8 ps, clk_half 34, clk_qtr 4, clk_ring 2, each within 15 ps of its domain's mean).
 - The Liberty view test (`make liberty-test`, run V1) passes 9 of 16 port groups within 2 ps of sign-off on release 1.0's layout. The divided-clock ports (`dec_flip`, `eq_*`) differ by up to 12.8 ps and `ring_out`, `llr_out` setup by up to 8.7 ps, which rests on the difference between the flow's extraction and sign-off's. It is not in CI or `make signoff` yet.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
 - `doc/slack_table.rst` still holds release 1.0's figures; the exception table is now generated from the constraints as the timer holds them (run T1), and has not been regenerated on a release 2.0 layout.
