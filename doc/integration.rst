@@ -230,7 +230,7 @@ total                                                   252.7 mW
 
 Release 2.0 is a re-spin of the block for the chip's next tape-out, on release 1.0's footprint.
 
-- Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0. The LEF abstract equals release 1.0's (release 2.0 record), and the flow holds the die, rows and pins to release 1.0's by its footprint check.
+- Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0. The LEF abstract equals release 1.0's (run REL2.0), and the flow holds the die, rows and pins to release 1.0's by its footprint check.
 - Registers: DELAY (register 0x002) resets to 20, as in release 1.1; it was 16 in release 1.0. The change is in the RTL now, in ``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``. Every other register keeps its reset value.
 - Spare cells: 80 islands of 14 cells, named ``spare_NNN_ROLE``, stand on a 24 um checkerboard with more in the south strip and next to the ring node, the control and status registers, the LMS step logic and the histogram lanes' control (Hickory-LCAL specification, section 9.1). Every logic cell lies within 25 um of an island.
 - Views: one SPEF, ``lcal.spef``, serves every corner, and every model carries the 5% derate on its arcs as on its checks (section 8).

@@ -338,3 +338,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells
      - die 41,194
      - ``x1_spare_cells.rst``
+   * - REL2.0
+     - ``1cc5c27``
+     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS, 29 checks; own checks 18 of 19 (Liberty view test fails); not tagged
+     - +9.9
+     - 0
+     - +7.0
+     -
+     - 0
+     - 1,120 spare cells; 100,410 synthesised
+     - die 41,194; cells 17,336
+     - ``rel2_0_candidate.rst``
