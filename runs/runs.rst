@@ -349,3 +349,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells; 100,410 synthesised
      - die 41,194; cells 17,336
      - ``rel2_0_candidate.rst``
+   * - F1
+     - ``0dc93e0`` (layout of ``1cc5c27``)
+     - sign-off's frozen check alone on REL2.0's layout, release 1.0's footprint DEF as start: stops on ``start.v holds no cell in lcal``, for the real and the moved-pin footprint alike
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``f1_frozen_footprint.rst``

@@ -50,7 +50,7 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 - Release 2.0's margins are not yet those of release 1.0: REL2.0 gives setup +9.9 ps at SS against +17.0 ps, and hold +7.0 ps at FF in shift mode against +7.9 ps. The hold miss lies on slicer inputs, where the trim stage judges hold in func mode only. clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_ring's 161.3 ps against 145.3 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change. Setup repair now aims at +20 ps at global and detailed route; the trials moved between +4.5 and +15.7 ps (`runs/x1_spare_cells.rst`).
 - The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um. Their arrival is reported apart from the domains' skew (X10 at SS: clk_sym 120 flops at 322.2 to 338.8 ps, clk_half 34, clk_qtr 4, clk_ring 2, each within 15 ps of its domain's mean).
 - The Liberty view test fails 6 of 16 port groups in REL2.0 (`dec_flip`, `sync_pulse` and `ring_out` setup, `dec_flip`, `sync_pulse` and `eq_in` hold, by 2.8 to 14.8 ps); the ports with the least slack, `slc_soft` and `llr_out`, agree within 1.75 ps. `signoff/pending` lists it.
-- Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
+- Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`, again with sign-off 1.6d in run F1), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
 - `doc/slack_table.rst` is generated from the candidate layout over the flow's own parasitics, not sign-off's.
 - A short `rst_n` pulse that no clk_ring edge samples resets the core alone; a read in flight is then answered with the last completed read's data (run T1). The Hickory-LCAL specification, section 7.4, states it; no bench run shows it.
 - Release 1.0's other open items (`doc/releases.rst`) stay open: estimated macro views, design review finding D8 not visible at the ports, two equivalent surviving mutants, the IR-drop split not agreed.
