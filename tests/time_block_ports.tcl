@@ -74,6 +74,20 @@ proc rising_arrival {clock pin} {
     return [list $early $late]
 }
 
+# Take the source path pessimism of a generated clock
+# Returns the late less the early rising arrival at the clock's source pin
+# (the divider's clock gate output), or 0 for a clock of a port. Sign-off
+# credits it between an input's reference register and its capture
+# register, which share that path; this timer does not.
+proc source_credit {clock} {
+    global source_pins
+    if {![dict exists $source_pins $clock]} {
+        return 0.0
+    }
+    lassign [rising_arrival $clock [dict get $source_pins $clock]] early late
+    return [expr {$late - $early}]
+}
+
 # Write the wrapper's clocks, drives, loads and derate
 # Each generated clock of the block becomes a clock of its master's port
 # with the same edges, since the model's checks and arcs of the divided
@@ -82,10 +96,19 @@ proc rising_arrival {clock pin} {
 set context [open $out_dir/context_$corner.sdc w]
 puts $context "# Wrapper constraints at the $corner corner, written by tests/time_block_ports.tcl from $func_sdc"
 set sources {}
+set source_pins {}
 foreach line $sdc_lines {
-    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]} $line -> clock port]
-            || [regexp {^create_generated_clock -name (\S+) -source \[get_ports \{([^\}]+)\}\]} $line -> clock port]} {
+    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]} $line -> clock port]} {
         dict set sources $clock $port
+    }
+    if {[regexp {^create_generated_clock -name (\S+) -source \[get_ports \{([^\}]+)\}\].* \[get_pins \{([^\}]+)\}\]$} $line -> clock port pin]} {
+        dict set sources $clock $port
+        dict set source_pins $clock $pin
+    }
+}
+foreach clock [dict keys $sources] {
+    if {[dict exists $source_pins $clock] && [llength [get_pins [dict get $source_pins $clock]]] != 1} {
+        error "time_block_ports: the source pin of $clock is not one pin"
     }
 }
 set clocked {}
@@ -114,11 +137,21 @@ foreach side {early late} {
 # Each input is searched alone, since a search from several inputs keeps
 # only the worst of them at an endpoint that they share. Sign-off counts
 # every budget from the reference's late arrival in setup and its early
-# arrival in hold, with no reconvergence credit, and so does the wrapper.
+# arrival in hold, and so does the wrapper. The only reconvergence credit
+# that sign-off gives is that of a generated clock's source path at an
+# input on that clock: the input's delay counts from the reference's late
+# arrival less the credit in setup, and from its early arrival plus the
+# credit in hold. Outputs get none. The block's own slack of such an input,
+# which stands in where sign-off lists none, takes the credit too.
 # This timer counts an output's budget from the early arrival in setup and
 # the late in hold, less the credit of the clock path that the launch
 # shares with the reference, so its own output slacks below differ from
 # sign-off's by up to 30 ps.
+set credits {}
+foreach clock [dict keys $sources] {
+    dict set credits $clock [source_credit $clock]
+    puts "time_block_ports: $clock source path credit [format %.3f [dict get $credits $clock]] ps"
+}
 set table [open $out_dir/block_$corner.tsv w]
 set clocks_of_group {}
 foreach {group direction patterns} $port_groups {
@@ -154,6 +187,9 @@ foreach {group direction patterns} $port_groups {
             lassign [rising_arrival $clock [dict get $references $clock]] early late
             set shift [expr {$side eq "max" ? $late : $early}]
             if {$direction eq "in"} {
+                set credit [dict get $credits $clock]
+                set shift [expr {$side eq "max" ? $shift - $credit : $shift + $credit}]
+                set slack [format %.3f [expr {$slack + $credit}]]
                 set delay [expr {$value + $shift}]
                 puts $context "set_input_delay $delay -clock $clock -$side -add_delay \[get_ports {$port}\]"
             } else {
