@@ -177,12 +177,13 @@ FF      0.77 V      0 C
 - Every model carries the block's 5% derate of cells and wires, as sign-off times the block: its setup, hold, pulse-width and period checks, its clock-to-output arcs (early tables at 0.95, late tables at 1.05) and its clock tree paths.
 - Do not derate the ``lcal`` cell again. Where your timing run derates the whole design, give the instance a derate of 1 for its delays and checks (``set_timing_derate -early 1.0 -cell_delay``, ``-late 1.0 -cell_delay``, and the same with ``-cell_check``).
 - A derate of the cell at the chip level cannot stand in for the model's own. It would scale the arcs exactly, but a check holds the late data path and the early clock path of the block together, so scaling it misses the block's derate by about 5% of its clock insertion (16 ps at SS, run V1).
-- ``make liberty-test`` times the func models of SS and FF in a wrapper with the block's port budgets and compares each port group's worst setup (SS) and hold (FF) slack with a sign-off run of the same layout. Run V1 gives its figures and the groups that still differ by more than 2 ps.
+- ``make liberty-test`` times the func models of SS and FF in a wrapper with the block's port budgets and compares each port group's worst setup (SS) and hold (FF) slack with a sign-off run of the same layout. Run V2 gives its figures on the release 2.0 layout and the groups that still differ by more than 2 ps.
 - The model constraints differ from sign-off's only in leaving out ``set_driving_cell``, since a driving cell would be counted into every arc of the model. Your own cells drive the pins.
 - Port delays in the SDC views count from the clocks' mean arrival at this layout's port registers. They source sign-off's port-budget procedures, which you need to read them in your own timing runs.
 - The kit's extraction rules hold one model, so one SPEF, ``lcal.spef``, serves every corner. Read it at each corner of your flat timing.
-- The SPEF comes from the flow's extraction, and sign-off extracts again with its own. On the port paths of the release 1.0 layout the two differ by up to 9 ps (run V1).
+- The SPEF comes from the flow's extraction, and sign-off extracts again with its own. On the release 2.0 layout the flow's has 7.85% more capacitance in total and 1.78% less resistance, so port paths with weak drivers read up to 11.7 ps slower than at sign-off (``ring_out``, run V2).
 - A model has only pins, so it relates the clk_half and clk_qtr ports (``dec_flip`` and ``eq_*``) to clk_sym, with the divider's clock gate in their clock path, and times them at the clk_sym period. Time these ports flat with the SDC and SPEF views, which create the divided clocks.
+- Sign-off credits an input on a divided clock with the pessimism of that clock's source path, from the clk_sym pin to the divider's clock gate, which the input's reference register and its capture register share. On the release 2.0 layout it is 13.4 ps at SS and 6.9 ps at FF (run V2). A model can't show that path, so where you time the models, count the budget of ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` from the reference's late arrival less the credit in setup and its early arrival plus the credit in hold, as the Liberty test does.
 - The model writer leaves out path exceptions with ``-to``. In these constraints they are the bounds between clk_ring and the core clocks, which lie inside the block and join no port.
 - The shift model differs from the functional one in the arcs of ``scan_en``, which the functional mode holds at 0, and in the minimum clk_sym period. Its other arcs agree with the functional ones within a picosecond.
 - The netlist holds the fill and tap cells, which have no Liberty view.

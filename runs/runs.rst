@@ -349,3 +349,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells; 100,410 synthesised
      - die 41,194; cells 17,336
      - ``rel2_0_candidate.rst``
+   * - V2
+     - ``eb047b2``
+     - Liberty view test on REL2.0's layout: divided-clock inputs take sign-off's source path credit, 13 of 16 groups within 2 ps; the other 3 lie in the extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v2_liberty_test.rst``

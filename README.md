@@ -49,7 +49,7 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 
 - Release 2.0's margins are not yet those of release 1.0: REL2.0 gives setup +9.9 ps at SS against +17.0 ps, and hold +7.0 ps at FF in shift mode against +7.9 ps. The hold miss lies on slicer inputs, where the trim stage judges hold in func mode only. clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_ring's 161.3 ps against 145.3 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change. Setup repair now aims at +20 ps at global and detailed route; the trials moved between +4.5 and +15.7 ps (`runs/x1_spare_cells.rst`).
 - The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um. Their arrival is reported apart from the domains' skew (X10 at SS: clk_sym 120 flops at 322.2 to 338.8 ps, clk_half 34, clk_qtr 4, clk_ring 2, each within 15 ps of its domain's mean).
-- The Liberty view test fails 6 of 16 port groups in REL2.0 (`dec_flip`, `sync_pulse` and `ring_out` setup, `dec_flip`, `sync_pulse` and `eq_in` hold, by 2.8 to 14.8 ps); the ports with the least slack, `slc_soft` and `llr_out`, agree within 1.75 ps. `signoff/pending` lists it.
+- The Liberty view test failed 6 of 16 port groups in REL2.0. With the divided-clock inputs counted as sign-off counts them it fails 3 on the same layout (`sync_pulse` setup and hold and `ring_out` setup, by 2.8 to 11.7 ps), which lie in the flow's extraction (run V2); the ports with the least slack, `slc_soft` and `llr_out`, agree within 1.75 ps. `signoff/pending` lists it.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
 - `doc/slack_table.rst` is generated from the candidate layout over the flow's own parasitics, not sign-off's.
 - A short `rst_n` pulse that no clk_ring edge samples resets the core alone; a read in flight is then answered with the last completed read's data (run T1). The Hickory-LCAL specification, section 7.4, states it; no bench run shows it.
@@ -66,7 +66,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 | `make final` | synthesis to GDS in `build/lcal` (about 9 minutes at 8 threads, 15 at the pinned 4) |
 | `make signoff` | the flow, every own check and the whole sign-off; every check runs even when another fails, one summary line each; `SIGNOFF_ARGS=--release` for a release |
 | `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, one SPEF for every corner, Liberty at SS, TT and FF for each mode |
-| `make liberty-test` | the func models at SS and FF in a wrapper, against a sign-off run of the same layout (run V1) |
+| `make liberty-test` | the func models at SS and FF in a wrapper, against a sign-off run of the same layout (run V2) |
 | `make slack_table` | `doc/slack_table.rst` from the final layout, with the exception table taken from the constraints as the timer holds them |
 | `make pictures` | placement, routed, layout, clock and spare-cell pictures in the build's reports |
 | `make footprint RELEASE_DEF=...` | `tests/cases/release_1_0_footprint.def` from the routed DEF of a build of tag `v1.0` |
