@@ -360,3 +360,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - ``f1_frozen_footprint.rst``
+   * - V2
+     - ``eb047b2``
+     - Liberty view test on REL2.0's layout: divided-clock inputs take sign-off's source path credit, 13 of 16 groups within 2 ps; the other 3 lie in the extraction
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v2_liberty_test.rst``
