@@ -548,6 +548,83 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
+# Find an instance by its name as the timer writes it
+proc find_named_inst {name} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $name} {
+            return $inst
+        }
+    }
+    error "clock_tree: no instance $name"
+}
+
+# Take a buffer out of a clock net
+proc take_out_clock_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# Tell how far a divided clock's registers lead clk_sym's at FF
+# Means at the fast corner, midway between early and late, as the port
+# budgets take them.
+proc divided_clock_lead {clock} {
+    global sym_fast_mean
+    estimate_parasitics -placement
+    return [expr {$sym_fast_mean - [mean_clock_arrival $clock fast]}]
+}
+
+# Line up the divided clocks with clk_sym
+# In shift mode every register but the ring's is clocked from clk_sym, and
+# the port budgets count from the mean arrival of all of them. clk_half
+# came 13 ps ahead of clk_sym at FF (run REL2.0), which moved that mean
+# 2.6 ps earlier and took as much from hold at the slicer inputs in shift.
+# A buffer behind a divided clock's gate delays its whole domain. Each
+# candidate cell is tried there, and the one that leaves the domain's mean
+# nearest clk_sym's at FF is kept if it gains more than the tolerance.
+set divided_clock_gates {clk_half u_clkgen/u_half_gate/u_icg clk_qtr u_clkgen/u_qtr_gate/u_icg}
+set divided_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set divided_clock_tolerance 2.0
+set divided_clock_rounds 3
+set sym_fast_mean [mean_clock_arrival clk_sym fast]
+dict for {clock gate_name} $divided_clock_gates {
+    set lead [divided_clock_lead $clock]
+    puts [format "clock_tree: %s leads clk_sym by %.1f ps at FF" $clock $lead]
+    for {set round 0} {$round < $divided_clock_rounds} {incr round} {
+        set best ""
+        set best_lead $lead
+        foreach cell $divided_clock_cells {
+            set gate_net [[[find_named_inst $gate_name] findITerm GCLK] getNet]
+            set buffer [insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ ""} [$gate_net getName]]] \
+                -buffer_name clkbuf_divided -net_name clknet_divided]
+            set trial [divided_clock_lead $clock]
+            puts [format "clock_tree: %s behind %s leads clk_sym by %.1f ps at FF" $cell $clock $trial]
+            if {abs($trial) < abs($best_lead)} {
+                set best $cell
+                set best_lead $trial
+            }
+            take_out_clock_buffer [find_named_inst [get_full_name $buffer]]
+        }
+        if {$best eq "" || abs($lead) - abs($best_lead) <= $divided_clock_tolerance} {
+            break
+        }
+        set gate_net [[[find_named_inst $gate_name] findITerm GCLK] getNet]
+        insert_buffer -buffer_cell $best -net [get_nets [string map {\\ ""} [$gate_net getName]]] \
+            -buffer_name clkbuf_divided -net_name clknet_divided
+        set lead [divided_clock_lead $clock]
+        puts [format "clock_tree: a %s behind the gate of %s leaves a lead of %.1f ps at FF" $best $clock $lead]
+    }
+}
+
 # Repair slew, load and fan-out
 # Cells moved for the tree leave long nets behind, the scan enable tree
 # among them.

@@ -49,9 +49,12 @@ proc path_buffers {path_end} {
 # SS. Repair in earlier stages, on estimated wires and with whole cells,
 # left up to 15 ps more than the hold margin on many slicer inputs. Where
 # setup at SS lies under the aim, the largest buffers whose FF delay fits
-# in the hold slack above the margin and a guard are taken out.
+# in the hold slack above the floor are taken out.
+# The floor is the hold margin and a guard. A floor of 9.0 ps gave the
+# worst slicer input no more setup and left the flow's hold at 8.4 ps,
+# since the rerouted wires differ from the estimate (run H4).
 set port_setup_aim 20.0
-set port_hold_guard 1.0
+set port_hold_floor [expr {$hold_margin + 0.5}]
 
 # Find a port's worst setup and hold path
 # Slicer inputs start their paths, LLR outputs end them. The LLR outputs
@@ -78,7 +81,7 @@ foreach port $trimmed_ports {
     if {$setup >= $port_setup_aim} {
         continue
     }
-    set spare [expr {$hold - $hold_margin - $port_hold_guard}]
+    set spare [expr {$hold - $port_hold_floor}]
     set chosen {}
     foreach entry [lsort -real -decreasing -index 1 [path_buffers $hold_end]] {
         lassign $entry inst_name delay
@@ -157,56 +160,67 @@ read_sdc $func_sdc
 # Give the remaining padding the SLVT flavour
 # Per picosecond of delay at FF, an SLVT buffer costs about 1.65 ps at SS
 # against 1.9 ps for RVT (the kit's Liberty, BUFx2 at light load), so a
-# buffer that turns SLVT gives back about 9 ps at SS for 3.6 ps of hold at
-# FF. The flavours share one footprint and pin shapes, so no wire moves.
-# A port whose hold falls under the margin gets its buffers back.
-proc slvt_master {inst} {
+# buffer that turns SLVT gives back setup at SS for less hold at FF. The
+# flavours share one footprint and pin shapes, so no wire moves. Each swap
+# is timed at once and undone if the port's hold falls under the floor.
+# An estimate of the cost from the buffer's delay alone left the eight
+# slicer inputs with two BUFx4 at the pin unswapped, at +9.9 ps of setup
+# at SS and +14.3 ps of hold at FF (run REL2.0).
+
+# List a buffer's faster flavours, fastest first
+# LVT lies between RVT and SLVT, so it serves where the SLVT swap would
+# take the port's hold under the floor (run H2).
+proc faster_masters {inst} {
     set master [[$inst getMaster] getName]
-    if {![regsub {_(R|L)$} $master {_SL} faster]} {
-        return ""
+    set faster {}
+    if {[regsub {_(R|L)$} $master {_SL} slvt]} {
+        lappend faster $slvt
+    }
+    if {[regsub {_R$} $master {_L} lvt]} {
+        lappend faster $lvt
     }
     return $faster
 }
 
-set swaps [dict create]
+set swapped 0
+set undone 0
+set swapped_ports 0
 foreach port $trimmed_ports {
     lassign [port_paths $port] setup_end hold_end
     if {[get_property $setup_end slack] >= $port_setup_aim} {
         continue
     }
-    # Spend the hold slack above the margin, largest buffers first
-    set spare [expr {[get_property $hold_end slack] - $hold_margin - $port_hold_guard}]
+    set port_swaps 0
     foreach entry [lsort -real -decreasing -index 1 [path_buffers $hold_end]] {
         lassign $entry inst_name delay
         set inst [$block findInst $inst_name]
-        set faster [slvt_master $inst]
-        if {$faster eq ""} {
-            continue
-        }
-        set cost [expr {$delay * 0.25}]
-        if {$cost <= $spare} {
-            dict lappend swaps [get_full_name $port] [list $inst_name [[$inst getMaster] getName]]
+        set slower [[$inst getMaster] getName]
+        set kept ""
+        foreach faster [faster_masters $inst] {
             replace_cell $inst_name $faster
-            set spare [expr {$spare - $cost}]
-        }
-    }
-}
-
-# Undo the swaps of a port whose hold fell under the margin
-set swapped 0
-set undone 0
-dict for {port_name entries} $swaps {
-    set hold_end [lindex [port_paths [get_ports $port_name]] 1]
-    if {[get_property $hold_end slack] < $hold_margin} {
-        foreach entry $entries {
-            replace_cell {*}$entry
+            lassign [port_paths $port] setup_end hold_end
+            if {[get_property $hold_end slack] >= $port_hold_floor} {
+                set kept $faster
+                break
+            }
+            replace_cell $inst_name $slower
             incr undone
         }
-    } else {
-        incr swapped [llength $entries]
+        if {$kept eq ""} {
+            lassign [port_paths $port] setup_end hold_end
+            continue
+        }
+        incr swapped
+        incr port_swaps
+        if {[get_property $setup_end slack] >= $port_setup_aim} {
+            break
+        }
+    }
+    if {$port_swaps > 0} {
+        incr swapped_ports
     }
 }
-puts "trim_port_hold: $swapped hold buffers on [dict size $swaps] slicer and LLR ports made SLVT, $undone put back"
+puts "trim_port_hold: $swapped hold buffers on $swapped_ports slicer and LLR ports made LVT or SLVT, $undone swaps undone"
 
 # Save
 write_db $build_dir/trim_port_hold.odb
