@@ -182,6 +182,45 @@ proc faster_masters {inst} {
     return $faster
 }
 
+# Swap the buffers on a hold path to faster flavours
+# paths is a command that returns the worst setup and hold path ends of a
+# port or an endpoint. Only a buffer that drives one pin is taken, so that
+# no other end's hold moves unseen. Returns the swaps kept and undone.
+proc speed_up_buffers {paths} {
+    global block port_hold_floor port_setup_aim
+    set kept_count 0
+    set undone 0
+    lassign [{*}$paths] setup_end hold_end
+    foreach entry [lsort -real -decreasing -index 1 [path_buffers $hold_end]] {
+        lassign $entry inst_name delay
+        set inst [$block findInst $inst_name]
+        if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+            continue
+        }
+        set slower [[$inst getMaster] getName]
+        set kept ""
+        foreach faster [faster_masters $inst] {
+            replace_cell $inst_name $faster
+            lassign [{*}$paths] setup_end hold_end
+            if {[get_property $hold_end slack] >= $port_hold_floor} {
+                set kept $faster
+                break
+            }
+            replace_cell $inst_name $slower
+            incr undone
+        }
+        lassign [{*}$paths] setup_end hold_end
+        if {$kept eq ""} {
+            continue
+        }
+        incr kept_count
+        if {[get_property $setup_end slack] >= $port_setup_aim} {
+            break
+        }
+    }
+    return [list $kept_count $undone]
+}
+
 set swapped 0
 set undone 0
 set swapped_ports 0
@@ -190,37 +229,44 @@ foreach port $trimmed_ports {
     if {[get_property $setup_end slack] >= $port_setup_aim} {
         continue
     }
-    set port_swaps 0
-    foreach entry [lsort -real -decreasing -index 1 [path_buffers $hold_end]] {
-        lassign $entry inst_name delay
-        set inst [$block findInst $inst_name]
-        set slower [[$inst getMaster] getName]
-        set kept ""
-        foreach faster [faster_masters $inst] {
-            replace_cell $inst_name $faster
-            lassign [port_paths $port] setup_end hold_end
-            if {[get_property $hold_end slack] >= $port_hold_floor} {
-                set kept $faster
-                break
-            }
-            replace_cell $inst_name $slower
-            incr undone
-        }
-        if {$kept eq ""} {
-            lassign [port_paths $port] setup_end hold_end
-            continue
-        }
-        incr swapped
-        incr port_swaps
-        if {[get_property $setup_end slack] >= $port_setup_aim} {
-            break
-        }
-    }
-    if {$port_swaps > 0} {
+    lassign [speed_up_buffers [list port_paths $port]] kept_count undone_count
+    incr swapped $kept_count
+    incr undone $undone_count
+    if {$kept_count > 0} {
         incr swapped_ports
     }
 }
 puts "trim_port_hold: $swapped hold buffers on $swapped_ports slicer and LLR ports made LVT or SLVT, $undone swaps undone"
+
+# Find an endpoint's worst setup and hold path
+proc endpoint_paths {pin} {
+    set setup_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set hold_end [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    return [list $setup_end $hold_end]
+}
+
+# Speed up hold buffers on the other ends under the setup aim
+# Hold repair after routing times FF alone and cannot see setup at SS.
+# It put a BUFx2 (RVT) at the D pin of a mapper product register, whose
+# setup at SS then came to +10.3 ps (run H2).
+set bound_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $port_setup_aim]
+set swapped 0
+set undone 0
+set swapped_ends 0
+foreach path_end $bound_ends {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    lassign [speed_up_buffers [list endpoint_paths $pin]] kept_count undone_count
+    incr swapped $kept_count
+    incr undone $undone_count
+    if {$kept_count > 0} {
+        incr swapped_ends
+    }
+}
+puts "trim_port_hold: [llength $bound_ends] ends under the setup aim; $swapped hold buffers on $swapped_ends of them made LVT or SLVT, $undone swaps undone"
 
 # Save
 write_db $build_dir/trim_port_hold.odb
