@@ -12,8 +12,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Keep the port buffers
 # Sign-off wants a buffer at every port that switches, and setup repair
 # takes out buffers that it finds on a path. Each buffer on a port's net is
-# marked dont_touch here, which every later stage keeps.
+# marked dont_touch here, which every later stage keeps. An input's net up
+# to its port buffer is kept as well, so that hold repair pads behind the
+# port buffer: an RVT hold buffer at the pin, driven by the port's slow
+# edge, left slc_soft[80] with 22.4 ps between setup at SS and hold at FF,
+# against 25.7 ps or more at every other slicer input (run H2).
 set kept 0
+set kept_nets 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -24,10 +29,14 @@ foreach bterm [$block getBTerms] {
         if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             incr kept
+            if {[$bterm getIoType] eq "INPUT" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr kept_nets
+            }
         }
     }
 }
-puts "clock_tree: $kept port buffers kept"
+puts "clock_tree: $kept port buffers and $kept_nets input nets up to their port buffers kept"
 
 # Gather the loads behind a net's buffers onto the net
 # Repair built the net's fan-out from buffers and pairs of inverters. These
