@@ -24,6 +24,7 @@ In REL2.0 the worst setup at SS (+9.9 ps) and the worst hold at FF (+7.0 ps, shi
 - H3 made hold repair in every stage pad with SLVT buffers only. The flow's worst slicer setup came to +11.2 ps with 14 ports under +13.5 ps, against one port in H2, so the change was dropped.
 - H4 lowered the trim floor to 9.0 ps. The worst slicer input gained nothing and the flow's worst hold fell to +8.4 ps, so it was dropped.
 - H5 (commit ``4c59e3c``): the trim stage also swaps the hold buffers of the 200 worst setup ends under +20 ps, since hold repair after routing times FF alone. In H2 it had put an RVT BUFx2 at the D pin of ``g_map[52].u_mapper/s3_msb_product[8]``, whose setup at SS came to +10.3 ps.
+- H6 (commit ``2ae3aac``): from the clock tree stage on, each input's net up to its port buffer is dont_touch, so that hold repair pads behind the port buffer. In H5, slc_soft[80] kept an RVT BUFx4 between its pin and its port buffer, driven by the port's slow edge (46 ps at SS), and had 22.4 ps between setup at SS and hold at FF.
 
 3. Results
 ----------
@@ -68,19 +69,27 @@ In REL2.0 the worst setup at SS (+9.9 ps) and the worst hold at FF (+7.0 ps, shi
      - as H2
      - (dropped)
    * - H5
-     - see REL2.0B
-     -
-     -
+     - +12.413 ps
+     - +10.305 ps
+     - +10.027 ps
      - as H2
-     -
+     - slc_soft[80]; then +17.3 ps; the product register +19.6 ps
+   * - H6
+     - +16.223 ps
+     - +9.054 ps
+     - +9.784 ps
+     - +5.4 ps
+     - slc_soft[78]; then +17.0 ps (slc_soft[502])
 
 - The flow's own timing of H2 read +10.93 ps setup (the same product register) and +10.10 ps hold; sign-off read +10.27 and +10.03 ps.
 - With clk_half lined up, hold in shift lies 0.3 ps under hold in func (H2), against 3.1 ps in REL2.0.
 - The sum of setup at SS and hold at FF is at least 25.7 ps on every slicer input in H1 and H2 but one: slc_soft[80] keeps an RVT BUFx4 at its pin and an RVT BUFx2 before its flop, and each swap took its hold under the floor.
+- In H6 the sum is at least 29.1 ps on every slicer input (REL1 30.6 ps, REL2.0 24.2 ps), and every hold buffer at the slicer inputs lies behind the port buffer.
+- H6's worst setup end, slc_soft[78], is padded by four SLVT BUFx2 of about 8.5 ps each at FF. Its hold reads +14.9 ps in the flow and +13.9 ps in sign-off, so one buffer less would take it under the floor, and no faster flavour is left to swap.
 
 4. Open
 -------
 
-- Setup at SS stays under release 1.0's +17.0 ps, bound by slc_soft[80] and the clk_sym insertion, which none of these runs changed (flow's clock check: 340.2 ps in X10 against 318.7 ps in release 1.0).
+- Setup at SS stays 0.8 ps under release 1.0's +17.0 ps in H6, at slc_soft[78], whose padding comes in steps of one buffer. The clk_sym insertion, which none of these runs changed (flow's clock check: 340.2 ps in X10 against 318.7 ps in release 1.0), takes part of each slicer input's room through the derate.
 - clk_half, lined up at FF, is 13.1 ps later than clk_sym at SS in H2 (321.4 against 308.3 ps), since the buffers behind its gate slow more at SS than the wires they balance. In REL1 it was 9.6 ps later at SS.
-- The port hold trim judges hold in func mode only; with clk_half lined up, shift hold read 0.3 ps under func hold in H2.
+- The port hold trim judges hold in func mode only. With clk_half lined up, shift hold read 0.3 ps under func hold in H2 and 0.7 ps over it in H6.

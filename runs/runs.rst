@@ -371,3 +371,69 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - ``v2_liberty_test.rst``
+   * - H1
+     - ``a11fb10`` (first form)
+     - GDS; sign-off --only slack: clk_half lined up by one buffer, measured SLVT swaps
+     - +13.2
+     -
+     - +8.5 (shift)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
+   * - H2
+     - ``a11fb10``
+     - GDS; sign-off --only slack: up to three buffers behind the clock gate, LVT step
+     - +10.3
+     -
+     - +10.0 (shift)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
+   * - H3
+     - (dropped)
+     - GDS; hold repair with SLVT buffers only
+     - +12.6
+     -
+     - +10.1 (func)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
+   * - H4
+     - (dropped)
+     - trim floor 9.0 ps, flow only
+     - +12.3 (flow)
+     -
+     - +8.4 (flow)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
+   * - H5
+     - ``4c59e3c``
+     - GDS; sign-off --only slack: hold buffers of setup-bound ends swapped
+     - +12.4
+     -
+     - +10.0 (shift)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
+   * - H6
+     - ``2ae3aac``
+     - GDS; sign-off --only slack: input nets kept up to their port buffers
+     - +16.2
+     -
+     - +9.1 (func)
+     -
+     -
+     -
+     -
+     - ``h1_port_margins.rst``
