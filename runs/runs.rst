@@ -437,3 +437,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - ``h1_port_margins.rst``
+   * - REL2.0B
+     - ``2ae3aac``
+     - GDS from a clean clone, whole sign-off with ``--release``: 28 checks pass, record fails on cell area against release 1.0's record; own checks 17 of 19 (Liberty view test 14 of 16 groups); not tagged
+     - +16.2
+     -
+     - +9.1
+     -
+     - 0
+     - 1,120 spare cells; 100,407 synthesised
+     - die 41,194; cells 17,390
+     - ``rel2_0_release.rst``

@@ -2,7 +2,7 @@ name,figure,value
 lcal,bench_cycles,6499
 lcal,bench_latency_cycles,5
 lcal,bench_symbols_per_cycle,72
-lcal,cell_area_um2,17028.3
+lcal,cell_area_um2,17389.6
 lcal,core_area_um2,40318
 lcal,die_area_um2,41193.7
 lcal,excepted_endpoints,310
@@ -12,7 +12,7 @@ lcal,max_delays_ns,10.6775
 lcal,period_ns,0.6775
 lcal,power_mw,252.699
 lcal,setup_slack_ns,0.017016
-lcal,synth_cells,100584
+lcal,synth_cells,100407
 lcal,timed_endpoints,93960
 lcal,wire_length_um,904381
 lcal_eco1,bench_cycles,6499

@@ -7,31 +7,32 @@ The block is one flat level, `lcal`, with 36 register-file macros, four clocks (
 
 <img src="doc/images/spare_cells.png" alt="Placed cells and macros of lcal, spare-cell islands highlighted" width="300">
 
-The picture is the release 2.0 candidate layout of run X10 (185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
+The picture is release 2.0's candidate layout (commit `2ae3aac`, run H6, which REL2.0B rebuilt unchanged; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
 
 ## 1. Targets
 
-Release 2.0's release run REL2.0 (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `1cc5c27`, `runs/rel2_0_candidate.rst`) gives SIGNOFF PASS with 29 checks and 18 of 19 own checks, but its setup and hold margins are short of release 1.0's and its Liberty view test fails, so release 2.0 is not yet released.
-Sign-off figures are REL2.0's; the clock figures are the flow's own check of the same layout (run X10, which REL2.0 rebuilt unchanged).
+Release 2.0's release run REL2.0B (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `2ae3aac`, `runs/rel2_0_release.rst`) gives SIGNOFF FAIL on the record check alone (28 checks pass) and 17 of 19 own checks.
+Its record check fails because `runs/signoff.csv` still held release 1.0's figures: cell area 17,390 um2 against 17,028 um2, 2.1% where the band is 2%. Release 2.0 is therefore not released and not tagged; the Liberty view test misses 2 of 16 port groups, and setup at SS is 0.8 ps short of release 1.0's (section 3).
+Sign-off figures are REL2.0B's; the clock figures are the flow's own clock check of the same layout.
 
-| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 candidate (REL2.0, X10) |
+| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 (REL2.0B) |
 |---|---|---|---|
 | Symbols mapped per clk_sym cycle | 72 | 72 | 72 (bench `workload`) |
 | Slicer pin to LLR pin | at most 6 clk_sym cycles | 5 | 5 |
-| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +9.9 ps (sign-off; short of release 1.0) |
-| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +9.7 / +7.0 ps (sign-off; shift short of release 1.0) |
-| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 20.4, clk_half 26.4, clk_qtr 15.1, clk_ring 4.1 ps (flow's clock check, spare flops reported apart) |
-| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 340.2 / 161.3 ps |
-| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 329.3 / 340.2 ps |
-| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 26.0 / 13.8 ps |
-| SLVT share | at most 35% | 12.80% | 13.65% of logic cells, 13.53% with the 1,120 spare cells (all LVT) |
-| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.62 mV), VDD 0.82%; workload power 254.0 mW |
-| Router violations (every router report) | none | 0 (route and trim reports; repair_hold_drc.rpt held 4 shorts, unread) | 0 in route_drc.rpt, repair_hold_drc.rpt and trim_port_hold_drc.rpt |
-| DRC, LVS | none | DRC 0 judged, LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 (0 shorts, 0 opens) |
+| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +16.2 ps (slc_soft[78]; 0.8 ps short of release 1.0) |
+| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +9.1 / +9.8 ps (slc_soft[109]) |
+| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 18.9, clk_half 25.4, clk_qtr 15.7, clk_ring 3.3 ps (spare flops reported apart) |
+| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 340.2 / 160.2 ps |
+| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 356.0 / 340.3 ps |
+| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 22.1 / 13.0 ps |
+| SLVT share | at most 35% | 12.80% | 11.90% (flow's SLVT check) |
+| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.62 mV), VDD 0.83%; workload power 253.5 mW |
+| Router violations (every router report) | none | 0 (route and trim reports; repair_hold_drc.rpt held 4 shorts, unread) | 0 in every router report |
+| DRC, LVS | none | DRC 0 judged, LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
 | Equivalence, structure, crossings | proved | 6 of 6, structure and crossings pass | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11, constrained 19 of 19 (93,960 timed endpoints) |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 |
 | Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check); LEF abstract equal to release 1.0's |
-| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.94% of 118,653 logic cells; every logic cell within 25 um; utilisation at placement 66.28% with them, 65.91% without |
+| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.94% of 119,141 logic cells; every logic cell within 25 um; utilisation at placement 65.91% without them, spare cells 0.37% of the core |
 
 Macro timing and power rest on the register files' typical-only Liberty, derated 10%: those figures are estimates.
 
@@ -41,17 +42,19 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 |---|---|---|---|---|
 | 1.0 | `v1.0` | `f67abfc` | first release | run REL1: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS |
 | 1.1 | `v1.1` | `200a850` | DELAY resets to 20, as an ECO on release 1.0's routed database | run REL1.1: SIGNOFF PASS for `lcal_eco1` with `--release` |
-| 2.0 | none yet | candidate `1cc5c27` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | REL2.0 gives SIGNOFF PASS; not released (margins, Liberty view test) |
+| 2.0 | none yet | candidate `2ae3aac` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0B with `--release`: 28 checks pass, the record check fails on cell area against release 1.0's record; Liberty view test 14 of 16 groups; not released |
 
 `doc/releases.rst` holds the targets, results, closed and open items of releases 1.0 and 1.1, and how to rebuild each from its tag.
 
 ## 3. Open items
 
-- Release 2.0's margins are not yet those of release 1.0: REL2.0 gives setup +9.9 ps at SS against +17.0 ps, and hold +7.0 ps at FF in shift mode against +7.9 ps. The hold miss lies on slicer inputs, where the trim stage judges hold in func mode only. clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_ring's 161.3 ps against 145.3 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change. Setup repair now aims at +20 ps at global and detailed route; the trials moved between +4.5 and +15.7 ps (`runs/x1_spare_cells.rst`).
-- The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um. Their arrival is reported apart from the domains' skew (X10 at SS: clk_sym 120 flops at 322.2 to 338.8 ps, clk_half 34, clk_qtr 4, clk_ring 2, each within 15 ps of its domain's mean).
-- The Liberty view test failed 6 of 16 port groups in REL2.0. With the divided-clock inputs counted as sign-off counts them it fails 3 on the same layout (`sync_pulse` setup and hold and `ring_out` setup, by 2.8 to 11.7 ps), which lie in the flow's extraction (run V2); the ports with the least slack, `slc_soft` and `llr_out`, agree within 1.75 ps. `signoff/pending` lists it.
+- Setup at SS is +16.2 ps against release 1.0's +17.0 ps, at slicer input slc_soft[78], whose hold padding of four SLVT buffers can lose no buffer without taking hold under the floor. Six runs (H1 to H6, `runs/h1_port_margins.rst`) lined up clk_half with clk_sym, timed each hold-buffer swap, kept hold repair behind the input port buffers, and took the worst setup from +9.9 to +16.2 ps and the worst hold from +7.0 to +9.1 ps.
+- clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_half's 356.0 ps against 339.7 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change; clk_half carries the buffers that line it up with clk_sym at FF.
+- The Liberty view test misses 2 of 16 port groups (`sync_pulse` setup by -2.7 ps and `ring_out` setup by -12.1 ps in REL2.0B). Divided-clock inputs now take sign-off's credit of the generated clock's source path (run V2). The misses lie in the hand-off SPEF: the layout tool's extraction has 7.85% more capacitance than sign-off's, and none of its settings removes it. `signoff/pending` lists it.
+- `runs/signoff.csv` held release 1.0's figures, so REL2.0B's record check failed on cell area (17,390 against 17,028 um2, over the 2% band); the spare cells add 150.5 um2. Runs of `--only size --record` and `--only placement --record` on REL2.0B's layout have since written its cell area, die and core area and synthesised cells to the file; slack, power and wire length stay release 1.0's, within their bands in REL2.0B. The next release run of `2ae3aac`'s layout is still to be made; sign-off refuses `--record` together with `--release`.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`, again with sign-off 1.6d in run F1), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
-- `doc/slack_table.rst` is generated from the candidate layout over the flow's own parasitics, not sign-off's.
+- `doc/slack_table.rst` is generated from release 2.0's layout over the flow's own parasitics, not sign-off's.
+- The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um; their arrival is reported apart from the domains' skew.
 - A short `rst_n` pulse that no clk_ring edge samples resets the core alone; a read in flight is then answered with the last completed read's data (run T1). The Hickory-LCAL specification, section 7.4, states it; no bench run shows it.
 - Release 1.0's other open items (`doc/releases.rst`) stay open: estimated macro views, design review finding D8 not visible at the ports, two equivalent surviving mutants, the IR-drop split not agreed.
 
@@ -75,9 +78,9 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 ## 5. State
 
-- Releases 1.0 and 1.1 are signed off (runs REL1 and REL1.1). Release 2.0's candidate `1cc5c27` gives SIGNOFF PASS in run REL2.0 and is not released.
+- Releases 1.0 and 1.1 are signed off (runs REL1 and REL1.1). Release 2.0's candidate `2ae3aac` gives 28 passing sign-off checks and a failing record check in run REL2.0B, and is not released (section 3).
 - `signoff/pending` lists the Liberty view test.
-- CI (`.ci/run` from a clean clone of `1cc5c27`, empty home, beside REL2.0): 25 passed, 0 failed, 892 s.
+- CI (`.ci/run` from a clean clone of `4c59e3c`, empty home, beside runs H5 and H6): 25 passed, 0 failed, 1,691 s.
 - RTL: DELAY's reset value of 20 (release 1.1's change) is the only change of `rtl/` since release 1.0's freeze at commit `2927873`.
 - Sizing: H = 32, the size the requirements plan, with its 36 macros; flat synthesis gives 100,584 cells. The plan's rule (the H nearest 84,000 cells) would give H = 8; this is a deviation from the plan's rule (run S1).
 
