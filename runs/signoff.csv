@@ -7,14 +7,14 @@ lcal,core_area_um2,40318
 lcal,die_area_um2,41193.7
 lcal,excepted_endpoints,310
 lcal,exceptions,15
-lcal,hold_slack_ns,0.007903
+lcal,hold_slack_ns,0.009054
 lcal,max_delays_ns,10.6775
 lcal,period_ns,0.6775
-lcal,power_mw,252.699
-lcal,setup_slack_ns,0.017016
+lcal,power_mw,253.491
+lcal,setup_slack_ns,0.016223
 lcal,synth_cells,100407
 lcal,timed_endpoints,93960
-lcal,wire_length_um,904381
+lcal,wire_length_um,905457
 lcal_eco1,bench_cycles,6499
 lcal_eco1,bench_latency_cycles,5
 lcal_eco1,bench_symbols_per_cycle,72
