@@ -181,7 +181,8 @@ FF      0.77 V      0 C
 - The model constraints differ from sign-off's only in leaving out ``set_driving_cell``, since a driving cell would be counted into every arc of the model. Your own cells drive the pins.
 - Port delays in the SDC views count from the clocks' mean arrival at this layout's port registers. They source sign-off's port-budget procedures, which you need to read them in your own timing runs.
 - The kit's extraction rules hold one model, so one SPEF, ``lcal.spef``, serves every corner. Read it at each corner of your flat timing.
-- The SPEF comes from the flow's extraction, and sign-off extracts again with its own. On the release 2.0 layout the flow's has 7.85% more capacitance in total and 1.78% less resistance, so port paths with weak drivers read up to 11.7 ps slower than at sign-off (``ring_out``, run V2).
+- The SPEF is sign-off's extraction of the routed layout, the one that the block's sign-off timing reads, and the models are written over it. ``make views`` runs sign-off's parasitics check on the layout in a folder of its own and stops if the corners' files differ.
+- The layout tool's own extraction has 7.85% more capacitance in total and 1.78% less resistance on the release 2.0 layout, so models written over it read port paths with weak drivers up to 12 ps slower than sign-off (``ring_out``, run V2). Do not extract the block again with the layout tool for the chip's timing.
 - A model has only pins, so it relates the clk_half and clk_qtr ports (``dec_flip`` and ``eq_*``) to clk_sym, with the divider's clock gate in their clock path, and times them at the clk_sym period. Time these ports flat with the SDC and SPEF views, which create the divided clocks.
 - Sign-off credits an input on a divided clock with the pessimism of that clock's source path, from the clk_sym pin to the divider's clock gate, which the input's reference register and its capture register share. On the release 2.0 layout it is 13.4 ps at SS and 6.9 ps at FF (run V2). A model can't show that path, so where you time the models, count the budget of ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` from the reference's late arrival less the credit in setup and its early arrival plus the credit in hold, as the Liberty test does.
 - The model writer leaves out path exceptions with ``-to``. In these constraints they are the bounds between clk_ring and the core clocks, which lie inside the block and join no port.

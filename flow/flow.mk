@@ -246,12 +246,24 @@ $(VIEWS)/lcal_func_model.sdc $(VIEWS)/lcal_shift_model.sdc: $(VIEWS)/lcal_%_mode
 	echo "# Model constraints of lcal, written by make views from constraints/lcal_$*.sdc without set_driving_cell" > $@
 	grep -v '^[[:space:]]*set_driving_cell' constraints/lcal_$*.sdc >> $@
 
-# Extract the parasitics once for every corner
-# Earlier builds wrote one copy a corner, which the hand-off must not carry.
-$(STAMPS)/views_spef.sha: $(FLOW_BUILD)/final.odb flow/write_views.tcl $(SETTINGS) FORCE
+# Take the parasitics from sign-off's extraction of this layout
+# The layout tool's own extraction gave 7.85% more capacitance than
+# sign-off's on the release 2.0 layout, so its models missed sign-off's port
+# slacks by up to 12 ps (run V2). The hand-off SPEF is therefore the one that
+# signs the block, from a sign-off run of the parasitics check in a folder of
+# its own. The kit's extraction rules hold one model, so the corners' files
+# must be equal, and one of them serves every corner.
+VIEW_EXTRACTION = $(FLOW_BUILD)/extraction
+$(STAMPS)/views_spef.sha: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(SIGNOFF_CONFIG) FORCE
 	$(stamp_inputs)
 $(VIEW_SPEF): $(STAMPS)/views_spef.sha
-	$(call run_stage,views_spef,VIEW_KIND=parasitics VIEW_FILE=$@ $(LAYOUT) flow/write_views.tcl)
+	$(call run_stage,views_spef,signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --only parasitics -j 4 --out $(VIEW_EXTRACTION))
+	@for corner in TT FF; do \
+	    cmp -s $(VIEW_EXTRACTION)/parasitics/SS.spef $(VIEW_EXTRACTION)/parasitics/$$corner.spef || \
+	        { echo "views: sign-off's SPEF of $$corner differs from that of SS, so one SPEF cannot serve every corner"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS)
+	cp $(VIEW_EXTRACTION)/parasitics/SS.spef $@
 	rm -f $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcal_$(corner).spef)
 
 # Write the functional model at each corner

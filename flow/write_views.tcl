@@ -2,8 +2,8 @@
 
 source flow/settings.tcl
 set kind $::env(VIEW_KIND)
-if {$kind ni {parasitics model abstract}} {
-    error "write_views: VIEW_KIND must be parasitics, model or abstract, not $kind"
+if {$kind ni {model abstract}} {
+    error "write_views: VIEW_KIND must be model or abstract, not $kind"
 }
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 
@@ -146,22 +146,12 @@ proc derate_model_delays {file derate} {
 
 # Read one corner alone
 # With several corners loaded, a timing view takes the slow clock-to-output
-# at the fast corner too, which hides hold misses at the level above. The
-# extraction reads no timing data, and takes the slow corner's views.
+# at the fast corner too, which hides hold misses at the level above.
 read_views_corners [list $corner]
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# Extract the routed wires once for every corner
-# The kit's extraction rules hold one model, so the resistance and
-# capacitance are the same at every corner, and one SPEF serves them all.
-if {$kind eq "parasitics"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(VIEW_FILE)
-}
-
-# Write the timing model of one mode over the SPEF
+# Write the timing model of one mode over sign-off's SPEF
 # The constraints are read after the wires, since port delays count from
 # the clocks' mean arrival at the registers. The model's SDC leaves out the
 # port driving cells: the level above drives the pins with its own cells,
@@ -179,8 +169,4 @@ if {$kind eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
     write_verilog $::env(VIEW_NETLIST)
 }
-if {$kind eq "parasitics"} {
-    puts "write_views: parasitics of every corner"
-} else {
-    puts "write_views: $kind views at the $corner corner"
-}
+puts "write_views: $kind views at the $corner corner"
