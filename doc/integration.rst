@@ -177,7 +177,7 @@ FF      0.77 V      0 C
 - Every model carries the block's 5% derate of cells and wires, as sign-off times the block: its setup, hold, pulse-width and period checks, its clock-to-output arcs (early tables at 0.95, late tables at 1.05) and its clock tree paths.
 - Do not derate the ``lcal`` cell again. Where your timing run derates the whole design, give the instance a derate of 1 for its delays and checks (``set_timing_derate -early 1.0 -cell_delay``, ``-late 1.0 -cell_delay``, and the same with ``-cell_check``).
 - A derate of the cell at the chip level cannot stand in for the model's own. It would scale the arcs exactly, but a check holds the late data path and the early clock path of the block together, so scaling it misses the block's derate by about 5% of its clock insertion (16 ps at SS, run V1).
-- ``make liberty-test`` times the func models of SS and FF in a wrapper with the block's port budgets and compares each port group's worst setup (SS) and hold (FF) slack with a sign-off run of the same layout. Run V2 gives its figures on the release 2.0 layout and the groups that still differ by more than 2 ps.
+- ``make liberty-test`` times the func models of SS and FF in a wrapper with the block's port budgets and compares each port group's worst setup (SS) and hold (FF) slack with a sign-off run of the same layout. Run V3 gives its figures on the release 2.0 layout, every group within 0.36 ps.
 - The model constraints differ from sign-off's only in leaving out ``set_driving_cell``, since a driving cell would be counted into every arc of the model. Your own cells drive the pins.
 - Port delays in the SDC views count from the clocks' mean arrival at this layout's port registers. They source sign-off's port-budget procedures, which you need to read them in your own timing runs.
 - The kit's extraction rules hold one model, so one SPEF, ``lcal.spef``, serves every corner. Read it at each corner of your flat timing.
@@ -235,7 +235,7 @@ Release 2.0 is a re-spin of the block for the chip's next tape-out, on release 1
 - Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0. The LEF abstract equals release 1.0's (run REL2.0), and the flow holds the die, rows and pins to release 1.0's by its footprint check.
 - Registers: DELAY (register 0x002) resets to 20, as in release 1.1; it was 16 in release 1.0. The change is in the RTL now, in ``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``. Every other register keeps its reset value.
 - Spare cells: 80 islands of 14 cells, named ``spare_NNN_ROLE``, stand on a 24 um checkerboard with more in the south strip and next to the ring node, the control and status registers, the LMS step logic and the histogram lanes' control (Hickory-LCAL specification, section 9.1). Every logic cell lies within 25 um of an island.
-- Views: one SPEF, ``lcal.spef``, serves every corner, and every model carries the 5% derate on its arcs as on its checks (section 8).
+- Views: one SPEF, ``lcal.spef``, sign-off's extraction of the layout, serves every corner, and every model carries the 5% derate on its arcs as on its checks (section 8). The models match sign-off's port slacks within 0.36 ps (run V3).
 
 A metal-only ECO on release 2.0 uses the islands as follows:
 

@@ -448,3 +448,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells; 100,407 synthesised
      - die 41,194; cells 17,390
      - ``rel2_0_release.rst``
+   * - V3
+     - ``a1ed9d2``
+     - hand-off views over sign-off's SPEF on a rebuild of ``2ae3aac``'s layout; Liberty view test 16 of 16 groups (worst 0.36 ps), 0 of 16 on models without the derate; record renewed for slack, power and wire length
+     - +16.2
+     -
+     - +9.1
+     -
+     - 0
+     -
+     -
+     - ``v3_signoff_spef.rst``
