@@ -459,3 +459,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      -
      -
      - ``v3_signoff_spef.rst``
+   * - REL2.0C
+     - ``a1ed9d2``
+     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS, 29 checks; own checks 19 of 19 (Liberty view test 16 of 16 groups); tagged ``v2.0``
+     - +16.2
+     -
+     - +9.1
+     -
+     - 0
+     - 1,120 spare cells; 100,407 synthesised
+     - die 41,194; cells 17,390
+     - ``rel2_0c_release.rst``

@@ -7,15 +7,15 @@ The block is one flat level, `lcal`, with 36 register-file macros, four clocks (
 
 <img src="doc/images/spare_cells.png" alt="Placed cells and macros of lcal, spare-cell islands highlighted" width="300">
 
-The picture is release 2.0's candidate layout (commit `2ae3aac`, run H6, which REL2.0B rebuilt unchanged; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
+The picture is release 2.0's layout (run H6 of commit `2ae3aac`, which release run REL2.0C rebuilt unchanged at tag `v2.0`; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
 
 ## 1. Targets
 
-Release 2.0's release run REL2.0B (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `2ae3aac`, `runs/rel2_0_release.rst`) gives SIGNOFF FAIL on the record check alone (28 checks pass) and 17 of 19 own checks.
-Its record check fails because `runs/signoff.csv` still held release 1.0's figures: cell area 17,390 um2 against 17,028 um2, 2.1% where the band is 2%. Release 2.0 is therefore not released and not tagged; the Liberty view test misses 2 of 16 port groups, and setup at SS is 0.8 ps short of release 1.0's (section 3).
-Sign-off figures are REL2.0B's; the clock figures are the flow's own clock check of the same layout.
+Release 2.0 is signed off. Its release run REL2.0C (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `a1ed9d2`, tag `v2.0`, `runs/rel2_0c_release.rst`) gives SIGNOFF PASS (29 checks) and passes 19 of 19 own checks.
+Sign-off figures are REL2.0C's; the clock figures are the flow's own clock check of the same layout.
+Setup at SS is 0.8 ps short of release 1.0's, with its cause recorded (section 3).
 
-| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 (REL2.0B) |
+| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 (REL2.0C) |
 |---|---|---|---|
 | Symbols mapped per clk_sym cycle | 72 | 72 | 72 (bench `workload`) |
 | Slicer pin to LLR pin | at most 6 clk_sym cycles | 5 | 5 |
@@ -26,12 +26,13 @@ Sign-off figures are REL2.0B's; the clock figures are the flow's own clock check
 | Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 356.0 / 340.3 ps |
 | Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 22.1 / 13.0 ps |
 | SLVT share | at most 35% | 12.80% | 11.90% (flow's SLVT check) |
-| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.62 mV), VDD 0.83%; workload power 253.5 mW |
+| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.62 mV), VDD 0.83% (5.78 mV); workload power 253.5 mW |
 | Router violations (every router report) | none | 0 (route and trim reports; repair_hold_drc.rpt held 4 shorts, unread) | 0 in every router report |
 | DRC, LVS | none | DRC 0 judged, LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
 | Equivalence, structure, crossings | proved | 6 of 6, structure and crossings pass | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11, constrained 19 of 19 (93,960 timed endpoints) |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 |
-| Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check); LEF abstract equal to release 1.0's |
+| Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check); LEF abstract equal to release 1.0's (run REL2.0B, same DEF) |
+| Liberty views against sign-off's port slacks | within 2 ps in each port group | - | 16 of 16 groups, worst 0.36 ps (`ring_out` setup); views over sign-off's SPEF (run V3) |
 | Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.94% of 119,141 logic cells; every logic cell within 25 um; utilisation at placement 65.91% without them, spare cells 0.37% of the core |
 
 Macro timing and power rest on the register files' typical-only Liberty, derated 10%: those figures are estimates.
@@ -42,7 +43,7 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 |---|---|---|---|---|
 | 1.0 | `v1.0` | `f67abfc` | first release | run REL1: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS |
 | 1.1 | `v1.1` | `200a850` | DELAY resets to 20, as an ECO on release 1.0's routed database | run REL1.1: SIGNOFF PASS for `lcal_eco1` with `--release` |
-| 2.0 | none yet | candidate `2ae3aac` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0B with `--release`: 28 checks pass, the record check fails on cell area against release 1.0's record; Liberty view test 14 of 16 groups; not released |
+| 2.0 | `v2.0` | `a1ed9d2` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0C: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS, own checks 19 of 19 |
 
 `doc/releases.rst` holds the targets, results, closed and open items of releases 1.0 and 1.1, and how to rebuild each from its tag.
 
@@ -50,8 +51,6 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 
 - Setup at SS is +16.2 ps against release 1.0's +17.0 ps, at slicer input slc_soft[78], whose hold padding of four SLVT buffers can lose no buffer without taking hold under the floor. Six runs (H1 to H6, `runs/h1_port_margins.rst`) lined up clk_half with clk_sym, timed each hold-buffer swap, kept hold repair behind the input port buffers, and took the worst setup from +9.9 to +16.2 ps and the worst hold from +7.0 to +9.1 ps.
 - clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_half's 356.0 ps against 339.7 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change; clk_half carries the buffers that line it up with clk_sym at FF.
-- The Liberty view test misses 2 of 16 port groups (`sync_pulse` setup by -2.7 ps and `ring_out` setup by -12.1 ps in REL2.0B). Divided-clock inputs now take sign-off's credit of the generated clock's source path (run V2). The misses lie in the hand-off SPEF: the layout tool's extraction has 7.85% more capacitance than sign-off's, and none of its settings removes it. `signoff/pending` lists it.
-- `runs/signoff.csv` held release 1.0's figures, so REL2.0B's record check failed on cell area (17,390 against 17,028 um2, over the 2% band); the spare cells add 150.5 um2. Runs of `--only size --record` and `--only placement --record` on REL2.0B's layout have since written its cell area, die and core area and synthesised cells to the file; slack, power and wire length stay release 1.0's, within their bands in REL2.0B. The next release run of `2ae3aac`'s layout is still to be made; sign-off refuses `--record` together with `--release`.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`, again with sign-off 1.6d in run F1), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
 - `doc/slack_table.rst` is generated from release 2.0's layout over the flow's own parasitics, not sign-off's.
 - The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um; their arrival is reported apart from the domains' skew.
@@ -68,7 +67,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 | `make bench` | all 12 testbench runs on the RTL |
 | `make final` | synthesis to GDS in `build/lcal` (about 9 minutes at 8 threads, 15 at the pinned 4) |
 | `make signoff` | the flow, every own check and the whole sign-off; every check runs even when another fails, one summary line each; `SIGNOFF_ARGS=--release` for a release |
-| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, one SPEF for every corner, Liberty at SS, TT and FF for each mode |
+| `make views` | the hand-off views in `build/lcal/handoff`: GDS, DEF, LEF, netlist, routed database, SDC per mode, one SPEF for every corner (sign-off's extraction, from a run of its parasitics check in `build/lcal/extraction`), Liberty at SS, TT and FF for each mode |
 | `make liberty-test` | the func models at SS and FF in a wrapper, against a sign-off run of the same layout (run V2) |
 | `make slack_table` | `doc/slack_table.rst` from the final layout, with the exception table taken from the constraints as the timer holds them |
 | `make pictures` | placement, routed, layout, clock and spare-cell pictures in the build's reports |
@@ -78,9 +77,10 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 ## 5. State
 
-- Releases 1.0 and 1.1 are signed off (runs REL1 and REL1.1). Release 2.0's candidate `2ae3aac` gives 28 passing sign-off checks and a failing record check in run REL2.0B, and is not released (section 3).
-- `signoff/pending` lists the Liberty view test.
-- CI (`.ci/run` from a clean clone of `4c59e3c`, empty home, beside runs H5 and H6): 25 passed, 0 failed, 1,691 s.
+- Releases 1.0, 1.1 and 2.0 are signed off (runs REL1, REL1.1 and REL2.0C). The figures of this README are REL2.0C's, of commit `a1ed9d2`.
+- `signoff/pending` is empty.
+- The record (`runs/signoff.csv`) holds release 2.0's figures, written by `signoff run --record` with `--only size,placement` and `--only slack,power,routing` on the release 2.0 layout, since sign-off refuses `--record` together with `--release`.
+- CI (`.ci/run` from a clean clone of `19c3fdd`, empty home, beside run REL2.0C): 25 passed, 0 failed, 626 s.
 - RTL: DELAY's reset value of 20 (release 1.1's change) is the only change of `rtl/` since release 1.0's freeze at commit `2927873`.
 - Sizing: H = 32, the size the requirements plan, with its 36 macros; flat synthesis gives 100,584 cells. The plan's rule (the H nearest 84,000 cells) would give H = 8; this is a deviation from the plan's rule (run S1).
 
