@@ -52,7 +52,6 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 - Setup at SS is +16.2 ps against release 1.0's +17.0 ps, at slicer input slc_soft[78], whose hold padding of four SLVT buffers can lose no buffer without taking hold under the floor. Six runs (H1 to H6, `runs/h1_port_margins.rst`) lined up clk_half with clk_sym, timed each hold-buffer swap, kept hold repair behind the input port buffers, and took the worst setup from +9.9 to +16.2 ps and the worst hold from +7.0 to +9.1 ps.
 - clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_half's 356.0 ps against 339.7 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change; clk_half carries the buffers that line it up with clk_sym at FF.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`, again with sign-off 1.6d in run F1), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
-- `doc/slack_table.rst` is generated from release 2.0's layout over the flow's own parasitics, not sign-off's.
 - The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um; their arrival is reported apart from the domains' skew.
 - A short `rst_n` pulse that no clk_ring edge samples resets the core alone; a read in flight is then answered with the last completed read's data (run T1). The Hickory-LCAL specification, section 7.4, states it; no bench run shows it.
 - Release 1.0's other open items (`doc/releases.rst`) stay open: estimated macro views, design review finding D8 not visible at the ports, two equivalent surviving mutants, the IR-drop split not agreed.
