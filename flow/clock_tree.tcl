@@ -289,6 +289,37 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: $rehung divider cells moved from a leaf buffer to the root net"
 
+# Take out a buffer under the root that drives one clock buffer alone
+# Once the divider cells hang on the root, the leaf buffer that the tree
+# builder gave them can be left driving the trunk alone, 27 um from the
+# root at the pin: one more level ahead of every clk_sym register (the
+# trunk below it is clocked 25 ps later at SS). The root drives that wire
+# itself.
+set repeaters 0
+foreach iterm [$root_net getITerms] {
+    set buffer [$iterm getInst]
+    if {$buffer eq $root || ![string match clkbuf* [$buffer getName]]} {
+        continue
+    }
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach load [$buffer_net getITerms] {
+        if {[$load getInst] ne $buffer} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf* [[[lindex $loads 0] getInst] getName]]} {
+        continue
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $root_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr repeaters
+}
+puts "clock_tree: $repeaters single-load buffers under the clk_sym root taken out"
+
 # Time with the built tree
 # The constraints count port delays from the mean clock arrival, which is
 # known only once the tree exists.
