@@ -470,3 +470,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells; 100,407 synthesised
      - die 41,194; cells 17,390
      - ``rel2_0c_release.rst``
+   * - CT1
+     - ``a3b7ad3``
+     - clock tree to GDS with the repeater under the clk_sym root taken out; sign-off ``--only slack``: clk_sym insertion 327.4 ps, clk_half 336.3 ps at SS
+     - +18.5
+     -
+     - +10.2
+     -
+     - 0
+     - 118,043 logic cells
+     -
+     - ``ct1_root_repeater.rst``

@@ -2,19 +2,19 @@ name,figure,value
 lcal,bench_cycles,6499
 lcal,bench_latency_cycles,5
 lcal,bench_symbols_per_cycle,72
-lcal,cell_area_um2,17389.6
+lcal,cell_area_um2,17259.5
 lcal,core_area_um2,40318
 lcal,die_area_um2,41193.7
 lcal,excepted_endpoints,310
 lcal,exceptions,15
-lcal,hold_slack_ns,0.009054
+lcal,hold_slack_ns,0.010215
 lcal,max_delays_ns,10.6775
 lcal,period_ns,0.6775
-lcal,power_mw,253.491
-lcal,setup_slack_ns,0.016223
+lcal,power_mw,254.198
+lcal,setup_slack_ns,0.018514
 lcal,synth_cells,100407
 lcal,timed_endpoints,93960
-lcal,wire_length_um,905457
+lcal,wire_length_um,925579
 lcal_eco1,bench_cycles,6499
 lcal_eco1,bench_latency_cycles,5
 lcal_eco1,bench_symbols_per_cycle,72
