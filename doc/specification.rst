@@ -723,13 +723,14 @@ The derivation below is the original one, from the flow of commit ``7a6748e``; r
 - Macro origins lie on a 2.16 um grid in y (8 rows and 45 M4 pitches), so that every M4 macro pin lies on an M4 track.
 - Port flops are placed first, in two columns at their pins' rows, and held with their buffers in exclusive strips along the west and east edges. Every port flop lies within 10 um of its pin.
 - The divider and its two clock gates are held in a 6 x 4 um box at clk_sym's pin, at the centre of the south edge, so that the divided clocks branch from the clk_sym tree at its root.
+- clk_sym's root buffer stands at the pin and drives the trunk and the divider cells directly. A clock buffer that is left on the root net with one clock buffer as its only load is taken out, since it adds one level to every clk_sym register (25 ps at SS, run CT1).
 - Once the tree is built, a divided clock whose registers lead clk_sym's at FF by more than 2 ps gets up to three buffers behind its clock gate, each picked by trial from four SLVT sizes as the one that leaves the two means nearest. In scan shift every register but the ring's is clocked from clk_sym and the port budgets count from the mean of them all, so a clk_half 13 ps ahead of clk_sym moved that mean 2.6 ps early and took as much hold from the slicer inputs in shift.
 - Local density is at most 70% in every 10 um bin at placement.
 - Signals route on M2 to M7 (M1 stays inside the cells); clock wires on M5 to M7. M8 and M9 carry power, with the block's supply pins on M9.
 - Power grid: M1 and M2 rails; M5 and M6 straps, also over the macros, whose supply stripes are on M4; M7, M8 and M9 straps.
 
 9.1 Spare-cell islands
-^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~
 
 From release 2.0 on, the block holds islands of spare cells, so that a later change can be made in metal only.
 Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and every cell of it is named ``spare_NNN_ROLE``:
