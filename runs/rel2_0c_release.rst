@@ -5,7 +5,7 @@ Run REL2.0C is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of com
 It started at 21:10:58 UTC and ended at 22:26:56 UTC (4,558 s; sign-off 3,120 s, the views 659 s of it in sign-off's parasitics run).
 Commit ``a1ed9d2`` differs from REL2.0B's ``2ae3aac`` in the views' SPEF (run V3), in the record, which ``signoff run --only size,placement`` and ``--only slack,power,routing`` with ``--record`` wrote from a rebuild of the same layout, and in documents.
 The layout is REL2.0B's: the routed DEF has the same SHA-256 (``62a39f5d08f4...``), and every sign-off figure below equals REL2.0B's.
-Commit ``a1ed9d2`` is tagged ``v2.0``.
+Run REL2.0D (``rel2_0d_release.rst``) on commit ``2847bea`` supersedes this run, with setup at SS above release 1.0's, and the tag ``v2.0`` stands on ``2847bea``.
 
 1. Verdict
 ----------

@@ -461,7 +461,7 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - ``v3_signoff_spef.rst``
    * - REL2.0C
      - ``a1ed9d2``
-     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS, 29 checks; own checks 19 of 19 (Liberty view test 16 of 16 groups); tagged ``v2.0``
+     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS, 29 checks; own checks 19 of 19 (Liberty view test 16 of 16 groups); superseded by REL2.0D
      - +16.2
      -
      - +9.1
@@ -481,3 +481,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 118,043 logic cells
      -
      - ``ct1_root_repeater.rst``
+   * - REL2.0D
+     - ``2847bea``
+     - GDS from a clean clone, whole sign-off with ``--release``: SIGNOFF PASS, 29 checks; own checks 19 of 19 (Liberty view test 16 of 16 groups); tagged ``v2.0``
+     - +18.5
+     -
+     - +10.2
+     -
+     - 0
+     - 1,120 spare cells; 118,043 logic cells; 100,407 synthesised
+     - die 41,194; cells 17,260
+     - ``rel2_0d_release.rst``

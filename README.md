@@ -7,33 +7,32 @@ The block is one flat level, `lcal`, with 36 register-file macros, four clocks (
 
 <img src="doc/images/spare_cells.png" alt="Placed cells and macros of lcal, spare-cell islands highlighted" width="300">
 
-The picture is release 2.0's layout (run H6 of commit `2ae3aac`, which release run REL2.0C rebuilt unchanged at tag `v2.0`; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
+The picture is release 2.0's layout (run CT1, which release run REL2.0D rebuilt unchanged at tag `v2.0`; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
 
 ## 1. Targets
 
-Release 2.0 is signed off. Its release run REL2.0C (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `a1ed9d2`, tag `v2.0`, `runs/rel2_0c_release.rst`) gives SIGNOFF PASS (29 checks) and passes 19 of 19 own checks.
-Sign-off figures are REL2.0C's; the clock figures are the flow's own clock check of the same layout.
-Setup at SS is 0.8 ps short of release 1.0's, with its cause recorded (section 3).
+Release 2.0 is signed off. Its release run REL2.0D (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `2847bea`, tag `v2.0`, `runs/rel2_0d_release.rst`) gives SIGNOFF PASS (29 checks) and passes 19 of 19 own checks.
+Sign-off figures are REL2.0D's; the clock figures are the flow's own clock check of the same layout.
 
-| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 (REL2.0C) |
+| Target (Hickory-LCAL requirements) | Limit | Release 1.0 (REL1) | Release 2.0 (REL2.0D) |
 |---|---|---|---|
 | Symbols mapped per clk_sym cycle | 72 | 72 | 72 (bench `workload`) |
 | Slicer pin to LLR pin | at most 6 clk_sym cycles | 5 | 5 |
-| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +16.2 ps (slc_soft[78]; 0.8 ps short of release 1.0) |
-| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +9.1 / +9.8 ps (slc_soft[109]) |
-| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 18.9, clk_half 25.4, clk_qtr 15.7, clk_ring 3.3 ps (spare flops reported apart) |
-| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 340.2 / 160.2 ps |
-| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 356.0 / 340.3 ps |
-| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 22.1 / 13.0 ps |
-| SLVT share | at most 35% | 12.80% | 11.90% (flow's SLVT check) |
-| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.62 mV), VDD 0.83% (5.78 mV); workload power 253.5 mW |
+| Setup, func, SS | positive; release 2.0 at least release 1.0's | +17.0 ps | +18.5 ps (slc_soft[183]) |
+| Hold, FF, func / shift | positive; release 2.0 at least release 1.0's | +8.4 / +7.9 ps | +10.2 / +10.2 ps (a scan input of llr_out[792]) |
+| Skew within each domain, SS | 60 ps | clk_sym 16.0, clk_half 27.8, clk_qtr 18.0, clk_ring 3.2 ps | clk_sym 22.5, clk_half 23.0, clk_qtr 18.7, clk_ring 2.0 ps (spare flops reported apart) |
+| Insertion delay clk_sym / clk_ring, SS | 380 ps | 318.7 / 145.3 ps | 327.4 / 160.3 ps |
+| Insertion delay clk_half / clk_qtr, SS | 450 ps | 339.7 / 328.3 ps | 336.3 / 338.1 ps |
+| Skew clk_sym to clk_half / clk_qtr at crossing registers | 60 ps | 17.7 / 21.3 ps | 15.5 / 24.3 ps |
+| SLVT share | at most 35% | 12.80% | 14.57% (flow's SLVT check) |
+| Static IR drop per rail | 2% | 0.94% (VSS) | 0.95% (VSS, 6.63 mV), VDD 0.83% (5.78 mV); workload power 254.2 mW |
 | Router violations (every router report) | none | 0 (route and trim reports; repair_hold_drc.rpt held 4 shorts, unread) | 0 in every router report |
 | DRC, LVS | none | DRC 0 judged, LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
 | Equivalence, structure, crossings | proved | 6 of 6, structure and crossings pass | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11, constrained 19 of 19 (93,960 timed endpoints) |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 |
-| Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check); LEF abstract equal to release 1.0's (run REL2.0B, same DEF) |
-| Liberty views against sign-off's port slacks | within 2 ps in each port group | - | 16 of 16 groups, worst 0.36 ps (`ring_out` setup); views over sign-off's SPEF (run V3) |
-| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.94% of 119,141 logic cells; every logic cell within 25 um; utilisation at placement 65.91% without them, spare cells 0.37% of the core |
+| Footprint | release 1.0's die, rows, pins and pin order | - | equal (footprint check); LEF abstract equal to REL2.0C's, which REL2.0B's layout showed equal to release 1.0's |
+| Liberty views against sign-off's port slacks | within 2 ps in each port group | - | 16 of 16 groups, worst 0.92 ps (`eq_in` setup, where the flow's timing stands in for sign-off's); views over sign-off's SPEF (run V3) |
+| Spare cells | every logic cell within 25 um of an island; 0.3 to 1% of logic cells | none | 80 islands, 1,120 cells, 0.95% of 118,043 logic cells; every logic cell within 25 um; utilisation at placement 65.91% without them, spare cells 0.37% of the core |
 
 Macro timing and power rest on the register files' typical-only Liberty, derated 10%: those figures are estimates.
 
@@ -43,14 +42,13 @@ Macro timing and power rest on the register files' typical-only Liberty, derated
 |---|---|---|---|---|
 | 1.0 | `v1.0` | `f67abfc` | first release | run REL1: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS |
 | 1.1 | `v1.1` | `200a850` | DELAY resets to 20, as an ECO on release 1.0's routed database | run REL1.1: SIGNOFF PASS for `lcal_eco1` with `--release` |
-| 2.0 | `v2.0` | `a1ed9d2` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0C: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS, own checks 19 of 19 |
+| 2.0 | `v2.0` | `2847bea` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0D: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS, own checks 19 of 19 (REL2.0C of `a1ed9d2` passed too, with setup 0.8 ps short of release 1.0's, and is superseded) |
 
 `doc/releases.rst` holds the targets, results, closed and open items of releases 1.0 and 1.1, and how to rebuild each from its tag.
 
 ## 3. Open items
 
-- Setup at SS is +16.2 ps against release 1.0's +17.0 ps, at slicer input slc_soft[78], whose hold padding of four SLVT buffers can lose no buffer without taking hold under the floor. Six runs (H1 to H6, `runs/h1_port_margins.rst`) lined up clk_half with clk_sym, timed each hold-buffer swap, kept hold repair behind the input port buffers, and took the worst setup from +9.9 to +16.2 ps and the worst hold from +7.0 to +9.1 ps.
-- clk_sym's insertion is 340.2 ps against 318.7 ps, and clk_half's 356.0 ps against 339.7 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's clustering follows the placement that the islands change; clk_half carries the buffers that line it up with clk_sym at FF.
+- Insertion delay at SS is over release 1.0's for clk_sym (327.4 against 318.7 ps), clk_qtr (338.1 against 328.3 ps) and clk_ring (160.3 against 145.3 ps), and clk_sym's skew is 22.5 against 16.0 ps. The same clock-tree scripts rebuild release 1.0's tree on release 1.0's placement (run ISO), so the tree builder's trunk follows the placement that the islands change. Run CT1 removed one cause, a repeater under the clk_sym root (340.2 to 327.4 ps); clk_ring's tree was not changed.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (`start.v holds no cell`, again with sign-off 1.6d in run F1), so the footprint is proved by the project's own footprint check, which compares die, rows, every pin and the pin order along each edge with release 1.0's.
 - The spare flops are hung after the tree on the nearest leaf of their domain that is clocked within 10 ps of the domain's mean, or on the nearest leaf where none lies within 20 um; their arrival is reported apart from the domains' skew.
 - A short `rst_n` pulse that no clk_ring edge samples resets the core alone; a read in flight is then answered with the last completed read's data (run T1). The Hickory-LCAL specification, section 7.4, states it; no bench run shows it.
@@ -76,10 +74,10 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 ## 5. State
 
-- Releases 1.0, 1.1 and 2.0 are signed off (runs REL1, REL1.1 and REL2.0C). The figures of this README are REL2.0C's, of commit `a1ed9d2`.
+- Releases 1.0, 1.1 and 2.0 are signed off (runs REL1, REL1.1 and REL2.0D). The figures of this README are REL2.0D's, of commit `2847bea`.
 - `signoff/pending` is empty.
 - The record (`runs/signoff.csv`) holds release 2.0's figures, written by `signoff run --record` with `--only size,placement` and `--only slack,power,routing` on the release 2.0 layout, since sign-off refuses `--record` together with `--release`.
-- CI (`.ci/run` from a clean clone of `19c3fdd`, empty home, beside run REL2.0C): 25 passed, 0 failed, 626 s.
+- CI (`.ci/run` from a clean clone of `2847bea`, empty home, beside run REL2.0D): 25 passed, 0 failed, 539 s.
 - RTL: DELAY's reset value of 20 (release 1.1's change) is the only change of `rtl/` since release 1.0's freeze at commit `2927873`.
 - Sizing: H = 32, the size the requirements plan, with its 36 macros; flat synthesis gives 100,584 cells. The plan's rule (the H nearest 84,000 cells) would give H = 8; this is a deviation from the plan's rule (run S1).
 
