@@ -8,3 +8,6 @@ EQUIVALENCE = sh tools/equivalence.sh
 SIMULATE = $(SIMULATOR) sim --threads 1 --top
 SIMULATE_NETLIST = $(SIMULATOR) sim --threads 1 -nospecify --top
 SIMULATE_DEFINE = +define+
+
+# Prove that a changed netlist differs from the release only at named registers
+EQUIVALENCE_RELEASE = tclsh tools/equivalence_release.tcl
