@@ -2,10 +2,14 @@
 # Seen to fail once: on a copy of the final database with one island's
 # NAND2 removed, one spare output connected to another island's tie net
 # and one island removed, it named each fault (126 cells beyond 25 um)
-# and exited 1 (run X2).
+# and exited 1 (run X2). On the ECO's layout a list of used spares with one
+# idle spare flop added, and one without a used OR2, each made it exit 1
+# (run E2).
 
 # Read the database
-# CHECK_DB names it.
+# CHECK_DB names it. CHECK_USED_SPARES may name a file that lists the spare
+# cells an ECO has used; those must drive a load, and every other spare
+# must still be free.
 source flow/settings.tcl
 read_views
 read_db $::env(CHECK_DB)
@@ -51,6 +55,22 @@ foreach inst [$block getInsts] {
 }
 finding [expr {[dict size $islands] > 0}] "[dict size $islands] islands found"
 
+# Read the list of used spares
+set used [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set channel [open $::env(CHECK_USED_SPARES)]
+    foreach name [split [string trim [read $channel]]] {
+        if {$name ne ""} {
+            dict set used $name 0
+        }
+    }
+    close $channel
+    set unknown [lmap name [dict keys $used] {
+        expr {[regexp {^(spare_\d+)_(\w+)$} $name -> island role] && [dict exists $islands $island $role] ? [continue] : $name}
+    }]
+    finding [expr {[llength $unknown] == 0}] "[dict size $used] spare cells listed as used, [llength $unknown] of them no spare cell: $unknown"
+}
+
 # Check each island's mix, ties and outputs
 # Every input but a flop's clock lies on the island's own tie net, which
 # its TIELO drives and which reaches nothing else. No output but the tie
@@ -76,6 +96,16 @@ dict for {island cells} $islands {
     dict for {role inst} $cells {
         incr spare_count
         set box [$inst getBBox]
+        if {[dict exists $used [$inst getName]]} {
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                }
+            }
+            dict set used [$inst getName] $loads
+        }
         if {$xl eq ""} {
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xl yl xh yh
         } else {
@@ -90,6 +120,9 @@ dict for {island cells} $islands {
             }
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
+            if {[dict exists $used [$inst getName]] && $pin ne "CLK"} {
+                continue
+            }
             if {[$iterm isInputSignal] && $pin eq "CLK"} {
                 if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
                     incr bad_clocks
@@ -117,6 +150,10 @@ dict for {island cells} $islands {
         }
     }
     dict set island_boxes $island [list $xl $yl $xh $yh]
+}
+set idle [lmap name [dict keys $used] { expr {[dict get $used $name] > 0 ? [continue] : $name} }]
+if {[dict size $used] > 0} {
+    finding [expr {[llength $idle] == 0}] "[expr {[dict size $used] - [llength $idle]}] of [dict size $used] used spare cells drive a load; idle: $idle"
 }
 finding [expr {$short_mix == 0}] "$short_mix cells missing from the islands' mix of [dict size $mix]"
 finding [expr {$bad_ties == 0}] "$bad_ties spare inputs off their island's tie net, or tie loads outside the island"

@@ -31,3 +31,19 @@ lcal_eco1,setup_slack_ns,0.017016
 lcal_eco1,synth_cells,100407
 lcal_eco1,timed_endpoints,93960
 lcal_eco1,wire_length_um,904392
+lcal_eco2,bench_cycles,6499
+lcal_eco2,bench_latency_cycles,5
+lcal_eco2,bench_symbols_per_cycle,72
+lcal_eco2,cell_area_um2,17259.5
+lcal_eco2,core_area_um2,40318
+lcal_eco2,die_area_um2,41193.7
+lcal_eco2,excepted_endpoints,310
+lcal_eco2,exceptions,15
+lcal_eco2,hold_slack_ns,0.010215
+lcal_eco2,max_delays_ns,10.6775
+lcal_eco2,period_ns,0.6775
+lcal_eco2,power_mw,254.199
+lcal_eco2,setup_slack_ns,0.020134
+lcal_eco2,synth_cells,101053
+lcal_eco2,timed_endpoints,93962
+lcal_eco2,wire_length_um,925753

@@ -10,6 +10,7 @@ MACRO_MODELS = macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
 SCAN_CHAINS = $(TESTS_BUILD)/scan/chains.txt
 SYNTHESIS_STAGES ?= $(FLOW_BUILD)/stages
 RESET_CYCLES ?= 48
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/synth.v
 
 DIVIDER_PHASE_PLUSARGS ?=
 
@@ -46,11 +47,11 @@ four-state-rtl: tests/lcal_reset_tb.sv
 	    status=$$?; grep '^four-state\|FOUR-STATE' $(TESTS_BUILD)/four_state/rtl.log; \
 	    test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(TESTS_BUILD)/four_state/rtl.log
 
-four-state-netlist: $(FLOW_BUILD)/synth.v $(KIT_MODELS) tests/lcal_reset_tb.sv
+four-state-netlist: $(FOUR_STATE_NETLIST) $(KIT_MODELS) tests/lcal_reset_tb.sv
 	@mkdir -p $(TESTS_BUILD)/four_state
-	@echo "four-state: synthesised netlist, rst_n low $(RESET_CYCLES) clk_sym cycles"
+	@echo "four-state: $(FOUR_STATE_NETLIST), rst_n low $(RESET_CYCLES) clk_sym cycles"
 	@$(SIMULATE_NETLIST) lcal_reset_tb $(SIMULATE_DEFINE)GATE_NETLIST $(KIT_MODELS) $(MACRO_MODELS) \
-	    $(FLOW_BUILD)/synth.v tests/lcal_reset_tb.sv +reset_cycles=$(RESET_CYCLES) \
+	    $(FOUR_STATE_NETLIST) tests/lcal_reset_tb.sv +reset_cycles=$(RESET_CYCLES) \
 	    > $(TESTS_BUILD)/four_state/netlist.log 2>&1; \
 	    status=$$?; grep '^four-state\|FOUR-STATE' $(TESTS_BUILD)/four_state/netlist.log; \
 	    test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(TESTS_BUILD)/four_state/netlist.log
