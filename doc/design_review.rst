@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reading only, against the Hickory-LCAL requirements.
 A second review of the plan added six cases (R1 to R6).
 Rows P1 onwards are faults that the project's own runs found later.
+Rows W1 to W10 come from the review of the release 2.1 change (a freeze acknowledged before the first sync pulse, with CONTROL bit 5), held before its patch was written by a reviewer who had no part in the change and read only the requirements, the interface description and the change's plan.
 Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that shows it.
 Bench runs are named by their ``+test`` argument.
 
@@ -111,3 +112,58 @@ Bench runs are named by their ``+test`` argument.
      - high
      - clk_half and clk_qtr are clk_sym through clock gates whose enables the divider state drives (7.1).
      - every bench run on the RTL as Yosys reads it (sign-off mutants)
+   * - W1
+     - Firmware written for release 2.0 writes CONTROL with bit 5 at 0 (for example 0x0003 to enable adaptation). From then on a freeze in WAIT_SYNC is not acknowledged, and the bring-up stall that the change removes comes back.
+     - high
+     - Bit 5 keeps the polarity that the change asks for (reset value 1, 0 gives release 2.0's behaviour), since firmware that wants release 2.0's behaviour must be able to select it. The interface description (section 8) states that a CONTROL write sets every field, and the integration notes (section 11) tell firmware to write bit 5 as 1, for example 0x0023.
+     - ``reset`` (release 2.1 part: a configuration write of 0x0003 turns the acknowledge off in WAIT_SYNC); ``freeze`` (release 2.1 part: 0x0023 reads back)
+   * - W2
+     - The core's reset drops ``eq_frz_ack`` while the request is still high, and a freeze held through the reset is acknowledged again at ``R+22`` without a new request. A request withdrawn before its acknowledge can still see the acknowledge for one clk_qtr cycle.
+     - medium
+     - The interface description (section 5) states both: reset drops the acknowledges, and the equalizer must hold a request until its acknowledge rises. Release 2.0 behaves the same for a withdrawn request.
+     - ``reset`` (freeze held through the reset, acknowledge low in reset and high at ``R+22``); ``reset`` (release 2.1 part)
+   * - W3
+     - The interface description did not say whether the freeze flop is cleared in reset, so the first acknowledge after reset could be read as ``R+18`` or ``R+22``.
+     - medium
+     - Section 6 states that both equalizer input flops hold 0 in reset and take the pins at ``R+18``, and that a held freeze is acknowledged at ``R+22``.
+     - ``freeze`` (release 2.1 part: freeze pin high from before the release, acknowledge at ``R+22``); ``reset``
+   * - W4
+     - "At 0 the block behaves in WAIT_SYNC as release 2.0" is false for an acknowledge that rose while bit 5 was 1: it stays high in WAIT_SYNC after a write of 0, until ``G+1``.
+     - medium
+     - Section 5.2 says that at 0 the acknowledge does not rise in WAIT_SYNC, and that one already high stays high until ``G+1``.
+     - ``freeze`` (release 2.1 part: CONTROL written 0x0003 while the acknowledge is high; it stays high until ``G+1``)
+   * - W5
+     - A bit 5 write whose edge ``W`` lies near the freeze edge ``F`` has no stated outcome, and the ring timing places ``W`` only within 3.4 ns.
+     - medium
+     - Section 9 gives the outcome by edge: a write of 0 at or before ``F`` keeps the acknowledge low, one at ``F+1`` or later leaves it high until ``G+1``, and a write of 1 with the freeze flop at 1 raises it at ``W+1``.
+     - ``reset`` (release 2.1 part: a write of 1 while frozen and unacknowledged, checked from 14.2 ns after ``N`` and left unchecked from 10.8 ns); no run places a write of 0 within the 3.4 ns around ``F``
+   * - W6
+     - The write and read windows of the ring timing (8.1 to 11.5 ns, 10.8 to 14.2 ns) do not hold when a sync pulse stretches the clk_qtr cycle in which the write lands.
+     - medium
+     - Section 7.3 states that each bound that spans a stretched clk_qtr cycle grows by up to 2.03 ns. The text was release 2.0's and is now corrected.
+     - no run places a ring write across a re-phase
+   * - W7
+     - A freeze that starts and ends in WAIT_SYNC was not described: section 5.2 had SAMPLE start 64 clk_qtr cycles after ``G``, which cannot happen before a sync pulse. Section 9 covered a sync pulse and a freeze only in FLUSH or SAMPLE.
+     - medium
+     - Section 5.2 says the sequencer stays in WAIT_SYNC through such a freeze and SAMPLE waits for a pulse. Section 9 covers WAIT_SYNC, FLUSH and SAMPLE.
+     - ``reset`` (release 2.1 part: a freeze that rises and falls in WAIT_SYNC); ``freeze`` (release 2.1 part: a sync pulse and a second pulse during the freeze, SAMPLE 64 clk_qtr cycles after ``G``)
+   * - W8
+     - The spare flop that holds bit 5 is in no scan chain, so the bit and its gates are not scan-tested, and in capture the flop holds whatever its functional input gave it.
+     - medium
+     - Accepted: the chains of release 2.0 stay as the chip's test patterns know them. The integration notes (section 11) count 1 flop of 17,267 outside every chain.
+     - scan flush on the ECO's routed netlist (chains of release 2.0 unchanged); spare-cell check
+   * - W9
+     - A proof that the ECO differs from release 2.0 only at the three changed registers does not show that the ECO is right: a wrong reset polarity through the QN-only spare flop, or a dropped hold term, would pass it. A clock gate on the spare flop's clock would let it miss writes and reset edges.
+     - medium
+     - The ECO's netlist is compared with the release 2.1 RTL by sign-off's rtl check, and with its resynthesis by sign-off's equiv check, whose proof of 345 sum registers of the LMS engine is still open (the resynthesis maps the multipliers anew). The bench runs on the ECO's routed netlist in sign-off's gate-level simulation. The ECO stage stops if a clock gate lies between the spare flop and clk_qtr's source.
+     - sign-off's rtl (7 of 7) and gatesim (28 of 28) checks of ``lcal_eco2`` (run E2); the ECO stage's clock path check; four-state reset on the ECO's netlist; equiv open
+   * - W10
+     - A CONTROL write that changes bit 5 also rewrites the enable, the gain and bit 4, so a read-modify-write with bit 4 read as 1 asks for a second load.
+     - low
+     - Section 8 says to write the enable and gain in force with bit 4 at 0.
+     - no run; documentation only
+   * - P3
+     - After a core reset shorter than 16 clk_sym cycles, the dividers keep their phase, so the first clk_qtr edge out of reset lies at ``R+18`` to ``R+21``. The documents gave no rule, and the reference model put it at ``R+18``; the first version of the bench run that checks it failed with 7 errors against the RTL.
+     - medium
+     - The interface description (section 6) and the specification (7.4) state the rule, and the model follows the divider through a short reset.
+     - ``reset`` (release 2.1 part: first clk_qtr edge at ``R+21``, acknowledge at ``R+25``); model unit test of the four phases

@@ -89,7 +89,9 @@ Interface description, section 5, gives the cycle rules and timing diagrams.
 - Raise ``eq_frz_req`` to stop table changes. Once ``eq_frz_ack`` is high, no load takes place until you lower ``eq_frz_req``.
 - A freeze that arrives while the block samples discards that window, so the next adaptation uses counts taken after the release. A window that has finished sampling is still dumped and stepped, and its load waits for the release.
 - Always acknowledge a pending update, even while you freeze. The block withholds ``eq_frz_ack`` until that update is done, so an engine that waits for ``eq_frz_ack`` first stops both handshakes.
-- Neither handshake answers before the first sync pulse after reset.
+- Before the first sync pulse after reset, release 2.1 acknowledges a freeze while CONTROL bit 5 is 1, its reset value. An engine that freezes during lane bring-up and waits for the acknowledge then gets it one clk_qtr edge after the block captures the freeze, and no window starts until the sync pulse. Release 2.0 does not answer a freeze before the first sync pulse.
+- ``eq_upd_req`` never rises before the first sync pulse.
+- Hold a request until its acknowledge has risen. The core's reset drops both acknowledges, even with your requests high.
 
 6. Ring configuration after reset
 ---------------------------------
@@ -102,7 +104,7 @@ Leave two idle words between a write frame and the next frame to the same node (
 1. Release ``rst_n`` and wait 5 clk_ring cycles.
 2. Read STATUS until the reply has op 10. Bit 14 (synced) reads 0.
 3. If you seed the tables, write the shadow fields now, while the enable is still 0 (interface description, section 8).
-4. Write CONTROL with the enable, the gain ``G`` and, after seeding, bit 4 to load the seeds at the first UPDATE. For example, 0x0003 enables adaptation with ``G`` = 1.
+4. Write CONTROL with the enable, the gain ``G``, bit 5 at 1 and, after seeding, bit 4 to load the seeds at the first UPDATE. For example, 0x0023 enables adaptation with ``G`` = 1 and keeps the freeze acknowledge before sync. A write of 0x0003, as release 2.0's firmware wrote it, turns that acknowledge off in release 2.1.
 5. Write WINDOW with the window length.
 6. Write DELAY as section 4 derives it.
 7. Send the lane sync pulse to the block, the decoder and the equalizer.
@@ -131,6 +133,7 @@ capture                 1              0            clk_sym and clk_ring at 100 
 - Every flip-flop is a scan flop. The 16 chains each stay within one clock tree. Chain 15 holds the clk_ring flops, and chains 0 to 14 shift on clk_sym.
 - The flow stitches the chains by placement, so their lengths are known only after the placement run. In the RTL ``scan_out`` is tied to 0.
 - No chain ends on the first stage of a synchroniser.
+- Release 2.1 holds CONTROL bit 5 in a spare flop that is on no chain, so 1 of the 17,267 functional flops is not scan-tested. Its scan input and scan enable are tied low, so in shift and capture it takes its functional input. The chains and their lengths are those of release 2.0, and the 159 unused spare flops are on no chain either.
 - The macros keep their contents through shift and are not on any chain. The block has no memory test of its own.
 - In shift mode every scan pin has 4.0 ns of the 10 ns period on each side, and transfers between clk_ring and clk_sym are bounded to one shift period.
 
@@ -244,7 +247,21 @@ A metal-only ECO on release 2.0 uses the islands as follows:
 3. Connect the outputs. A spare flop is already on a clock leaf of its island's domain; its SI and SE stay tied low, so it is not in a scan chain, and the ECO's record must say so.
 4. Route the touched nets again in metal only: incremental global route, the wires of each touched net destroyed, detailed route. The base layers (cells and their places) must not change, which sign-off's frozen check (``base_layers``) proves against the release 2.0 database.
 
-11. Open items
+11. Release 2.1
+---------------
+
+Release 2.1 acknowledges a freeze before the first sync pulse, and CONTROL bit 5 turns that off (interface description, sections 5.2 and 8).
+It is a metal-only ECO on release 2.0's routed layout.
+
+- Ports, pins, pin order, the outline and the LEF abstract are release 2.0's. The frozen check of the ECO's sign-off keeps ports, pins, pin order, outline, clock tree, placement and base layers, and M8, M9 and their vias.
+- Registers: CONTROL bit 5 is new, read/write, reset value 1. Every other register is release 2.0's.
+- Firmware: write CONTROL with bit 5 at 1 (section 6), or the acknowledge before sync is off.
+- Cells: 9 spare cells of 3 islands take the change, and no cell is added, removed, moved or resized. ``eco_spares.txt`` among the ECO's reports lists them.
+- Masks: ``lcal_masks.txt`` among release 2.1's views lists the metal and via masks whose shapes differ from release 2.0's GDS; base layers are unchanged.
+- Scan: 1 flop is not scan-tested (section 7).
+- Views: ``make views`` builds release 2.1's views into ``build/eco2/handoff`` beside release 2.0's, and checks that the LEF and SDC views are equal and that the Liberty models differ only in their figures.
+
+12. Open items
 --------------
 
 - The macros have no layout, so the chip must close their DRC and LVS as black boxes.

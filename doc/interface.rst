@@ -89,6 +89,8 @@ The example below has the divider one state ahead of the new phase.
 
 Both handshakes are four-phase on clk_qtr: the request rises, the acknowledge rises, the request falls, the acknowledge falls.
 The block acts on its two input flops, which take ``eq_frz_req`` and ``eq_upd_ack`` at every clk_qtr edge.
+The equalizer must hold a request until its acknowledge has risen. A request that falls before that can still see the acknowledge high for one clk_qtr cycle, from the edge at which the flop takes 0 to the next.
+The core's reset drops both handshakes: the acknowledges fall at the first clk_qtr edge in reset even with the requests high (section 6).
 In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin is drawn at the edge that launches it in the equalizer.
 
 5.1 Table update
@@ -112,12 +114,17 @@ In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin
 5.2 Freeze
 ~~~~~~~~~~
 
-- Let ``F`` be the clk_qtr edge at which the freeze flop takes 1. ``eq_frz_ack`` rises at ``F+1`` when ``eq_upd_req`` is low.
+- Let ``F`` be the clk_qtr edge at which the freeze flop takes 1. ``eq_frz_ack`` rises at ``F+1`` when ``eq_upd_req`` is low. In WAIT_SYNC this needs CONTROL bit 5 at 1, as described below.
 - In FLUSH or SAMPLE the window is discarded and FLUSH starts at ``F+1``. FLUSH starts again at every edge while the freeze flop holds 1.
 - In DRAIN, DUMP or UPDATE the dump completes and the LMS engine steps. A load that falls due waits with ``eq_upd_req`` low until the freeze ends, and FLUSH follows when UPDATE ends.
 - Let ``G`` be the edge at which the freeze flop takes 0. ``eq_frz_ack`` falls at ``G+1``, and SAMPLE starts 64 clk_qtr cycles after ``G``.
 - While ``eq_frz_ack`` is high no request rises and the active tables do not change.
-- In WAIT_SYNC the freeze is not acknowledged. ``eq_frz_ack`` can rise from the clk_qtr edge after the one that enters FLUSH.
+- In WAIT_SYNC, before the first sync pulse, the freeze is acknowledged as in FLUSH while CONTROL bit 5 is 1, its reset value: ``eq_frz_ack`` rises at ``F+1``. ``eq_upd_req`` is always low in WAIT_SYNC.
+- The sequencer stays in WAIT_SYNC through such a freeze. A freeze that ends in WAIT_SYNC starts no FLUSH, and SAMPLE waits for a sync pulse.
+- A sync pulse during such a freeze moves the sequencer to FLUSH at ``E0+4`` (section 3). FLUSH then starts again at every edge while the freeze flop holds 1, ``eq_frz_ack`` falls at ``G+1``, and SAMPLE starts 64 clk_qtr cycles after ``G``.
+- With CONTROL bit 5 at 0 the acknowledge does not rise in WAIT_SYNC, and ``eq_frz_ack`` can rise from the clk_qtr edge after the one that enters FLUSH. Release 2.0 always behaves so.
+- Bit 5 decides only whether ``eq_frz_ack`` can rise in WAIT_SYNC. An acknowledge that is high falls only at ``G+1``, whatever is written to the bit, so an acknowledge that rose while the bit was 1 stays high in WAIT_SYNC after a write of 0.
+- A CONTROL write that the core executes at clk_qtr edge ``W`` changes bit 5 at ``W``, and ``eq_frz_ack`` follows the new value from ``W+1``. In ring terms, ``W`` lies 8.1 to 11.5 ns after ``N`` (section 7.3), so with the freeze flop at 1 in WAIT_SYNC a write of 1 raises ``eq_frz_ack`` 10.8 to 14.2 ns after ``N``.
 
 .. code-block:: text
 
@@ -168,7 +175,8 @@ Edge       Event
 ``R+2``    the clk_sym reset releases, and S1 takes ``slc_soft`` from ``R+3``
 ``R+3``    the dividers leave ``s`` = 0, so clk_half and clk_qtr rise together at ``R+6`` and every fourth edge after it
 ``R+17``   the clk_half and clk_qtr resets release, on an edge that is no divided clock edge
-``R+18``   first clk_half and clk_qtr edge out of reset, with the sequencer in WAIT_SYNC
+``R+18``   first clk_half and clk_qtr edge out of reset, with the sequencer in WAIT_SYNC; the freeze and acknowledge flops, held at 0 in reset, take ``eq_frz_req`` and ``eq_upd_ack``
+``R+22``   earliest rise of ``eq_frz_ack``, for a freeze flop at 1 from ``R+18`` (release 2.1, CONTROL bit 5 at its reset value 1)
 =========  ====================================================================================
 
 =============================  =============================================  ===========================================
@@ -178,13 +186,14 @@ Port                           While the logic behind it is in reset          Fi
 ``llr_out``                    0                                              ``0x830`` per symbol from ``R+3`` to ``R+6``
 ``dec_flip``                   ignored                                        used from the first window's frames
 ``sync_pulse``                 ignored, no re-phase                           pulse captured at ``R+18``
-``eq_frz_req eq_upd_ack``      ignored                                        flops take them at ``R+18``
-``eq_frz_ack eq_upd_req``      0                                              low until the sequencer leaves WAIT_SYNC
+``eq_frz_req eq_upd_ack``      ignored, both flops hold 0                     flops take them at ``R+18``
+``eq_frz_ack eq_upd_req``      0                                              ``eq_frz_ack`` at ``R+22`` for a freeze flop at 1 from ``R+18``; ``eq_upd_req`` low until the sequencer leaves WAIT_SYNC
 ``ring_i_* ring_o_*``          by span, in the ring table below               header taken at ``N0+5`` at the earliest
 =============================  =============================================  ===========================================
 
 - ``0x830`` is the LLR pair of code 0 in the default table (MSB -32, LSB -16). The word captured at ``R+3`` is the first on ``llr_out``, from ``R+7``.
-- After reset the sequencer waits in WAIT_SYNC, as FLUSH, with ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` ignored, until a sync pulse (section 3).
+- After reset the sequencer waits in WAIT_SYNC, as FLUSH, with ``dec_flip`` and ``eq_upd_ack`` ignored, until a sync pulse (section 3). A freeze is acknowledged there while CONTROL bit 5 is 1 (section 5.2), and ignored otherwise.
+- A freeze held through the core's reset is taken by the freeze flop at ``R+18`` and acknowledged at ``R+22``, the next clk_qtr edge.
 - Registers, tables and counters take the reset values of section 8. The banks and the delay line are cleared by FLUSH before the first window.
 
 The ring node has a reset synchroniser of its own on clk_ring, so its reset starts and ends later than the core's (the clk_sym, clk_half and clk_qtr logic).
@@ -220,14 +229,17 @@ A word is said to leave at the clk_ring edge after which ``ring_o_*`` carries it
      - ``reset``: a frame for the next node whose header enters at ``N0+1`` and a write with its header at ``N0+4`` are dropped, and the first read, with its header at ``N0+5``, returns the reset value of DELAY. No run drops a frame for another node whose header enters in this span; a ``reset`` frame for the next node with its header at ``N0+4`` would show it.
 
 A pulse on ``rst_n`` shorter than 48 cycles is outside the specification.
-One that no clk_ring edge samples resets the core alone, and the node behaves as follows:
+One that no clk_ring edge samples resets the core alone.
+Such a pulse is at most 14 clk_sym cycles long, and the dividers park only after 16 cycles of the clk_sym reset, so they keep running in their phase.
+The clk_sym reset then releases at ``R+2`` as after a long reset, but the clk_half and clk_qtr resets release at the first clk_sym edge from ``R+17`` on that enters divider state ``s`` = 3.
+The first clk_half and clk_qtr edge out of reset is therefore the first common edge from ``R+18`` on, at ``R+18`` to ``R+21``, and a freeze held through the pulse is acknowledged one clk_qtr edge later, at ``R+22`` to ``R+25``.
+The node behaves as follows:
 
 - The node keeps its state, the overrun flag included.
 - Let ``C0`` be the first clk_ring edge at which the node's second synchroniser samples the core in reset, after the core's first clk_qtr edge in reset. From ``C0+3`` the node takes and passes no header until its view of the core is set again and an idle word has entered. Those words are dropped, frames for other nodes and replies included, and ``ring_o_*`` is idle for them.
 - A read in flight is answered, because the core acknowledges it in reset. The reply data word holds the value of the last read that the core completed before the reset, not the register, and the reply header can leave at ``N+4``.
 
-No bench run drives such a pulse.
-A ``reset`` run with an 8-cycle pulse between two clk_ring edges during a read would show it.
+The release 2.1 part of bench run ``reset`` drives an 8-cycle pulse between two clk_ring edges during a freeze and checks the divided clocks, the acknowledge and the first access after it. No run drives such a pulse during a read.
 
 7. Ring
 -------
@@ -265,6 +277,7 @@ Let ``N`` be the clk_ring edge that takes the data word of a request.
 clk_ring is asynchronous to the core, so the core side is given as a range.
 
 - A write changes its register 8.1 to 11.5 ns after ``N``.
+- A sync pulse can stretch one clk_qtr cycle by up to three clk_sym cycles (section 3). Each bound of this section that spans that cycle then grows by up to 2.03 ns.
 - A read samples a register 10.8 to 14.2 ns after ``N``, and a table field one clk_qtr cycle earlier. Its reply header leaves at the fifth clk_ring edge after ``N`` and its data word at the sixth.
 - After a write the node is busy until the core's acknowledge has passed its synchroniser, two or three clk_ring cycles after ``N``. Leave two idle words between a write frame and the next frame to the same node. With one idle word the next request is dropped when the acknowledge comes back late.
 
@@ -277,6 +290,8 @@ Address         Name           Field           Bits   Reset    Access
 0x000           CONTROL        enable          [0]    0        read/write, taken by the LMS engine in the first cycle of DUMP
 0x000           CONTROL        gain ``G``      [3:1]  1        read/write, taken with the enable, 0 steps nothing
 0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until ``eq_upd_req`` falls
+0x000           CONTROL        ack before      [5]    1        read/write, 1 acknowledges a freeze in WAIT_SYNC (section 5.2), release 2.1 on
+                               sync
 0x001           WINDOW         length          [7:0]  1        read/write, pending, in units of 256 frames, 0 acts as 1
 0x002           DELAY          ``D``           [6:0]  20       read/write, pending, 0 acts as 1, above 64 acts as 64
 0x003           STATUS         windows done    [7:0]  0        read, steps at the end of every DUMP and wraps at 256
@@ -294,7 +309,9 @@ Address         Name           Field           Bits   Reset    Access
 ==============  =============  ==============  =====  =======  ================================================================
 
 - Bits not listed read 0 and are ignored on a write.
+- A CONTROL write sets every field of the register. To change bit 5 alone, write the enable and gain in force with bit 4 at 0, since bit 4 at 1 asks for another load.
 - DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on. Releases 1.0, 1.1 and 2.0 differ in nothing else at the ports and registers.
+- Release 2.1 adds CONTROL bit 5 and the acknowledge of a freeze in WAIT_SYNC (section 5.2), and differs from release 2.0 in nothing else. In release 2.0, bit 5 reads 0 and a write to it is ignored.
 - A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
 - WINDOW and DELAY writes wait in pending registers, which the sequencer takes on entry to FLUSH and to SAMPLE. A read returns the last value written, as written.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, and STATUS bit 12 is 0. Otherwise it is refused and sets STATUS bit 11. A seed write raises no request, so the seeded table reaches the mappers with the next load.
@@ -321,7 +338,7 @@ A freeze flop that takes 1 on the edge that enters UPDATE does not hold back the
 **Sync pulse and freeze in the same window.**
 Both restart the window and give one FLUSH.
 The clocks re-phase at once whatever the freeze does, and ``eq_frz_ack`` keeps its level through the stretched clk_qtr cycle.
-When both arrive in FLUSH or SAMPLE, the next SAMPLE starts 64 clk_qtr cycles after the later of the freeze flop's fall and the clk_qtr edge that sees the pulse.
+When both arrive in WAIT_SYNC, FLUSH or SAMPLE, the next SAMPLE starts 64 clk_qtr cycles after the later of the freeze flop's fall and the clk_qtr edge that sees the pulse.
 When they arrive in DRAIN, DUMP or UPDATE, one FLUSH follows the end of UPDATE.
 
 **Sync pulse against a load.**
@@ -350,7 +367,7 @@ The frame is lost whole and the overrun flag is set (section 7.2).
 **Read of a register whose pending value differs from the value in force.**
 WINDOW and DELAY return the pending value as written, for example 0 or 100, and STATUS bit 10 shows that a write waits.
 The value in force cannot be read.
-CONTROL returns the enable and gain as written, and a dump in progress keeps the values it took at its start.
+CONTROL returns the enable, the gain and bit 5 as written, and a dump in progress keeps the values it took at its start.
 
 **Sync pulse during reset.**
 A pulse captured from ``R0+3`` to ``R+17`` is ignored.
@@ -361,5 +378,13 @@ After reset the divided clocks keep the phase that the reset release gave them (
 The enable and gain that the register holds in the first DUMP cycle apply to the whole dump.
 A write that the core executes at the edge that ends that cycle applies from the next dump.
 
+**CONTROL bit 5 write against a freeze in WAIT_SYNC.**
+The write decides only whether the acknowledge can rise.
+A write of 0 at ``W`` with ``eq_frz_ack`` high leaves it high until ``G+1``, and a later freeze in WAIT_SYNC is not acknowledged.
+A write of 1 at ``W`` with the freeze flop at 1 and ``eq_frz_ack`` low raises it at ``W+1``.
+A write of 0 at ``W`` up to and including ``F`` keeps ``eq_frz_ack`` low, since ``F+1`` sees the new bit. A write of 0 at ``F+1`` or later comes after the acknowledge has risen at ``F+1``, and the acknowledge stays high until ``G+1``.
+The ring timing places ``W`` within 3.4 ns (section 7.3), so a write whose window holds ``F`` or ``F+1`` can have either outcome.
+
 **Reset against any request.**
 Reset wins. A load, a handshake or a ring request in progress is dropped, and the sequencer restarts in WAIT_SYNC.
+CONTROL bit 5 returns to 1, so a freeze that is held through the reset is acknowledged at ``R+22``.

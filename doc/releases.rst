@@ -1,27 +1,30 @@
 Hickory-LCAL releases
 =====================
 
-Hickory-LCAL has had two releases of its one flat level ``lcal``.
+Hickory-LCAL has had four releases of its one flat level ``lcal``.
 Release 1.0 is the first routed and signed-off layout.
 Release 1.1 is an ECO of release 1.0's routed layout in which DELAY (register 0x002) resets to 20 instead of 16.
-Each release is a tagged commit, and you rebuild it from a checkout of its tag, since main has moved on from both.
+Release 2.0 is a re-spin on release 1.0's footprint with spare-cell islands.
+Release 2.1 is a metal-only ECO of release 2.0's routed layout that acknowledges a freeze before the first sync pulse.
+Each release is a commit, named below by its full id, and you rebuild it from a checkout of that commit.
+The repository carries no tags, so a clone holds none of the names ``v1.0``, ``v1.1`` or ``v2.0`` that older records use; check out the commit id instead.
 The table of runs is in ``runs/runs.rst``, each run that decided something has a record in ``runs/``, and ``runs/signoff.csv`` holds the recorded sign-off figures.
 
 1. Release 1.0
 --------------
 
-Release 1.0 is commit ``f67abfc``, tagged ``v1.0``.
+Release 1.0 is commit ``f67abfc970b1316c89d4647328b0c4bb68750e81``.
 It holds the RTL, constraints, flow scripts, the slack and exception tables and the integration notes, and ``make views`` builds the routed database, GDS, DEF, LEF, netlist, SDC per mode, SPEF per corner and Liberty per corner and mode from it.
 Its layout inputs (RTL, constraints, flow scripts and settings) are those of commit ``1d5e129``.
 
 1.1 Rebuilding
 ~~~~~~~~~~~~~~
 
-Check out the tag and run the flow to GDS, then the whole sign-off with the release option:
+Check out the commit and run the flow to GDS, then the whole sign-off with the release option:
 
 .. code-block:: sh
 
-   git checkout v1.0
+   git checkout f67abfc970b1316c89d4647328b0c4bb68750e81
    make final
    make signoff SIGNOFF_ARGS=--release
 
@@ -144,30 +147,30 @@ The reset and access cases (each reset alone, in mid-traffic, and the first acce
 Release 1.1 makes DELAY (register 0x002) come out of reset at 20 instead of 16, for a decoder that answers four clk_half cycles later.
 Nothing else at the ports and registers changes.
 It is an ECO on the routed release 1.0 database.
-At its tag, the RTL, model, test and specification changes are the patch ``eco/delay_reset_20.patch``, applied to a copy in the build folder, and ``flow/eco_delay_reset.tcl`` adds two OR gates and one inverter in fill next to the two registers that hold the reset value and routes six nets again (``runs/e1_eco_delay_reset.rst``).
-Release 1.0's RTL, constraints and flow scripts are unchanged at that tag, so ``make final`` there builds release 1.0, and ``make eco`` builds release 1.1 from it.
+At its commit, the RTL, model, test and specification changes are the patch ``eco/delay_reset_20.patch``, applied to a copy in the build folder, and ``flow/eco_delay_reset.tcl`` adds two OR gates and one inverter in fill next to the two registers that hold the reset value and routes six nets again (``runs/e1_eco_delay_reset.rst``).
+Release 1.0's RTL, constraints and flow scripts are unchanged at that commit, so ``make final`` there builds release 1.0, and ``make eco`` builds release 1.1 from it.
 Its sign-off configuration is ``signoff/lcal_eco1.toml``, with the same locked limits, a ``[frozen]`` table that starts from the release 1.0 layout, and goals on the frozen figures.
-The ECO, its patch, configuration, make targets and CI steps stay at the tag, since they start from release 1.0's database.
+The ECO, its patch, configuration, make targets and CI steps stay at that commit, since they start from release 1.0's database.
 
 .. image:: images/eco1_cells.png
    :alt: The ECO's three cells among their neighbours, M1 and M2
    :width: 300px
 
-Release 1.1 is commit ``200a850``, tagged ``v1.1``.
+Release 1.1 is commit ``200a850b19e304f835fb840968f6fc627ee46402``.
 
 2.1 Rebuilding
 ~~~~~~~~~~~~~~
 
-Check out the tag, run the ECO, then the sign-off of the ECO's configuration alone with the release option:
+Check out the commit, run the ECO, then the sign-off of the ECO's configuration alone with the release option:
 
 .. code-block:: sh
 
-   git checkout v1.1
+   git checkout 200a850b19e304f835fb840968f6fc627ee46402
    make eco
    make signoff SIGNOFF_NAMES=lcal_eco1 SIGNOFF_ARGS=--release
 
 ``make eco`` builds release 1.1 in ``build/eco1``: it applies the patch in ``eco/`` to a copy of the sources, resynthesises that copy for the proofs, and runs the ECO script on the release 1.0 database in ``build/lcal``, which it rebuilds first if it is missing.
-``make signoff`` runs, for each configuration in ``SIGNOFF_NAMES`` (``lcal`` and ``lcal_eco1`` by default at this tag), the flow or the ECO, every own check and the whole sign-off.
+``make signoff`` runs, for each configuration in ``SIGNOFF_NAMES`` (``lcal`` and ``lcal_eco1`` by default at this commit), the flow or the ECO, every own check and the whole sign-off.
 ``make eco-checks`` runs the own checks of the ECO's layout alone, and ``make views`` builds the views of both releases, release 1.1's into ``build/eco1/handoff``, and compares the two sets.
 
 2.2 Targets and results
@@ -228,9 +231,9 @@ Run E1 (commit ``82b5bec``, ``runs/e1_eco_delay_reset.rst``) gave the same sign-
 2.3 Closed items
 ~~~~~~~~~~~~~~~~
 
-- Release: run REL1.1 gives SIGNOFF PASS with ``--release`` from a clean clone of ``200a850``, tagged ``v1.1``; the frozen check passes 6 of 6 and the goals 10 of 10.
+- Release: run REL1.1 gives SIGNOFF PASS with ``--release`` from a clean clone of ``200a850``; the frozen check passes 6 of 6 and the goals 10 of 10.
 - CI ran the ECO, its function group and its two proofs until the ECO left main, within the 30-minute aim (1,539 s alone at ``3e0db3a``).
-- The ECO script, its sign-off configuration and its goals; ``make eco``, ``make eco-checks``, and ``make signoff`` for both configurations, at the tag.
+- The ECO script, its sign-off configuration and its goals; ``make eco``, ``make eco-checks``, and ``make signoff`` for both configurations, at that commit.
 - The release 1.1 views (``make views``, ``build/eco1/handoff``): LEF and SDC equal release 1.0's, Liberty models with the same text and figures within 0.12 ps, area +0.219 um2 (integration notes, section 10).
 - DELAY's reset value for each release in the interface description (section 8) and the specification (section 8.2).
 
@@ -243,3 +246,34 @@ Run E1 (commit ``82b5bec``, ``runs/e1_eco_delay_reset.rst``) gave the same sign-
 - The own proof pairs the two changed registers by name before the equivalence tool runs; without that it gave no answer in 830 s.
 - CI's margin to the 30-minute aim is 261 s (run at ``3e0db3a``); routing takes 89 s longer with the source checks beside it.
 - Release 1.0's open items (section 1.4) stay open in release 1.1.
+
+3. Release 2.0
+--------------
+
+Release 2.0 is a re-spin of the block on release 1.0's footprint: DELAY's reset value of 20 in the RTL, 80 spare-cell islands, and the hand-off faults of release 1.0 fixed.
+Release 2.0 is commit ``2847bea8cb3d7ded5b17abcd0ba49404f5d29e35``.
+Its release run is REL2.0D (``runs/rel2_0d_release.rst``), and the README of that commit gives its targets and results.
+
+.. code-block:: sh
+
+   git checkout 2847bea8cb3d7ded5b17abcd0ba49404f5d29e35
+   make signoff SIGNOFF_ARGS=--release
+
+Release 2.0's RTL, constraints and flow scripts are also those of every later commit of main, so ``make final`` on main builds release 2.0's routed database.
+
+4. Release 2.1
+--------------
+
+Release 2.1 acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (interface description, sections 5.2 and 8).
+It is a metal-only ECO on release 2.0's routed database: ``flow/eco_freeze_ack.tcl`` rewires 9 spare cells of 3 islands and routes again only the nets whose pins changed.
+The RTL, model and bench changes are the patch ``eco/freeze_ack.patch``, which make applies to a copy of the sources in the build folder, and ``make eco`` resynthesises that copy for the proofs.
+Its sign-off configuration is ``signoff/lcal_eco2.toml``, with the same locked limits, a ``[frozen]`` table that starts from release 2.0's routed layout, and goals on the frozen figures and the slack.
+The README gives release 2.1's commit id, targets and results, and ``runs/e2_freeze_ack_eco.rst`` the ECO's first run.
+
+.. code-block:: sh
+
+   git checkout COMMIT   # release 2.1's full id, from the README's release table
+   make signoff SIGNOFF_ARGS=--release
+
+``make signoff`` rebuilds release 2.0 in ``build/lcal``, then the ECO in ``build/eco2``, and runs every own check and the whole sign-off of both configurations.
+``make eco`` builds the ECO alone, ``make eco-checks`` runs the ECO's own checks, and ``make views`` builds the views of both releases, release 2.1's into ``build/eco2/handoff`` with the mask list ``lcal_masks.txt``.

@@ -300,7 +300,7 @@ Its counts below are clk_qtr cycles; a state change takes effect at a clk_qtr ed
      - Work
    * - WAIT_SYNC
      - until the first sync pulse after reset
-     - as FLUSH; ``eq_upd_req`` and ``eq_frz_ack`` are held low; ``eq_frz_req``, ``eq_upd_ack`` and ``dec_flip`` are ignored
+     - as FLUSH; ``eq_upd_req`` is held low; a freeze is acknowledged while CONTROL bit 5 is 1 and starts no FLUSH (section 6.4); ``eq_upd_ack`` and ``dec_flip`` are ignored
    * - FLUSH
      - 64
      - writes 0 to bank entries 0 to 127 of every lane, two per cycle, with reads off; takes pending DELAY and WINDOW
@@ -334,7 +334,7 @@ Its counts below are clk_qtr cycles; a state change takes effect at a clk_qtr ed
      - FLUSH from its start
      - latched; FLUSH when UPDATE ends
    * - ``eq_frz_req`` high
-     - FLUSH (window discarded); FLUSH repeats while it stays high
+     - FLUSH (window discarded); FLUSH repeats while it stays high. In WAIT_SYNC no FLUSH: the sequencer waits for a sync pulse
      - latched; FLUSH when UPDATE ends
    * - reset
      - WAIT_SYNC
@@ -433,6 +433,8 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 ~~~~~~~~~~
 
 - ``eq_frz_ack`` is high when the ``eq_frz_req`` input flop is high, ``eq_upd_req`` is low, and no acknowledged load is pending. It is a registered output.
+- In WAIT_SYNC the acknowledge can rise only while CONTROL bit 5 is 1, its reset value. Once high, it stays high until the freeze flop falls, whatever bit 5 then holds, so the next state is ``freeze & !eq_upd_req & (state != WAIT_SYNC | bit5 | eq_frz_ack)``. Release 2.0 has no bit 5 and never acknowledges in WAIT_SYNC.
+- A CONTROL write that the core executes at clk_qtr edge ``W`` sets bit 5 at ``W``, and the acknowledge follows it from ``W+1``.
 - A freeze discards the window in progress (section 5.1) and blocks a new request. It never blocks an acknowledged load.
 - Both handshakes are four-phase: req rises, ack rises, req falls, ack falls.
 
@@ -548,11 +550,12 @@ A domain is alone in reset, or alone out of it, only in the spans below.
 
 A pulse on ``rst_n`` shorter than 48 clk_sym cycles is outside this specification.
 One that no clk_ring edge samples resets the core alone.
+It is at most 14 clk_sym cycles long, and the dividers park only after 16 cycles of the clk_sym reset, so they keep their phase: the clk_half and clk_qtr resets release at the first clk_sym edge from ``R+17`` on that enters divider state 3, and the first divided edge out of reset is the first common edge from ``R+18`` on, at ``R+18`` to ``R+21``.
 The node then keeps its state, the overrun flag included, and a read in flight is answered with the data of the last read that the core completed, since the reply data register has no reset (run T1 shows it with an 8-cycle pulse, outside the twelve bench runs). The node then drops ring words, also those of frames for other nodes, until it sees the core ready and an idle word.
 
 The ``reset`` and ``reset_reply`` testbench runs check the cases below against the reference model.
 Every run also checks ``llr_out`` and ``ring_o_*`` through its first reset.
-No run drives a reset shorter than 48 clk_sym cycles.
+From release 2.1 on, the ``freeze`` and ``reset`` runs each end with a part that follows a full reset and checks the freeze cases of release 2.1, and ``reset``'s part is the only bench run that drives a reset shorter than 48 clk_sym cycles.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +576,7 @@ No run drives a reset shorter than 48 clk_sym cycles.
      - A pulse captured at ``R+17`` is ignored, so no window starts and STATUS bit 14 reads 0. A pulse captured at ``R+18`` starts FLUSH at ``R+22``.
      - ``reset``
    * - eq and mask inputs in the first divided cycle
-     - A freeze held across the release is acknowledged at ``R+26``, the first edge after FLUSH entry. An acknowledge captured only at ``R+18`` has no effect. ``dec_flip`` is all ones from the reset until the first frame after the sync pulse is due, and the windows that follow match the model.
+     - A freeze held across the release is acknowledged at ``R+22``, with CONTROL bit 5 at its reset value (release 2.0: at ``R+26``, the first edge after FLUSH entry). An acknowledge captured only at ``R+18`` has no effect. ``dec_flip`` is all ones from the reset until the first frame after the sync pulse is due, and the windows that follow match the model.
      - ``reset``
    * - Ring node entering reset in mid-traffic
      - A frame for the next node with its header at ``L0`` passes while the core alone is in reset. A read whose data word enters at ``L0-2`` gets no reply. ``ring_o_*`` is idle from ``L0+2``, and a frame inside the reset is dropped.
@@ -595,6 +598,7 @@ No run drives a reset shorter than 48 clk_sym cycles.
 ~~~~~~~~
 
 - Every flip-flop is a scan flop, in 16 chains, each within one clock tree.
+- Release 2.1 holds CONTROL bit 5 in a spare flop of the metal-only ECO, which is on no chain: 1 of 17,267 functional flops is not scan-tested. The unused spare flops are on no chain either.
 - Clock gates are ICG cells with the test enable on ``scan_en``.
 - Macro read and write enables are held off while ``scan_en`` is 1.
 - No chain ends on a synchroniser's first stage.
@@ -650,8 +654,8 @@ A frame is two consecutive words with ``ring_i_vld`` high.
      - Access
    * - 0x000
      - CONTROL
-     - [0] adaptation enable, [3:1] gain G, [4] load request
-     - enable 0, G 1
+     - [0] adaptation enable, [3:1] gain G, [4] load request, [5] acknowledge before sync (release 2.1 on)
+     - enable 0, G 1, bit 5 1
      - read/write; bit 4 reads 1 until the requested load is done
    * - 0x001
      - WINDOW
@@ -679,6 +683,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
 - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
 - DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on, which suits a decoder four clk_half cycles slower (integration notes, sections 4 and 10).
+- CONTROL bit 5 exists from release 2.1 on. Release 2.0 reads it as 0 and ignores it on a write.
 
 9. Floorplan
 ------------
@@ -773,6 +778,8 @@ Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and ev
 - Islands keep 1 um clear of the macro halos and of the port strips along the west and east edges, and 20 um clear of the clock root box, so that the divider's clock gates stay at the root of the clk_sym tree.
 - The stage finds every place by query (macros, port-strip regions, the clock root region, rows, taps and register groups), after global placement and scan stitching and before detailed placement, and writes the islands with their clock and reason to ``spare_islands.txt`` among the flow's reports.
 - The flow's checks count the spare cells apart from the logic cells: the floorplan check gives utilisation with and without them, and the SLVT check its share both ways.
+
+- Release 2.1, the first metal-only ECO, takes 9 cells of islands ``spare_010``, ``spare_067`` and ``spare_072`` in the south strip, 4.5 to 14.4 um from the registers it changes (run E2).
 
 .. figure:: images/spare_cells.png
    :width: 60%

@@ -492,3 +492,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 1,120 spare cells; 118,043 logic cells; 100,407 synthesised
      - die 41,194; cells 17,260
      - ``rel2_0d_release.rst``
+   * - E2
+     - working copy of the release 2.1 commit
+     - metal-only ECO on release 2.0's routed database; whole sign-off of ``lcal_eco2`` with ``--record``
+     - +20.1
+     -
+     - +10.2
+     -
+     - 0
+     - 0 cells added; 9 spare cells used; 22 nets routed again on M2 to M5
+     - die 41,194; cells 17,260
+     - ``e2_freeze_ack_eco.rst``, ``e2_difference_proof.rst``, ``e2_bench_on_release_2_0.rst``
