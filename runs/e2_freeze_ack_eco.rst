@@ -127,7 +127,7 @@ coverage, lines / branches  98.5% / 97.0%                98.48% / 96.98%
 mutants                     28 of 30, 20 of 20           28 of 30, 20 of 20
 ==========================  ===========================  =====================================
 
-- Setup at SS is 1.6 ps above release 2.0's, on the same slicer input path, whose cells and wires the ECO did not change; the cause of the gain was not traced. Hold at FF is equal. The plain route of section 2, with three neighbours moved, gave +19.855 ps setup and +10.215 ps hold (``--only slack``).
+- Setup at SS is 1.6 ps above release 2.0's, on the same slicer input path, whose cells and wires the ECO did not change. Sign-off counts the slicer's budget from a reference register whose clock arrives nearest the clk_sym mean; the mean moved by 2 fs (the used spare flop counts as a register, 17,261 against 17,260), and the reference of ``slc_soft[183]`` moved from ``g_table[5].u_ptable/active[79]`` to ``u_port_out/llr_out[493]`` (``effective.sdc`` of both runs), so the path's slack moved with the reference's clock path. Hold at FF is equal. The plain route of section 2, with three neighbours moved, gave +19.855 ps setup and +10.215 ps hold (``--only slack``).
 - The flow's own routed timing over its own extraction gave +20.4 ps setup at SS and +10.4 ps hold at FF.
 - The clock-tree checks at SS and FF print release 2.0's insertion and skew figures; the crossing skew clk_sym to clk_qtr reads 24.0 ps against 24.3 ps, since the spare flop of CONTROL bit 5 is now a crossing register.
 - design: the bench was brought back to 12 runs by appending the two new runs to ``freeze`` and ``reset`` (``runs/e2_bench_on_release_2_0.rst``).
