@@ -33,11 +33,40 @@ ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 eco: eco-source $(ECO_BUILD)/design.json eco-synth $(ECO_BUILD)/final.gds
 	@echo "eco: $(ECO_BUILD)/final.gds from $(RELEASE_BUILD)/final.odb"
 
-# Resynthesise the release 2.1 RTL
+# Release 2.0's synthesis choices
+# The release synthesis is run again on release 2.0's RTL, with its operator
+# choices written; its netlist must equal the release netlist byte for byte,
+# or the choices are not release 2.0's.
+ECO_CHOICES = $(ECO_BUILD)/release_choices
+ECO_SYNTH_SCRIPTS = tools/synthesize_like.tcl tools/synthesize.tcl tools/unit_counts.tcl flow/libraries.tcl $(FUNC_SDC)
+$(ECO_STAMPS)/release_choices.sha: $(RELEASE_BUILD)/synth.v $(RTL_FILES) $(ECO_SYNTH_SCRIPTS) FORCE
+	$(stamp_inputs)
+$(ECO_CHOICES)/choices.txt: $(ECO_STAMPS)/release_choices.sha
+	@rm -rf $(ECO_CHOICES)
+	@mkdir -p $(ECO_CHOICES)
+	$(call eco_step,release_choices,$(SYNTHESIZE_LIKE) choices $@.new netlist \
+	    $(ECO_CHOICES) $(FLOW_THREADS) $(FUNC_SDC) $(RTL_FILES))
+	@cmp -s $(ECO_CHOICES)/synth.v $(RELEASE_BUILD)/synth.v || \
+	    { echo "eco-synth: the release synthesis did not repeat release 2.0's netlist"; exit 1; }
+	@echo "eco-synth: release synthesis repeated byte for byte; choices in $@"
+	@mv $@.new $@
+
+# Resynthesise the release 2.1 RTL with release 2.0's choices
 # Sign-off's equivalence check compares the ECO's layout with this netlist,
-# and its stages guide the project's own proof.
-eco-synth: eco-source
-	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" synth
+# and its stages guide the project's own proof. A plain resynthesis drew the
+# LMS products anew, and sign-off's proof left 345 registers undecided (run
+# E2); built on release 2.0's choices, the operators take release 2.0's
+# forms. The unit count is a plain run.
+$(ECO_STAMPS)/synth_like.sha: $(ECO_BUILD)/source.done $(ECO_BUILD)/source.sha $(ECO_CHOICES)/choices.txt $(ECO_SYNTH_SCRIPTS) FORCE
+	$(stamp_inputs)
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth_like.sha
+	$(call eco_step,synth_like,$(SYNTHESIZE_LIKE) like $(ECO_CHOICES)/choices.txt netlist \
+	    $(ECO_BUILD) $(FLOW_THREADS) $(FUNC_SDC) $(ECO_RTL_FILES))
+	@$(SYNTHESIS_LIKE_SUMMARY) $(ECO_BUILD)/synth_like.log
+	$(call eco_step,synth_units,$(SYNTHESIZE) units $(ECO_BUILD) $(FLOW_THREADS) $(FUNC_SDC) $(ECO_RTL_FILES))
+	$(UNIT_COUNTS) $(ECO_REPORTS)/synth_units_raw.txt $(ECO_REPORTS)/synth_cells_by_unit.txt
+
+eco-synth: eco-source $(ECO_BUILD)/synth.v
 
 # Change the routed release database
 # Four steps: the edits on release 2.0's database, the held-layer routing
