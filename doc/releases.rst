@@ -266,7 +266,7 @@ Release 2.0's RTL, constraints and flow scripts are also those of every later co
 
 Release 2.1 acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (interface description, sections 5.2 and 8).
 It is a metal-only ECO on release 2.0's routed database: ``flow/eco_freeze_ack.tcl`` rewires 9 spare cells of 3 islands and routes again only the nets whose pins changed.
-The RTL, model and bench changes are the patch ``eco/freeze_ack.patch``, which make applies to a copy of the sources in the build folder, and ``make eco`` resynthesises that copy for the proofs.
+The RTL, model and bench changes are the patch ``eco/freeze_ack.patch``, which make applies to a copy of the sources in the build folder, and ``make eco`` resynthesises that copy for the proofs, on release 2.0's operator choices (run E3).
 Its sign-off configuration is ``signoff/lcal_eco2.toml``, with the same locked limits, a ``[frozen]`` table that starts from release 2.0's routed layout, and goals on the frozen figures and the slack.
 The README gives release 2.1's commit id, targets and results, and ``runs/e2_freeze_ack_eco.rst`` the ECO's first run.
 

@@ -503,3 +503,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 0 cells added; 9 spare cells used; 22 nets routed again on M2 to M5
      - die 41,194; cells 17,260
      - ``e2_freeze_ack_eco.rst``, ``e2_difference_proof.rst``, ``e2_bench_on_release_2_0.rst``
+   * - E3
+     - ``6f52fec``
+     - resynthesis of release 2.1 on release 2.0's operator choices; sign-off's equivalence check of ``lcal_eco2`` alone
+     - -
+     -
+     -
+     -
+     -
+     - 100,485 synthesised (500 of 506 operators as release 2.0's)
+     - -
+     - ``e3_resynthesis_on_release_choices.rst``

@@ -12,7 +12,7 @@ The picture is release 2.0's layout (run CT1, which release run REL2.0D rebuilt 
 ## 1. Targets
 
 Release 2.0 is signed off: run REL2.0D (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `2847bea8cb3d7ded5b17abcd0ba49404f5d29e35`, `runs/rel2_0d_release.rst`) gives SIGNOFF PASS (29 checks) and passes 19 of 19 own checks.
-Release 2.1 is a metal-only ECO of release 2.0 that acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (`doc/interface.rst`, sections 5.2 and 8). It is not signed off: sign-off's equivalence check leaves 345 registers of the LMS engine undecided (section 3). Its figures below are from run E2, a whole sign-off of `lcal_eco2` with `--record` on the ECO's layout of the release working copy (`runs/e2_freeze_ack_eco.rst`), whose 14 bench runs were then folded into 12.
+Release 2.1 is a metal-only ECO of release 2.0 that acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (`doc/interface.rst`, sections 5.2 and 8). It is not signed off: sign-off's equivalence check leaves 209 registers of the LMS engine undecided (run E3, section 3). Its figures below are from run E2, a whole sign-off of `lcal_eco2` with `--record` on the ECO's layout of the release working copy (`runs/e2_freeze_ack_eco.rst`), whose 14 bench runs were then folded into 12.
 
 | Target (Hickory-LCAL requirements) | Limit | Release 2.0 (REL2.0D) | Release 2.1 (E2) |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Release 2.1 is a metal-only ECO of release 2.0 that acknowledges a freeze before
 | Static IR drop per rail | 2% | 0.95% (VSS, 6.63 mV), VDD 0.83%; 254.2 mW | 0.95% (VSS, 6.63 mV), VDD 0.83% (5.78 mV); 254.2 mW |
 | Router violations | none | 0 in every router report | 0 (release reports and the ECO's check of the whole block) |
 | DRC, LVS | none | DRC 3 of 3, LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
-| Equivalence, structure, crossings | proved | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11 | equiv 5 of 6 (345 registers undecided), rtl 7 of 7, structure 6 of 6, crossings 11 of 11, frozen 15 of 15 |
+| Equivalence, structure, crossings | proved | equiv 6 of 6, rtl 7 of 7, structure 6 of 6, crossings 11 of 11 | equiv 5 of 6 (209 registers undecided in run E3, 345 in E2), rtl 7 of 7, structure 6 of 6, crossings 11 of 11, frozen 15 of 15 |
 | Coverage, mutants | 90%; 85% and 70% | 98.5% / 97.0%; 28 of 30, 20 of 20 | 98.5% / 97.0%; 28 of 30, 20 of 20 |
 
 The ECO's own targets (sign-off's frozen check against release 2.0's routed layout, and the project's ECO checks):
@@ -62,7 +62,7 @@ The repository carries no tags: check out a release by its commit id.
 
 ## 3. Open items
 
-- Release 2.1, sign-off's equivalence check: 345 of 17,262 registers' next states are undecided, all of them sums of 11 of the LMS engine's 16 channels, behind their multipliers. Any change of the RTL's text makes the synthesis map the LMS engine anew (572 to 646 more cells in trials), so the resynthesised netlist and the ECO's, which keeps release 2.0's mapping, hold different multipliers. The equivalence tool with registers paired by name (900 s, 163 undecided, every other point equal) did not decide them either. Sign-off's RTL check passes 7 of 7 on the same netlist, the difference proof shows the ECO's netlist equal to release 2.0's in every register but the three changed ones, and release 2.0's equivalence check proved those sums. The project's own proof against the release 2.1 RTL ends undecided too. `signoff/pending` lists it.
+- Release 2.1, sign-off's equivalence check: 209 of 17,262 registers' next states are undecided, the sums of 6 of the LMS engine's 16 channels (run E3). The ECO's netlist keeps release 2.0's mapping of the LMS engine. A plain resynthesis of the patched RTL mapped it anew and left 345 undecided (run E2); the resynthesis is now built on release 2.0's operator choices, which 500 of 506 operators follow, and the six that do not are these sums. Sign-off with `patience = 4` left the same 209 (2,623 s), and the equivalence tool with registers paired by name and both syntheses' stages as hints left 88 points undecided (1,500 s). Sign-off's RTL check passes 7 of 7 on the same netlist, the difference proof shows the ECO's netlist equal to release 2.0's in every register but the three changed ones, and release 2.0's equivalence check proved those sums. The project's own proof against the release 2.1 RTL ends undecided too. `signoff/pending` lists both.
 - Insertion delay at SS is over release 1.0's for clk_sym (327.4 against 318.7 ps), clk_qtr (338.1 against 328.3 ps) and clk_ring (160.3 against 145.3 ps), and clk_sym's skew is 22.5 against 16.0 ps (release 2.0, run ISO and CT1).
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (run F1), so release 2.0's footprint against release 1.0 is proved by the project's own footprint check.
 - The spare flop of CONTROL bit 5 is on no scan chain, and the release 2.1 bench drives the core-only reset in one divider phase of four (`runs/e2_bench_on_release_2_0.rst`, section 4).
@@ -77,7 +77,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 | `make ci` | the landing checks, the test command that CI runs through `.ci/run`: lock, model tests, vector check, lint, library lists, sign-off function group (bench, coverage, mutants) beside synthesis to GDS with the floorplan, density, router, spare-cell, footprint, routed-slack, SLVT and clock-tree checks, early sign-off, equivalence, four-state reset, scan flush and divider phase; then the release 2.1 ECO with its router, held-net, spare-cell and routed-slack checks, its bench on release 2.0's RTL and its sign-off bench; ends with `N passed, M failed` |
 | `make bench` | the 12 testbench runs of release 2.0 on the RTL |
 | `make final` | release 2.0, synthesis to GDS in `build/lcal` (about 15 minutes at the pinned 4 threads) |
-| `make eco` | release 2.1 in `build/eco2`: the patch `eco/freeze_ack.patch` applied to a copy of the sources, its resynthesis, and the ECO on release 2.0's routed database (36 s) |
+| `make eco` | release 2.1 in `build/eco2`: the patch `eco/freeze_ack.patch` applied to a copy of the sources, its resynthesis on release 2.0's operator choices, and the ECO on release 2.0's routed database (36 s) |
 | `make eco-checks` | the ECO's own checks: router, held nets, spare cells, masks, slack, clock trees, SLVT, difference proof, equivalence, four-state reset, scan flush, divider phase |
 | `make eco-bench`, `make eco-bench-release` | the release 2.1 bench on its RTL, and on release 2.0's RTL, where it must fail |
 | `make signoff` | release 2.0's flow, the ECO, every own check and the whole sign-off of `lcal` and `lcal_eco2`; every check runs even when another fails, one summary line each; `SIGNOFF_ARGS=--release` for a release |
