@@ -176,8 +176,11 @@ eco-equivalence-release: $(ECO_RELEASE_NETLIST)/placed_func.v $(ECO_NETLIST)/pla
 	    $(ECO_NETLIST)/placed_func.v $(ECO_CHANGED_REGISTERS) $$(cut -d ' ' -f 1 $(ECO_REPORTS)/eco_registers.txt)
 
 # Four-state reset on the release 2.1 RTL and on the ECO's netlist
+# The recursive make gets the ECO's database too: with the flow's default
+# (the placed database) it placed the resynthesised netlist in the ECO's
+# folder and wrote the test netlist from it (run REL2.1).
 eco-four-state: $(ECO_NETLIST)/placed.v eco-synth
-	@$(ECO_MAKE) four-state FOUR_STATE_NETLIST=$(ECO_NETLIST)/placed.v
+	@$(ECO_MAKE) TEST_DATABASE=$(ECO_BUILD)/final.odb four-state FOUR_STATE_NETLIST=$(ECO_NETLIST)/placed.v
 
 # Scan flush and divider phase on the ECO's netlist
 eco-scan-flush: $(ECO_BUILD)/final.gds
