@@ -4,7 +4,7 @@ E3: resynthesis of release 2.1 on release 2.0's operator choices
 Run E2 left sign-off's equivalence check of ``lcal_eco2`` with 345 of 17,262 registers undecided, all of them sums of the LMS engine's channels.
 The ECO's netlist keeps release 2.0's mapping of the LMS engine, while a plain resynthesis of the patched RTL drew every product and sum anew.
 Run E3 builds the resynthesis so that its operators take release 2.0's forms, and proves the ECO's layout against it again.
-The runs below ran on the working copy of commit ``6f52fec``, at 4 threads, on the ECO's layout of run E2 rebuilt by ``make eco`` (``build/eco2``).
+The runs below ran on the working copy of commits ``6f52fec`` and ``7adeeb6``, at 4 threads, on the ECO's layout of run E2 rebuilt by ``make eco`` (``build/eco2``).
 
 1. The change
 -------------
@@ -21,8 +21,8 @@ The wrapper is ``tools/synthesize_like.tcl``; the rules are in ``flow/eco.mk``.
 
    eco-synth: release synthesis repeated byte for byte; choices in build/eco2/release_choices/choices.txt
    eco: synth_like took 16 s
-   500 of 506 operators are built as the file of -like tells
-   100485 cells, 17261 of them registers, area 23915.1
+
+- The like run builds 500 of 506 operators as release 2.0's run did, and counts 100,485 cells, 17,261 of them registers. The synthesis tool's lines are in ``tools/logs/e3_resynthesis_on_release_choices.txt``.
 
 - The check of the choices run was seen to fail: with one cell of a copy of release 2.0's netlist changed from INVx1 to INVx2 and that copy given as the release build, the step stopped with ``eco-synth: the release synthesis did not repeat release 2.0's netlist``.
 - Two like runs, one in a fresh build folder, gave the same netlist byte for byte.
@@ -65,14 +65,19 @@ Sign-off, ``--only equiv``, like run, ``patience = 4``        2623 s  209 regist
 Equivalence tool, ECO's netlist against the like run,         1500 s  88 points undecided (the report lists 18,
 registers paired by name, stages of both syntheses as hints           ``g_phase[6].g_bit[1]`` sum bits 17 to 32);
                                                                       no point found different
-Project's proof against the release 2.1 RTL, stages of both   1500 s  no relation between the registers found
+Project's proof against the release 2.1 RTL, stages of both   1500 s  found no correspondence of registers
 syntheses as hints
-Project's proof against the release 2.1 RTL, release 2.0's    900 s   no relation between the registers found
+Project's proof against the release 2.1 RTL, release 2.0's    900 s   found no correspondence of registers
 stages alone as hints
+Equivalence tool, ECO's netlist against the word-level        1500 s  13,846 points undecided, macro inputs among
+design as read (the synthesis tool's second reference for                 them
+netlists whose arithmetic is built otherwise), registers
+paired by name
 ============================================================  ======  =============================================
 
+- The equivalence tool's proofs were run by hand in scratch folders, with the job files of ``tools/equivalence_release.tcl`` and ``tools/equivalence.sh`` changed only in the hints, budget and reference; they are not make targets. Their verdict lines are in ``tools/logs/e3_resynthesis_on_release_choices.txt``.
 - ``patience = 4`` multiplies the check's time-outs; the search's conflict limit stays the same, and the same 209 sums stayed undecided.
-- The same proof of release 2.0's netlist against release 2.0's RTL passes in 47 s (CI's equivalence step on commit ``6f52fec``); why the release 2.1 proof finds no relation was not found.
+- The same proof of release 2.0's netlist against release 2.0's RTL passes in 47 s (CI's equivalence step on commit ``6f52fec``); why the release 2.1 proof finds no correspondence was not found.
 - The paired proof's listed points are sums of 5,000 to 5,900 gates over about 50 registers: two different adder trees of one multi-operand sum.
 
 4. What failed or went unchecked

@@ -514,3 +514,36 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 100,485 synthesised (500 of 506 operators as release 2.0's)
      - -
      - ``e3_resynthesis_on_release_choices.rst``
+   * - REL2.1
+     - ``7adeeb6``
+     - release 2.0 and the ECO from a clean clone, whole sign-off of both with ``--release``: ``lcal`` SIGNOFF PASS (29 checks), ``lcal_eco2`` SIGNOFF FAIL on equiv alone (209 registers undecided, 29 checks pass); the ECO's four-state, scan-flush and divider-phase checks ran on a wrong netlist, and the views check failed on the order of the LEF's pins
+     - +20.1
+     -
+     - +10.2
+     -
+     - 0
+     - 0 cells added; 9 spare cells used; 22 nets routed again
+     - die 41,194; cells 17,260
+     - ``rel2_1_release.rst``
+   * - REL2.1B
+     - ``37fbc54``
+     - the ECO and its own checks from a clean clone: the same ECO layout as REL2.1; four-state, scan flush and divider phase pass on the ECO's netlist; own equivalence proof undecided
+     - +20.4 (flow)
+     -
+     - +10.4 (flow)
+     -
+     - 0
+     - as REL2.1
+     - as REL2.1
+     - ``rel2_1_release.rst``
+   * - REL2.1C
+     - ``04fa507``
+     - the ECO, its four-state, scan-flush, divider-phase and difference checks, and the views of both releases from a clean clone: all pass; the LEF's 1,734 pins equal release 2.0's
+     -
+     -
+     -
+     -
+     - 0
+     - as REL2.1
+     - as REL2.1
+     - ``rel2_1_release.rst``
