@@ -547,3 +547,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - as REL2.1
      - as REL2.1
      - ``rel2_1_release.rst``
+   * - E4
+     - ``7f9a404``
+     - release and like synthesis of release 2.0 and 2.1 with the LMS sums' operator times: the six sums that do not follow release 2.0's choices are those whose inputs arrive 21 to 47 ps earlier
+     - -
+     -
+     -
+     -
+     -
+     - 100,443 and 100,485 synthesised (the netlists of REL2.1)
+     - -
+     - ``e4_lms_operator_times.rst``

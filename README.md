@@ -62,7 +62,7 @@ The repository carries no tags: check out a release by its commit id.
 
 ## 3. Open items
 
-- Release 2.1, sign-off's equivalence check: 209 of 17,262 registers' next states are undecided, the sums of 6 of the LMS engine's 16 channels (run E3). The ECO's netlist keeps release 2.0's mapping of the LMS engine. A plain resynthesis of the patched RTL mapped it anew and left 345 undecided (run E2); the resynthesis is now built on release 2.0's operator choices, which 500 of 506 operators follow, and the six that do not are these sums. Sign-off with `patience = 4` left the same 209 (2,623 s), and the equivalence tool with registers paired by name and both syntheses' stages as hints left 88 points undecided (1,500 s). Sign-off's RTL check passes 7 of 7 on the same netlist, the difference proof shows the ECO's netlist equal to release 2.0's in every register but the three changed ones, and release 2.0's equivalence check proved those sums. The project's own proof against the release 2.1 RTL ends undecided too. `signoff/pending` lists both.
+- Release 2.1, sign-off's equivalence check: 209 of 17,262 registers' next states are undecided, the sums of 6 of the LMS engine's 16 channels (run E3). The ECO's netlist keeps release 2.0's mapping of the LMS engine. A plain resynthesis of the patched RTL mapped it anew and left 345 undecided (run E2); the resynthesis is now built on release 2.0's operator choices, which 500 of 506 operators follow, and the six that do not are these sums. Their inputs come from table logic that the resynthesis maps anew, and arrive 21 to 47 ps earlier than in release 2.0's synthesis, so the synthesis takes them as changed operators (run E4). Sign-off with `patience = 4` left the same 209 (2,623 s), and the equivalence tool with registers paired by name and both syntheses' stages as hints left 88 points undecided (1,500 s). Sign-off's RTL check passes 7 of 7 on the same netlist, the difference proof shows the ECO's netlist equal to release 2.0's in every register but the three changed ones, and release 2.0's equivalence check proved those sums. The project's own proof against the release 2.1 RTL ends undecided too. `signoff/pending` lists both.
 - Run REL2.1 ran the ECO's four-state, scan-flush and divider-phase checks on a wrong netlist: a make rule placed the resynthesised netlist in the ECO's folder, and the scan flush failed on it. Commit `37fbc54` fixes the rule, and run REL2.1B passes the three checks from a clean clone of it, but not inside a whole release run.
 - Run REL2.1's views check failed on the LEF, whose 1,734 pins are equal but written in another order by the ECO's database; commit `04fa507` compares the LEF pin by pin, and run REL2.1C passes it, again outside a whole release run.
 - Insertion delay at SS is over release 1.0's for clk_sym (327.4 against 318.7 ps), clk_qtr (338.1 against 328.3 ps) and clk_ring (160.3 against 145.3 ps), and clk_sym's skew is 22.5 against 16.0 ps (release 2.0, run ISO and CT1).
