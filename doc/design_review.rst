@@ -166,4 +166,4 @@ Bench runs are named by their ``+test`` argument.
      - After a core reset shorter than 16 clk_sym cycles, the dividers keep their phase, so the first clk_qtr edge out of reset lies at ``R+18`` to ``R+21``. The documents gave no rule, and the reference model put it at ``R+18``; the first version of the bench run that checks it failed with 7 errors against the RTL.
      - medium
      - The interface description (section 6) and the specification (7.4) state the rule, and the model follows the divider through a short reset.
-     - ``reset`` (release 2.1 part: first clk_qtr edge at ``R+21``, acknowledge at ``R+25``); model unit test of the four phases
+     - ``reset`` (release 2.1 part: a core-only reset in each of the four divider phases, first clk_qtr edge at ``R+21``, ``R+18``, ``R+20`` and ``R+19``, acknowledge four clk_sym cycles later); model unit test of the four phases

@@ -558,3 +558,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - 100,443 and 100,485 synthesised (the netlists of REL2.1)
      - -
      - ``e4_lms_operator_times.rst``
+   * - E5
+     - ``da38b10``
+     - release 2.1 bench: core-only reset in a freeze in each of the four divider phases; passes on the patched RTL and both netlists of the ECO, fails on release 2.0's RTL
+     - -
+     -
+     -
+     -
+     -
+     - as REL2.1
+     - as REL2.1
+     - ``e5_core_reset_phases.rst``

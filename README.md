@@ -67,7 +67,8 @@ The repository carries no tags: check out a release by its commit id.
 - Run REL2.1's views check failed on the LEF, whose 1,734 pins are equal but written in another order by the ECO's database; commit `04fa507` compares the LEF pin by pin, and run REL2.1C passes it, again outside a whole release run.
 - Insertion delay at SS is over release 1.0's for clk_sym (327.4 against 318.7 ps), clk_qtr (338.1 against 328.3 ps) and clk_ring (160.3 against 145.3 ps), and clk_sym's skew is 22.5 against 16.0 ps (release 2.0, run ISO and CT1).
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (run F1), so release 2.0's footprint against release 1.0 is proved by the project's own footprint check.
-- The spare flop of CONTROL bit 5 is on no scan chain, and the release 2.1 bench drives the core-only reset in one divider phase of four (`runs/e2_bench_on_release_2_0.rst`, section 4).
+- The spare flop of CONTROL bit 5 is on no scan chain (1 of 17,267 flops not scan-tested).
+- The release 2.1 bench drives the core-only reset in all four divider phases since run E5, after the release commit; release 2.1's commit drives it in one (`runs/e5_core_reset_phases.rst`).
 - Release 1.0's other open items (`doc/releases.rst`) stay open: estimated macro views, design review finding D8 not visible at the ports, two equivalent surviving mutants, the IR-drop split not agreed.
 
 ## 4. Building
