@@ -268,8 +268,9 @@ Release 2.1 acknowledges a freeze before the first sync pulse, with CONTROL bit 
 It is a metal-only ECO on release 2.0's routed database: ``flow/eco_freeze_ack.tcl`` rewires 9 spare cells of 3 islands and routes again only the nets whose pins changed.
 The RTL, model and bench changes are the patch ``eco/freeze_ack.patch``, which make applies to a copy of the sources in the build folder, and ``make eco`` resynthesises that copy for the proofs, on release 2.0's operator choices (run E3).
 Its sign-off configuration is ``signoff/lcal_eco2.toml``, with the same locked limits, a ``[frozen]`` table that starts from release 2.0's routed layout, and goals on the frozen figures and the slack.
-The README gives release 2.1's targets and results, ``runs/e2_freeze_ack_eco.rst`` the ECO's first run, and ``runs/rel2_1_release.rst`` its release run REL2.1 with the runs REL2.1B and REL2.1C of the own checks that REL2.1 ran wrongly.
-Release 2.1 is not signed off: its sign-off fails on the equivalence check alone, with 209 registers of the LMS engine undecided (run E3).
+The README gives release 2.1's targets and results, ``runs/e2_freeze_ack_eco.rst`` the ECO's first run, ``runs/rel2_1_release.rst`` its release run REL2.1 with the runs REL2.1B and REL2.1C of the own checks that REL2.1 ran wrongly, and ``runs/rel2_1d_release.rst`` the release run REL2.1D on the fixed rules.
+Release 2.1 is not signed off: its sign-off fails on the equivalence check alone, with 209 registers of the LMS engine undecided (runs E3 and REL2.1D; cause in run E4).
+The bench that drives the core-only reset in all four divider phases (run E5) came after the release commit; it runs on the same layout.
 
 .. code-block:: sh
 

@@ -569,3 +569,14 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - as REL2.1
      - as REL2.1
      - ``e5_core_reset_phases.rst``
+   * - REL2.1D
+     - ``7f9a404``
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone: lcal SIGNOFF PASS, own checks 19 of 19; lcal_eco2 SIGNOFF FAIL on equiv alone (209 registers undecided), own checks 19 of 21 (four-state, scan flush, divider phase and views pass on the fixed rules); lock not compared in the run
+     - +20.1
+     -
+     - +10.2
+     -
+     - 0
+     - as REL2.1
+     - as REL2.1
+     - ``rel2_1d_release.rst``

@@ -7,12 +7,12 @@ The block is one flat level, `lcal`, with 36 register-file macros, four clocks (
 
 <img src="doc/images/spare_cells.png" alt="Placed cells and macros of lcal, spare-cell islands highlighted" width="300">
 
-The picture is release 2.0's layout (run CT1, which release runs REL2.0D and REL2.1 rebuilt unchanged from commit `2847bea` and later commits; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
+The picture is release 2.0's layout (run CT1, which release runs REL2.0D, REL2.1 and REL2.1D rebuilt unchanged from commit `2847bea` and later commits; 185.4 x 222.2 um): four bands of eight histogram banks and one delay macro, slicer port flops along the west edge, LLR and mask port flops along the east edge, clock root and control in the south strip, and the 80 spare-cell islands highlighted.
 
 ## 1. Targets
 
 Release 2.0 is signed off: run REL2.0D (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `2847bea8cb3d7ded5b17abcd0ba49404f5d29e35`, `runs/rel2_0d_release.rst`) gives SIGNOFF PASS (29 checks) and passes 19 of 19 own checks.
-Release 2.1 is a metal-only ECO of release 2.0 that acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (`doc/interface.rst`, sections 5.2 and 8). It is not signed off: in run REL2.1 (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `7adeeb6`, `runs/rel2_1_release.rst`) its sign-off gives SIGNOFF FAIL on the equivalence check alone, which leaves 209 registers of the LMS engine undecided (section 3), and release 2.0 gives SIGNOFF PASS again. Both columns below are from run REL2.1. Release 2.1 is commit `04fa507`, which differs from `7adeeb6` in the rules of two own checks (the ECO's four-state rule and the views compare) and in documents, and builds the same layout; runs REL2.1B and REL2.1C ran the ECO's own checks and the views again from clean clones.
+Release 2.1 is a metal-only ECO of release 2.0 that acknowledges a freeze before the first sync pulse, with CONTROL bit 5 to turn that off (`doc/interface.rst`, sections 5.2 and 8). It is not signed off: in run REL2.1D (`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit `7f9a404`, which differs from the release commit `04fa507` in documents only, `runs/rel2_1d_release.rst`) its sign-off gives SIGNOFF FAIL on the equivalence check alone, which leaves 209 registers of the LMS engine undecided (section 3), and release 2.0 gives SIGNOFF PASS again. Every own check passes but the project's own ECO equivalence proof, which is undecided for the same cause. Both columns below are from run REL2.1; run REL2.1D built the same routed DEFs and gives the same sign-off figures.
 
 | Target (Hickory-LCAL requirements) | Limit | Release 2.0 (REL2.1) | Release 2.1 (REL2.1) |
 |---|---|---|---|
@@ -56,15 +56,14 @@ The repository carries no tags: check out a release by its commit id.
 | 1.0 | `f67abfc970b1316c89d4647328b0c4bb68750e81` | first release | run REL1: `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS |
 | 1.1 | `200a850b19e304f835fb840968f6fc627ee46402` | DELAY resets to 20, as an ECO on release 1.0's routed database | run REL1.1: SIGNOFF PASS for `lcal_eco1` with `--release` |
 | 2.0 | `2847bea8cb3d7ded5b17abcd0ba49404f5d29e35` | re-spin on release 1.0's footprint: DELAY's reset in the RTL, spare-cell islands, the hand-off faults of release 1.0 fixed | run REL2.0D: SIGNOFF PASS, own checks 19 of 19 |
-| 2.1 | `04fa507172f69d7631b03635b7fe14e1a3172775` | a freeze is acknowledged before the first sync pulse, CONTROL bit 5; metal-only ECO on release 2.0 | not signed off: run REL2.1 gives SIGNOFF FAIL for `lcal_eco2` on the equivalence check alone (section 3); own checks pass but the project's own ECO equivalence proof (runs REL2.1B and REL2.1C) |
+| 2.1 | `04fa507172f69d7631b03635b7fe14e1a3172775` | a freeze is acknowledged before the first sync pulse, CONTROL bit 5; metal-only ECO on release 2.0 | not signed off: run REL2.1D gives SIGNOFF PASS for `lcal` and SIGNOFF FAIL for `lcal_eco2` on the equivalence check alone (section 3); own checks pass but the project's own ECO equivalence proof |
 
 `doc/releases.rst` holds each release's rebuild steps by commit id, and the targets, results, closed and open items of releases 1.0 and 1.1.
 
 ## 3. Open items
 
 - Release 2.1, sign-off's equivalence check: 209 of 17,262 registers' next states are undecided, the sums of 6 of the LMS engine's 16 channels (run E3). The ECO's netlist keeps release 2.0's mapping of the LMS engine. A plain resynthesis of the patched RTL mapped it anew and left 345 undecided (run E2); the resynthesis is now built on release 2.0's operator choices, which 500 of 506 operators follow, and the six that do not are these sums. Their inputs come from table logic that the resynthesis maps anew, and arrive 21 to 47 ps earlier than in release 2.0's synthesis, so the synthesis takes them as changed operators (run E4). Sign-off with `patience = 4` left the same 209 (2,623 s), and the equivalence tool with registers paired by name and both syntheses' stages as hints left 88 points undecided (1,500 s). Sign-off's RTL check passes 7 of 7 on the same netlist, the difference proof shows the ECO's netlist equal to release 2.0's in every register but the three changed ones, and release 2.0's equivalence check proved those sums. The project's own proof against the release 2.1 RTL ends undecided too. `signoff/pending` lists both.
-- Run REL2.1 ran the ECO's four-state, scan-flush and divider-phase checks on a wrong netlist: a make rule placed the resynthesised netlist in the ECO's folder, and the scan flush failed on it. Commit `37fbc54` fixes the rule, and run REL2.1B passes the three checks from a clean clone of it, but not inside a whole release run.
-- Run REL2.1's views check failed on the LEF, whose 1,734 pins are equal but written in another order by the ECO's database; commit `04fa507` compares the LEF pin by pin, and run REL2.1C passes it, again outside a whole release run.
+- Run REL2.1D did not compare the locked limits: its clone stood where no locked limits lie beside it, so sign-off took the lock check as not applicable. `--only lock` passes for both configurations on the same files (`runs/rel2_1d_release.rst`, section 2).
 - Insertion delay at SS is over release 1.0's for clk_sym (327.4 against 318.7 ps), clk_qtr (338.1 against 328.3 ps) and clk_ring (160.3 against 145.3 ps), and clk_sym's skew is 22.5 against 16.0 ps (release 2.0, run ISO and CT1).
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (run F1), so release 2.0's footprint against release 1.0 is proved by the project's own footprint check.
 - The spare flop of CONTROL bit 5 is on no scan chain (1 of 17,267 flops not scan-tested).
@@ -93,7 +92,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the proj
 
 ## 5. State
 
-- Release 2.0 is signed off (runs REL2.0D and REL2.1). Release 2.1 is not: sign-off's equivalence check is open (section 3); its other 29 checks pass in run REL2.1.
+- Release 2.0 is signed off (runs REL2.0D, REL2.1 and REL2.1D). Release 2.1 is not: sign-off's equivalence check is open (section 3); its other checks pass in run REL2.1D.
 - `signoff/pending` lists the equivalence check of `lcal_eco2` (section 3).
 - The record (`runs/signoff.csv`) holds release 2.0's figures and release 2.1's, the latter from `signoff run signoff/lcal_eco2.toml --record` on the ECO's layout (run E2).
 - RTL: `rtl/` is release 2.0's; release 2.1's change is the patch `eco/freeze_ack.patch` (RTL, model and bench), which make applies to a copy.
