@@ -2,6 +2,7 @@
 
 import argparse
 import math
+from fractions import Fraction
 import os
 import sys
 
@@ -62,6 +63,9 @@ SYNC_CYCLE = 760
 INITIAL_EXPECT = 24
 WINDOW_END_MARGIN = 300
 
+# Cycles that a part of a run may take before it sets its own end
+PART_CYCLES = 20000
+
 KIND_ORDER = ["RST", "SYNC", "FRZ", "ACK", "DEC", "RW", "RR", "RX", "TABLE", "LOAD", "OUT", "EXPECT", "END"]
 RING_KINDS = ("RW", "RR", "RX")
 
@@ -79,13 +83,19 @@ CORE_RESET_LEAD_PS = timing_value("CORE_RESET_LEAD_PS")
 REPLY_RESET_LEAD_PS = timing_value("REPLY_RESET_LEAD_PS")
 READ_SAMPLE_PS = timing_value("READ_SAMPLE_PS")
 
+# Core side of a write with its data word at clk_ring edge N (Hickory-LCAL interface description,
+# sections 5.2 and 7.3): the register changes 8.1 to 11.5 ns after N, and a CONTROL bit 5 write of 1
+# against a freeze in WAIT_SYNC raises eq_frz_ack 10.8 to 14.2 ns after N
+WRITE_EARLIEST_PS = 8100
+ACK_AFTER_WRITE_PS = (10800, 14200)
+
 # Reset value of DELAY (Hickory-LCAL specification, section 8.2), typed here and not taken from the
 # model, so that a window run on it checks the model's reset value as well as the design's
 DELAY_RESET = 20
 
 
-def control_word(enable, gain, load_request=0):
-    return enable | (gain << 1) | (load_request << 4)
+def control_word(enable, gain, load_request=0, ack_before_sync=0):
+    return enable | (gain << 1) | (load_request << 4) | (ack_before_sync << 5)
 
 
 def table_address(shadow, phase, bit, segment, field):
@@ -196,7 +206,7 @@ def build_delay():
     return scenario
 
 
-def build_freeze():
+def build_freeze(with_part=True):
     scenario = start_run("freeze", 0x00F4EE2E, enable=1, gain=1)
 
     # Freeze before, on and after the acknowledge edge of the first three requests
@@ -225,6 +235,12 @@ def build_freeze():
     finish(scenario, samples[0] + 100)
     scenario.notes.append("freeze before, on and after the ack edge; mid-window freeze; "
                           "freeze across the update entry (request held until release)")
+    if not with_part:
+        return scenario
+
+    # Append the early freeze after a full reset
+    base = reset_for_next_part(scenario)
+    add_early_freeze(scenario, base)
     return scenario
 
 
@@ -284,7 +300,7 @@ def pinned_read(scenario, header, address):
     scenario.ring_read(cycle, address, latency=latency)
 
 
-def build_reset():
+def build_reset(with_part=True):
     scenario = start_run("reset", 0x2E5E7000, enable=1, gain=1)
     scenario.idle_flips = True
 
@@ -354,6 +370,12 @@ def build_reset():
                           "across the node's reset entry and release; first sync taken at R+18 under a freeze; "
                           "reset alone mid-window with a sync at R+17 (ignored) and the first ring header at N0+5, "
                           "a read of DELAY that returns its reset value")
+    if not with_part:
+        return scenario
+
+    # Append the freezes against CONTROL bit 5 and the resets in a freeze, after a full reset
+    base = reset_for_next_part(scenario)
+    add_freeze_reset(scenario, base)
     return scenario
 
 
@@ -620,6 +642,284 @@ def build_seeds():
     return scenario
 
 
+def pinned_ack_write(scenario, header, data):
+    """A CONTROL write with its header at a given clk_ring edge, against a freeze in WAIT_SYNC.
+
+    The model executes it at the first clk_qtr edge 8.1 ns after the data word, so its acknowledge rises
+    inside the range of the interface description, and eq_frz_ack is left unchecked over that range.
+    """
+    cycle = model.cycle_for_header(header)
+    data_ps = model.ring_edge_ps(header + 1)
+    latency = math.ceil((data_ps + WRITE_EARLIEST_PS) / model.SYM_PERIOD_PS) - cycle
+    scenario.ring_write(cycle, ADDRESS_CONTROL, data, latency=latency)
+    first = math.ceil((data_ps + ACK_AFTER_WRITE_PS[0]) / model.SYM_PERIOD_PS)
+    settle = math.floor((data_ps + ACK_AFTER_WRITE_PS[1]) / model.SYM_PERIOD_PS)
+    scenario.loose.append(("FACK", first, settle))
+    return cycle
+
+
+def full_reset(scenario, cycle, length=RESET_RELEASE):
+    """rst_n low for at least `length` cycles from the first cycle at or after `cycle` that the ring allows."""
+    start = reset_after(cycle, CORE_RESET_LEAD_PS)
+    end = start + length
+    while not rst_clear_of_ring(end):
+        end += 1
+    scenario.add(start, "RST", 0)
+    scenario.add(end, "RST", 1)
+    return start, end
+
+
+def rst_clear_of_ring(cycle):
+    """True when an rst_n change driven in this cycle is clear of every clk_ring edge."""
+    change_ps = model.sym_edge_ps(cycle) + model.PIN_DRIVE_DELAY_PS
+    edge = model.ring_edge_after(change_ps)
+    return (model.ring_edge_ps(edge) - change_ps >= RESET_EDGE_MARGIN_PS
+            and change_ps - model.ring_edge_ps(edge - 1) >= RESET_EDGE_MARGIN_PS)
+
+
+def core_reset(scenario, cycle, length):
+    """An rst_n pulse of `length` cycles between two clk_ring edges, which resets the core alone."""
+    start = cycle
+    while True:
+        end = start + length
+        same_gap = model.pin_ring_edge(start) == model.pin_ring_edge(end)
+        if same_gap and rst_clear_of_ring(start) and rst_clear_of_ring(end):
+            break
+        start += 1
+    scenario.add(start, "RST", 0)
+    scenario.add(end, "RST", 1)
+    return start, end
+
+
+def node_takes_header(scenario, header):
+    """True when the generator's node rules take a read with its header at this clk_ring edge."""
+    trial = Scenario(scenario.name, scenario.seed, scenario.noise, scenario.cycles)
+    trial.events = list(scenario.events)
+    trial.ring_read(model.cycle_for_header(header), ADDRESS_CONTROL)
+    if ring_frames(trial)[-1][3] != header:
+        return False
+    try:
+        check_ring_frames(trial)
+    except ScenarioError:
+        return False
+    return True
+
+
+def first_header_after(scenario, start):
+    """First clk_ring edge at which the node takes a header again after a reset that starts at `start`."""
+    header = model.pin_ring_edge(start)
+    while node_takes_header(scenario, header):
+        header += 1
+    while not node_takes_header(scenario, header):
+        header += 1
+    return header
+
+
+def ring_repeat_cycles():
+    """Fewest clk_sym cycles after which clk_sym and clk_ring edges fall in the same relation again."""
+    ratio = Fraction(model.RING_PERIOD_PS) / Fraction(str(model.SYM_PERIOD_PS))
+    cycles = ratio.numerator
+    if (cycles * Fraction(str(model.SYM_PERIOD_PS))).denominator != 1:
+        raise SystemExit("gen_vectors: clk_sym edges repeat at no whole picosecond after %d cycles" % cycles)
+    return cycles
+
+
+def reset_for_next_part(scenario):
+    """Full reset after the run so far, released as a run of its own would be at RESET_RELEASE.
+
+    rst_n falls at the first cycle from the run's end that the node's reset lead and the clk_ring edges
+    allow, and rises RESET_RELEASE cycles after the first cycle `base` from there on at which clk_sym
+    and clk_ring edges fall as at cycle 0. The part that follows, written from `base` on, then meets
+    the ring exactly as it did when it was a run of its own. Returns `base`.
+    """
+    end = scenario.cycles
+    start = reset_after(end, CORE_RESET_LEAD_PS)
+    while not rst_clear_of_ring(start):
+        start = reset_after(start + 1, CORE_RESET_LEAD_PS)
+    repeat = ring_repeat_cycles()
+    base = math.ceil(start / repeat) * repeat
+    scenario.add(start, "RST", 0)
+    scenario.add(base + RESET_RELEASE, "RST", 1)
+    scenario.part_starts.append(end)
+    scenario.cycles = base + PART_CYCLES
+    scenario.notes.append("then, from cycle %d, a full reset of %d cycles (rst_n low at %d, high at %d)"
+                          % (end, base + RESET_RELEASE - start, start, base + RESET_RELEASE))
+    return base
+
+
+def add_early_freeze(scenario, base):
+    """Early freeze out of the reset released at base + RESET_RELEASE."""
+    read_gap = model.RING_READ_SPACING
+
+    # Set the decoder to the DELAY reset value, which this part never writes
+    scenario.add(base, "DEC", DELAY_RESET)
+
+    # Freeze from the divided-clock reset on: the flop takes it at R+18, acknowledged at R+22 with
+    # CONTROL bit 5 at its reset value
+    scenario.add(base + RESET_RELEASE + 12, "FRZ", 1)
+
+    # CONTROL and STATUS while frozen in WAIT_SYNC
+    cycle = base + CONFIGURE_START
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    cycle += read_gap
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+
+    # Clear bit 5 and enable adaptation while the acknowledge is high; the acknowledge holds
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(1, 1))
+    cycle += model.RING_WRITE_SPACING
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    cycle += read_gap
+
+    # Sync pulse during the freeze: FLUSH at E0+4, repeated while frozen; STATUS shows synced and frozen
+    sync = cycle
+    scenario.add(sync, "SYNC")
+    scenario.ring_read(sync + 20, ADDRESS_STATUS)
+    result = probe(scenario)
+    flush = [entry for entry in result.entries(model.FLUSH) if entry > base][0]
+
+    # A second pulse in the freeze, with the divider two states off, stretches clk_qtr under the acknowledge
+    resync = divider_state_cycle(flush + 4 * 160, 2)
+    scenario.add(resync, "SYNC")
+
+    # Release: eq_frz_ack falls at G+1 and SAMPLE starts 64 clk_qtr cycles after G
+    release = resync + 4 * 40
+    scenario.add(release, "FRZ", 0)
+    result = probe(scenario)
+    samples = [entry for entry in result.entries(SAMPLE) if entry > base]
+    updates = [entry for entry in result.entries(UPDATE) if entry > base]
+
+    # STATUS after the first window, then bit 5 written back to 1 and read
+    cycle = samples[1] + 20
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(1, 1, ack_before_sync=1))
+    cycle += model.RING_WRITE_SPACING
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    finish(scenario, max(cycle + read_gap, updates[0] + WINDOW_END_MARGIN))
+    scenario.notes.append("freeze from that reset, taken at R+18 and acknowledged at R+22 in WAIT_SYNC (CONTROL "
+                          "bit 5 at 1); bit 5 cleared with the acknowledge high, which holds; sync and resync "
+                          "in the freeze (FLUSH held, STATUS synced and frozen); release at G, acknowledge "
+                          "low at G+1, SAMPLE 64 clk_qtr cycles after G and its load; CONTROL read after reset "
+                          "and after writes of 0 and 1")
+
+
+def add_freeze_reset(scenario, base):
+    """Freezes against CONTROL bit 5 and resets in a freeze, after the reset released at base + RESET_RELEASE."""
+    read_gap = model.RING_READ_SPACING
+    spacing = model.RING_WRITE_SPACING
+
+    # Configure as a run start does, with no sync pulse
+    scenario.add(base, "DEC", 16)
+    scenario.ring_write(base + CONFIGURE_START, ADDRESS_CONTROL, control_word(1, 1))
+    scenario.ring_write(base + CONFIGURE_START + spacing, ADDRESS_WINDOW, 1)
+    scenario.ring_write(base + CONFIGURE_START + 2 * spacing, ADDRESS_DELAY, 16)
+
+    # Bit 5 written 0 by the configuration: a freeze in WAIT_SYNC is not acknowledged
+    cycle = base + CONFIGURE_START + 2 * spacing + model.RING_LATENCY + 40
+    scenario.add(cycle, "FRZ", 1)
+    scenario.ring_read(cycle + 20, ADDRESS_STATUS)
+    cycle += 20 + read_gap
+
+    # Bit 5 written 1 while frozen and unacknowledged: eq_frz_ack rises at W+1
+    header = model.ring_edge_after(model.sym_edge_ps(cycle)) + 2
+    cycle = pinned_ack_write(scenario, header, control_word(1, 1, ack_before_sync=1))
+    cycle += spacing
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+    scenario.add(cycle, "FRZ", 0)
+
+    # Bit 5 back to 0, a freeze in WAIT_SYNC, then a sync pulse: acknowledged at the edge after FLUSH entry
+    scenario.ring_write(cycle + 100, ADDRESS_CONTROL, control_word(1, 1))
+    cycle += 100 + spacing + model.RING_LATENCY
+    scenario.add(cycle, "FRZ", 1)
+    scenario.add(cycle + 200, "SYNC")
+    scenario.add(cycle + 600, "FRZ", 0)
+    result = probe(scenario)
+    samples = [entry for entry in result.entries(SAMPLE) if entry > base]
+
+    # Full reset in a freeze in SAMPLE, with the freeze held through it
+    frozen = samples[0] + 200
+    scenario.add(frozen, "FRZ", 1)
+    start, end = full_reset(scenario, frozen + 200)
+    scenario.add(end, "DEC", DELAY_RESET)
+
+    # First access after the reset at N0+5, then STATUS; bit 5 is back at 1, so the freeze is acknowledged
+    high = model.pin_ring_edge(end)
+    cycle = model.cycle_for_header(high + 5)
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    cycle += read_gap
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+
+    # Core reset alone in a freeze, once in each divider phase
+    # The first pulse starts where the ring first allows it; each later one is moved to the first start
+    # whose release gives a first clk_qtr edge out of reset that no earlier pulse gave.
+    readies = []
+    for _ in range(4):
+        cycle = core_reset_in_freeze(scenario, cycle, readies)
+        cycle += 200
+    finish(scenario, cycle)
+    scenario.notes.append("CONTROL bit 5 at 0: no acknowledge in WAIT_SYNC, then one at the edge after FLUSH "
+                          "entry; bit 5 set while frozen and unacknowledged; full reset (48 cycles) in a freeze "
+                          "held through it, acknowledged at R+22, first ring header at N0+5; core reset alone "
+                          "(8-cycle pulse between clk_ring edges) in a freeze in SAMPLE with bit 5 at 0, four "
+                          "times, divider phase kept, first clk_qtr edge out of reset at %s and acknowledge four "
+                          "cycles later, first ring header once the node sees the core ready; CONTROL and STATUS "
+                          "read after each reset" % ", ".join("R+%d" % ready for ready in readies))
+
+
+def core_reset_in_freeze(scenario, cycle, readies):
+    """Sync, a freeze in SAMPLE with bit 5 cleared, and a core-only reset in a divider phase not in `readies`.
+
+    Appends the pulse's R+n of the first clk_qtr edge out of reset to `readies`, and returns the cycle of
+    the freeze's release.
+    """
+    read_gap = model.RING_READ_SPACING
+    spacing = model.RING_WRITE_SPACING
+    scenario.cycles = max(scenario.cycles, cycle + PART_CYCLES)
+
+    scenario.add(cycle, "SYNC")
+    scenario.add(cycle + 400, "FRZ", 0)
+    result = probe(scenario)
+    samples = [entry for entry in result.entries(SAMPLE) if entry > cycle]
+    cycle = samples[1] + 20
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+    scenario.add(cycle, "FRZ", 1)
+    scenario.ring_write(cycle + 100, ADDRESS_CONTROL, control_word(1, 1))
+    cycle += 100 + spacing + 2 * model.RING_LATENCY
+
+    # Core reset alone in the freeze: no clk_ring edge samples the pulse, and the dividers keep their
+    # phase, so the first clk_qtr edge out of reset falls at R+18 to R+21 and the acknowledge one clk_qtr edge later
+    start, end, ready = core_reset_in_new_phase(scenario, cycle, 8, readies)
+    readies.append(ready)
+
+    # First access after it at the first header that the node takes once its view of the core is set
+    # again, then STATUS; the freeze is acknowledged with bit 5 back at 1
+    cycle = model.cycle_for_header(first_header_after(scenario, start))
+    scenario.ring_read(cycle, ADDRESS_CONTROL)
+    cycle += read_gap
+    scenario.ring_read(cycle, ADDRESS_STATUS)
+    cycle += read_gap
+    scenario.add(cycle, "FRZ", 0)
+    return cycle
+
+
+def core_reset_in_new_phase(scenario, cycle, length, readies):
+    """A core-only reset pulse from the first start at or after `cycle` whose R+n is not in `readies`."""
+    while True:
+        trial = Scenario(scenario.name, scenario.seed, scenario.noise, scenario.cycles)
+        trial.events = list(scenario.events)
+        start, end = core_reset(trial, cycle, length)
+        ready = core_ready_after(trial, end) - (end + 1)
+        if ready not in readies:
+            break
+        cycle = start + 1
+    core_reset(scenario, start, length)
+    return start, end, ready
+
+
 BUILDERS = [build_workload, build_forwarding, build_delay, build_freeze, build_sync,
             build_reset, build_reset_reply, build_ring, build_saturation, build_gain0, build_quiet, build_seeds]
 
@@ -716,12 +1016,55 @@ def ring_frames(scenario):
     return frames
 
 
+_CORE_READY_CACHE = {}
+
+
+def core_ready_edges(scenario):
+    """clk_sym edges at which the core's ready flag falls and rises, from the model.
+
+    Only rst_n and the sync pulses move the divided clocks, so the model runs on those events alone, once
+    for each set of them.
+    """
+    events = tuple(sorted((cycle, kind, arguments) for cycle, kind, arguments, _ in scenario.events
+                          if kind in ("RST", "SYNC")))
+    key = (scenario.cycles, events)
+    if key not in _CORE_READY_CACHE:
+        clocks = Scenario(scenario.name, scenario.seed, scenario.noise, scenario.cycles)
+        clocks.events = [(cycle, kind, arguments, {}) for cycle, kind, arguments in events]
+        _CORE_READY_CACHE[key] = model.run_scenario(clocks).core_ready
+    return _CORE_READY_CACHE[key]
+
+
+def core_not_ready(scenario):
+    """(start, end) in ps of every span in which the core shows the ring node that it is not ready.
+
+    The flag falls at the core's first clk_qtr edge in reset and rises at its first clk_qtr edge out of
+    reset, R+18 after a long reset and R+18 to R+21 after a pulse that keeps the divider phase.
+    """
+    spans = []
+    start = -math.inf
+    for edge, ready in core_ready_edges(scenario):
+        if ready:
+            spans.append((start, model.sym_edge_ps(edge)))
+            start = None
+        else:
+            start = model.sym_edge_ps(edge)
+    if start is not None:
+        spans.append((start, math.inf))
+    return spans
+
+
+def core_ready_after(scenario, end):
+    """clk_sym edge of the core's first clk_qtr edge out of the reset released in cycle `end`."""
+    return min(edge for edge, ready in core_ready_edges(scenario) if ready and edge > end)
+
+
 def node_headers(scenario, frames, edges):
     """clk_ring edges at which the ring node takes a header.
 
     The node is in reset from the second edge after it samples rst_n low, its ready view trails the core's
     readiness by two edges, and after reset or loss of ready it takes a header only after an idle word.
-    The core is ready from its first divided edge out of reset until rst_n falls.
+    The core is ready from its first clk_qtr edge out of reset to its first clk_qtr edge in the next reset.
     """
     valid = [False] * edges
     for _, _, _, header in frames:
@@ -730,8 +1073,7 @@ def node_headers(scenario, frames, edges):
     changes = [(model.sym_edge_ps(cycle) + model.PIN_DRIVE_DELAY_PS, arguments[0])
                for cycle, kind, arguments, _ in scenario.events if kind == "RST"]
     changes.sort()
-    not_ready = [(model.sym_edge_ps(start) + model.PIN_DRIVE_DELAY_PS,
-                  model.sym_edge_ps(end + model.CORE_READY_EDGES)) for start, end in reset_pairs(scenario)]
+    not_ready = core_not_ready(scenario)
 
     # Sample rst_n at every clk_ring edge
     low = []
@@ -797,7 +1139,7 @@ def check_ring_frames(scenario):
                                 % (scenario.name, cycle, header))
     for start, end in resets:
         high = model.pin_ring_edge(end)
-        if model.sym_edge_ps(end + model.CORE_READY_EDGES) >= model.ring_edge_ps(high + model.RING_RESET_STAGES):
+        if model.sym_edge_ps(core_ready_after(scenario, end)) >= model.ring_edge_ps(high + model.RING_RESET_STAGES):
             raise ScenarioError("%s: core not ready when the node leaves the reset at %d" % (scenario.name, end))
 
 
@@ -824,7 +1166,7 @@ def format_event(cycle, kind, arguments, options=None, reply=None):
     if kind == "OUT":
         return "%d OUT LLR %s" % (cycle, arguments[0])
     if kind == "EXPECT":
-        return "%d EXPECT %s %d" % (cycle, arguments[0], arguments[1])
+        return "%d EXPECT %s %s" % (cycle, arguments[0], arguments[1])
     raise ValueError(kind)
 
 
@@ -842,6 +1184,28 @@ def output_windows(scenario):
             events.append((cycle + stages + 1, "OUT", ("F",)))
             events.append((cycle + stages + model.LLR_LATENCY, "OUT", ("1",)))
     return events
+
+
+def loosen(scenario, model_lines):
+    """Replace the model's expectations of a signal by X where the interface description gives a range.
+
+    A span (signal, first, settle) leaves the signal unchecked from cycle `first` and checks the model's
+    level again from `settle`. The model must change the signal inside the span, at one edge of the range.
+    """
+    lines = list(model_lines)
+    for signal, first, settle in scenario.loose:
+        changes = [cycle for cycle, kind, arguments in lines
+                   if kind == "EXPECT" and arguments[0] == signal and first <= cycle < settle]
+        if len(changes) != 1:
+            raise ScenarioError("%s: the model changes %s %d times between cycles %d and %d, not once"
+                                % (scenario.name, signal, len(changes), first, settle))
+        level = [arguments[1] for cycle, kind, arguments in lines
+                 if kind == "EXPECT" and arguments[0] == signal and cycle < settle][-1]
+        lines = [line for line in lines
+                 if not (line[1] == "EXPECT" and line[2][0] == signal and first <= line[0] < settle)]
+        lines.append((first, "EXPECT", (signal, "X")))
+        lines.append((settle, "EXPECT", (signal, level)))
+    return lines
 
 
 def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
@@ -870,7 +1234,7 @@ def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
         lines.append((cycle, kind, format_event(cycle, kind, arguments)))
     lines.append((INITIAL_EXPECT, "EXPECT", format_event(INITIAL_EXPECT, "EXPECT", ("REQ", 0))))
     lines.append((INITIAL_EXPECT, "EXPECT", format_event(INITIAL_EXPECT, "EXPECT", ("FACK", 0))))
-    for cycle, kind, arguments in result.lines:
+    for cycle, kind, arguments in loosen(scenario, result.lines):
         if cycle >= scenario.cycles:
             continue
         lines.append((cycle, kind, format_event(cycle, kind, arguments)))

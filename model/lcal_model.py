@@ -7,7 +7,7 @@ import math
 SYNC_COMMON_EDGE = 4            # sync flop takes the pulse at E0, first common rising edge at E0+4
 RESET_SYNC_STAGES = 3           # rst_n low in cycle n gives the clk_sym reset from cycle n+3
 RESET_DIVIDER_EDGES = 16        # the dividers keep running this many clk_sym edges into reset
-SLOW_RESET_RELEASE_EDGES = 15   # clk_half and clk_qtr resets fall this many edges after the dividers start
+SLOW_RESET_RELEASE_EDGES = 15   # edges out of the clk_sym reset before the divided resets can fall, entering s = 3
 LOAD_STROBE_EDGES = 2           # active tables change at the 2nd clk_sym edge after the load edge A+1
 LLR_LATENCY = 5                 # word driven in cycle n is on llr_out in cycle n+5
 
@@ -256,6 +256,8 @@ class Scenario:
         self.measure = None
         self.idle_flips = False
         self.notes = []
+        self.loose = []
+        self.part_starts = []
 
     def add(self, cycle, kind, *arguments, **options):
         self.events.append((cycle, kind, arguments, options))
@@ -276,7 +278,6 @@ class Scenario:
 # starts a listed ring access at the first clk_ring edge after clk_sym edge n.
 
 PIN_DRIVE_DELAY_PS = 100
-CORE_READY_EDGES = RESET_SYNC_STAGES + SLOW_RESET_RELEASE_EDGES + 1   # rst_n high in cycle n to the first divided edge
 
 
 def sym_edge_ps(cycle):
@@ -321,6 +322,7 @@ class Result:
         self.table_history = []
         self.update_counts = []
         self.final_tables = None
+        self.core_ready = []
 
     def entries(self, state):
         return [cycle for cycle, name in self.state_entries if name == state]
@@ -345,6 +347,7 @@ class Block:
         self.divider = 0
         self.reset_run = RESET_DIVIDER_EDGES
         self.release_count = 0
+        self.core_ready = False
         self.half_index = 0
         self.banks = [[[0, 0, 0] for _ in range(128)] for _ in range(LANES)]
         self.lane_last = [None] * LANES
@@ -444,6 +447,7 @@ class Block:
         self.enable = 0
         self.gain = 1
         self.load_request = 0
+        self.ack_before_sync = 0 if self.mutant == "release20" else 1
         self.window_written = 1
         self.delay_written = 20
         self.window_pending = False
@@ -476,7 +480,8 @@ class Block:
 
     def read_register(self, address):
         if address == ADDRESS_CONTROL:
-            return self.enable | (self.gain << 1) | (self.load_request << 4)
+            return (self.enable | (self.gain << 1) | (self.load_request << 4)
+                    | (self.ack_before_sync << 5))
         if address == ADDRESS_WINDOW:
             return self.window_written & 0xFF
         if address == ADDRESS_DELAY:
@@ -508,6 +513,8 @@ class Block:
             self.gain = (data >> 1) & 7
             if data & 0x10:
                 self.load_request = 1
+            if self.mutant != "release20":
+                self.ack_before_sync = (data >> 5) & 1
         elif address == ADDRESS_WINDOW:
             self.window_written = data & 0xFF
             self.window_pending = True
@@ -703,6 +710,12 @@ class Block:
             self.result.windows.append({"sample": edge, "window": self.window_active,
                                         "delay": self.delay_active})
 
+    def _core_ready_edge(self, edge, ready):
+        """Record the clk_qtr edges at which the ring node's view of the core changes at its source."""
+        if ready != self.core_ready:
+            self.core_ready = ready
+            self.result.core_ready.append((edge, ready))
+
     def _take_pending(self):
         self.window_active = self.window_value(self.window_written)
         self.delay_active = self.delay_value(self.delay_written)
@@ -712,6 +725,7 @@ class Block:
     def _qtr_edge(self, edge):
         frz_pin = self.frz_pin
         ack_pin = self.ack_pin
+        self._core_ready_edge(edge, not self.rst_slow)
         if self.rst_slow:
             self._reset_slow()
             while self.ring_pending and self.ring_pending[0]["effective"] is not None \
@@ -721,6 +735,9 @@ class Block:
                     raise ScenarioError("%s: ring access listed at cycle %d reaches the core in reset"
                                         % (self.scenario.name, record["cycle"]))
             return
+
+        # A CONTROL write at this edge changes bit 5 for the acknowledge from the next edge
+        ack_before_sync = self.ack_before_sync
 
         # Apply ring accesses due at this edge
         while self.ring_pending and self.ring_pending[0]["effective"] is not None \
@@ -740,7 +757,10 @@ class Block:
         self.frz_q = frz_pin
         self.ack_q = ack_pin
         if state == WAIT_SYNC:
-            self.frz_ack = 0
+            # Bit 5 lets the acknowledge rise before the first sync pulse; once high it holds
+            # until the freeze flop falls, whatever is written to the bit.
+            hold = self.frz_ack and self.mutant != "no_ack_hold"
+            self.frz_ack = int(bool(frz and (ack_before_sync or hold)))
         else:
             self.frz_ack = int(frz and not req and not load_go)
 
@@ -836,44 +856,49 @@ class Block:
         rst_sym_next = self.rst_pipeline[-1]
         rst_pipeline_next = [rst_pin == 0] + self.rst_pipeline[:-1]
 
-        # Phase counter and sync event
-        if self.rst_sym:
+        # Phase counter and divider
+        # The phase counter and the divider run on into the clk_sym reset and park at s = 0 only after
+        # RESET_DIVIDER_EDGES edges of it, so a shorter reset keeps their phase.
+        park = self.rst_sym and self.reset_run >= RESET_DIVIDER_EDGES
+        if self.rst_sym and self.mutant == "reset_phase" and not park:
             phase_next = 0
-            sync_event_next = False
+            divider_next = (self.divider + 1) % 4
+        elif park:
+            phase_next = (self.phase + 1) % 4 if self.phase != 0 else 0
+            divider_next = (self.divider + 1) % 4 if self.divider != 0 else 0
         elif self.sync_q:
             phase_next = 1
-            sync_event_next = True
+            divider_next = 1 if self.divider == 0 else self.divider
         else:
             phase_next = (self.phase + 1) % 4
-            sync_event_next = self.sync_event and self.phase != 3
-        sync_q_next = sync_pin and not self.rst_slow
-
-        # Divider
+            divider_next = (self.divider + 1) % 4 if self.divider == self.phase else self.divider
         if self.rst_sym:
-            if self.reset_run < RESET_DIVIDER_EDGES:
-                divider_next = (self.divider + 1) % 4
-                self.reset_run += 1
-            elif self.divider != 0:
-                divider_next = (self.divider + 1) % 4
-            else:
-                divider_next = 0
+            self.reset_run = min(self.reset_run + 1, RESET_DIVIDER_EDGES)
         else:
             self.reset_run = 0
-            if (self.divider + 1) % 4 == phase_next:
-                divider_next = phase_next
-            else:
-                divider_next = self.divider
         moved = divider_next != self.divider
         half_edge = moved and divider_next in (0, 2)
         qtr_edge = moved and divider_next == 0
 
+        # Sync event
+        if self.rst_sym:
+            sync_event_next = False
+        elif self.sync_q:
+            sync_event_next = True
+        else:
+            sync_event_next = self.sync_event and self.phase != 3
+        sync_q_next = sync_pin and not self.rst_slow
+
         # Slow resets
+        # They release on the edge that enters s = 3, the first such edge once the clk_sym reset has been
+        # low for SLOW_RESET_RELEASE_EDGES edges; after a long reset the divider is there exactly then.
         if rst_sym_next:
             rst_slow_next = True
             release_count = 0
         elif self.rst_slow and not self.rst_sym:
-            release_count = self.release_count + 1
-            rst_slow_next = release_count < SLOW_RESET_RELEASE_EDGES
+            release_count = min(self.release_count + 1, SLOW_RESET_RELEASE_EDGES)
+            on_entry = self.phase == 2 or self.mutant == "reset_phase"
+            rst_slow_next = release_count < SLOW_RESET_RELEASE_EDGES or not on_entry
         else:
             release_count = self.release_count
             rst_slow_next = self.rst_slow

@@ -174,6 +174,90 @@ class ClockTest(unittest.TestCase):
         self.assertEqual(start, 40 + model.RESET_SYNC_STAGES + 1)
 
 
+# A sync pulse one state off the phase that the long reset gave
+SHORT_RESET_SYNC = 151
+
+
+def short_reset_trace(pulse, mutant=None):
+    """Long reset, a re-phasing sync pulse, a freeze, then an 8-cycle rst_n pulse from cycle `pulse`.
+
+    Per clk_sym edge: divider state, clk_sym reset, clk_half and clk_qtr reset, eq_frz_ack.
+    """
+    scenario = model.Scenario("test", 0x12345678, 6, pulse + 200)
+    scenario.add(0, "RST", 0)
+    scenario.add(40, "RST", 1)
+    scenario.add(SHORT_RESET_SYNC, "SYNC")
+    scenario.add(250, "FRZ", 1)
+    scenario.add(pulse, "RST", 0)
+    scenario.add(pulse + 8, "RST", 1)
+    block = model.Block(scenario, mutant=mutant)
+    trace = {}
+    for cycle in range(scenario.cycles):
+        block._drive_pins(cycle)
+        block.step(cycle)
+        trace[cycle + 1] = (block.divider, block.rst_sym, block.rst_slow, block.frz_ack)
+    return block, trace
+
+
+class ShortResetTest(unittest.TestCase):
+
+    def edges(self, pulse, mutant=None):
+        """R, the clk_qtr edges, the divided resets' release and the acknowledge rise after the pulse."""
+        block, trace = short_reset_trace(pulse, mutant)
+        release = pulse + 8 + 1
+        qtr = [edge for edge in sorted(trace) if edge > 1 and trace[edge][0] == 0 and trace[edge - 1][0] != 0]
+        sym_release = [edge for edge in sorted(trace) if edge > release and not trace[edge][1]][0]
+        slow_release = [edge for edge in sorted(trace) if edge > release and not trace[edge][2]][0]
+        rise = [edge for edge in sorted(trace) if edge > release and trace[edge][3] and not trace[edge - 1][3]][0]
+        ready = [edge for edge, value in block.result.core_ready if value and edge > release][0]
+        return release, trace, qtr, sym_release, slow_release, rise, ready
+
+    def test_divider_keeps_phase(self):
+        print("short reset: an 8-cycle pulse keeps the divider phase; clk_qtr edges at R+18 to R+21, acknowledge at R+22 to R+25")
+        firsts = set()
+        for pulse in range(600, 604):
+            release, trace, qtr, sym_release, slow_release, rise, ready = self.edges(pulse)
+            after_sync = [edge for edge in qtr if edge >= SHORT_RESET_SYNC + 1 + model.SYNC_COMMON_EDGE]
+            print("  pulse at %d: R %d, clk_sym reset off at R+%d, divided resets off at R+%d, "
+                  "first clk_qtr edge R+%d, acknowledge R+%d"
+                  % (pulse, release, sym_release - release, slow_release - release, ready - release,
+                     rise - release))
+
+            # The sync pulse's phase holds through the pulse: a clk_qtr edge every fourth edge
+            before_sync = [edge for edge in qtr if edge <= SHORT_RESET_SYNC]
+            self.assertNotEqual(before_sync[-1] % 4, after_sync[0] % 4)
+            self.assertEqual(after_sync[0], SHORT_RESET_SYNC + 1 + model.SYNC_COMMON_EDGE)
+            for earlier, later in zip(after_sync, after_sync[1:]):
+                self.assertEqual(later - earlier, 4)
+
+            # clk_sym reset off at R+2; divided resets off on the first edge from R+17 that enters s = 3
+            self.assertEqual(sym_release, release + 2)
+            self.assertTrue(release + 17 <= slow_release <= release + 20)
+            self.assertEqual(trace[slow_release][0], 3)
+            for edge in range(release + 17, slow_release):
+                self.assertNotEqual(trace[edge][0], 3)
+
+            # First clk_qtr edge out of reset at the next common edge; the held freeze acknowledged one later
+            self.assertEqual(ready, slow_release + 1)
+            self.assertIn(ready, qtr)
+            self.assertEqual(rise, ready + 4)
+            firsts.add(ready - release)
+        self.assertEqual(firsts, {18, 19, 20, 21})
+
+    def test_phase_reset_is_seen(self):
+        print("short reset: a model that resets the phase counter gives R+18 for every pulse and breaks the clk_qtr grid")
+        firsts = set()
+        stretched = 0
+        for pulse in range(600, 604):
+            release, _, qtr, _, _, _, ready = self.edges(pulse, mutant="reset_phase")
+            firsts.add(ready - release)
+            gaps = [later - earlier for earlier, later in zip(qtr, qtr[1:]) if earlier > 200]
+            if set(gaps) != {4}:
+                stretched += 1
+        self.assertEqual(firsts, {18})
+        self.assertEqual(stretched, 3)
+
+
 class SequencerTest(unittest.TestCase):
 
     def test_state_lengths(self):
@@ -227,6 +311,168 @@ class RegisterTest(unittest.TestCase):
         self.assertGreater(len(block.result.valid_frames), 0)
         for write_edge, pair_edge, delay in block.result.valid_frames:
             self.assertEqual((delay, pair_edge - write_edge), (20, 2 * 20))
+
+
+def freeze_trace(scenario, mutant=None):
+    """Step a scenario; per clk_sym edge the clk_qtr flag, freeze flop, acknowledge and state."""
+    block = model.Block(scenario, mutant=mutant)
+    trace = {}
+    for cycle in range(scenario.cycles):
+        old = block.divider
+        block._drive_pins(cycle)
+        block.step(cycle)
+        qtr = block.divider == 0 and old != 0
+        trace[cycle + 1] = (qtr, block.frz_q, block.frz_ack, block.state)
+    return block, trace
+
+
+def acknowledge_edges(trace, level):
+    return [edge for edge in sorted(trace) if edge > 1 and trace[edge][2] == level and trace[edge - 1][2] != level]
+
+
+def freeze_flop_edge(trace, level, after=0):
+    return [edge for edge in sorted(trace) if edge > max(after, 1) and trace[edge][1] == level
+            and trace[edge - 1][1] != level][0]
+
+
+def qtr_edges(trace):
+    return [edge for edge in sorted(trace) if trace[edge][0]]
+
+
+def control_write(scenario, cycle, data):
+    """A CONTROL write that the core executes at the first clk_qtr edge from cycle on."""
+    scenario.ring_write(cycle, model.ADDRESS_CONTROL, data, latency=0)
+
+
+# Reset release at cycle 40: R is edge 41, and the first clk_qtr edge out of reset is R+18
+RELEASE_EDGE = 41
+
+
+class FreezeBeforeSyncTest(unittest.TestCase):
+
+    def scenario(self, cycles, freeze_from=20):
+        scenario = model.Scenario("test", 0x12345678, 6, cycles)
+        scenario.add(0, "RST", 0)
+        scenario.add(40, "RST", 1)
+        if freeze_from is not None:
+            scenario.add(freeze_from, "FRZ", 1)
+        return scenario
+
+    def test_acknowledge_at_first_edge_after_reset(self):
+        print("freeze in WAIT_SYNC: flop takes 1 at R+18, eq_frz_ack rises at R+22 and falls at G+1")
+        scenario = self.scenario(400)
+        scenario.add(200, "FRZ", 0)
+        block, trace = freeze_trace(scenario)
+        self.assertEqual(freeze_flop_edge(trace, 1), RELEASE_EDGE + 18)
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
+        self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
+        self.assertEqual(block.result.state_entries, [])
+        self.assertEqual(block.read_register(model.ADDRESS_STATUS), 0)
+
+    def test_sync_during_freeze(self):
+        print("freeze in WAIT_SYNC: a sync pulse gives FLUSH at E0+4, held while frozen, SAMPLE 64 clk_qtr cycles after G")
+        scenario = self.scenario(1200)
+        scenario.add(150, "SYNC")
+        scenario.add(400, "FRZ", 0)
+        block, trace = freeze_trace(scenario)
+        entries = block.result.state_entries
+        flushes = [edge for edge, state in entries if state == FLUSH]
+        self.assertEqual(flushes[0], 151 + model.SYNC_COMMON_EDGE)
+        fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
+        self.assertEqual(flushes, [edge for edge in qtr_edges(trace) if flushes[0] <= edge <= fall])
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
+        self.assertEqual(block.result.entries(SAMPLE)[0], fall + 4 * model.FLUSH_CYCLES)
+
+    def test_clear_keeps_acknowledge(self):
+        print("freeze in WAIT_SYNC: a bit 5 write of 0 leaves eq_frz_ack high until G+1; a later freeze is not acknowledged")
+        scenario = self.scenario(900)
+        control_write(scenario, 150, 0x02)
+        scenario.add(400, "FRZ", 0)
+        scenario.add(600, "FRZ", 1)
+        block, trace = freeze_trace(scenario)
+        fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
+        self.assertEqual(trace[899][1:], (1, 0, model.WAIT_SYNC))
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x02)
+
+    def test_clear_without_hold_is_seen(self):
+        print("freeze in WAIT_SYNC: an acknowledge that follows bit 5 at once would fall after the write")
+        scenario = self.scenario(600)
+        control_write(scenario, 150, 0x02)
+        _, trace = freeze_trace(scenario, mutant="no_ack_hold")
+        self.assertEqual(len(acknowledge_edges(trace, 0)), 1)
+        self.assertLess(acknowledge_edges(trace, 0)[0], 200)
+
+    def test_bit5_zero_as_release20(self):
+        print("freeze in WAIT_SYNC with bit 5 at 0: no acknowledge until the edge after FLUSH entry, as release 2.0")
+        for mutant in (None, "release20"):
+            scenario = self.scenario(900, freeze_from=150)
+            if mutant is None:
+                control_write(scenario, 70, 0x02)
+            scenario.add(300, "SYNC")
+            scenario.add(600, "FRZ", 0)
+            block, trace = freeze_trace(scenario, mutant=mutant)
+            flush = block.result.entries(FLUSH)[0]
+            self.assertEqual(flush, 301 + model.SYNC_COMMON_EDGE)
+            self.assertEqual(acknowledge_edges(trace, 1), [flush + 4])
+            self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x02)
+
+    def test_set_while_frozen(self):
+        print("freeze in WAIT_SYNC with bit 5 at 0: a write of 1 at W raises eq_frz_ack at W+1")
+        scenario = self.scenario(600, freeze_from=150)
+        control_write(scenario, 70, 0x02)
+        control_write(scenario, 300, 0x22)
+        _, trace = freeze_trace(scenario)
+        write_edge = [edge for edge in qtr_edges(trace) if edge >= 300][0]
+        self.assertEqual(acknowledge_edges(trace, 1), [write_edge + 4])
+
+    def test_clear_at_freeze_edge(self):
+        print("freeze in WAIT_SYNC: a write of 0 at F keeps eq_frz_ack low, since F+1 sees the new bit")
+        scenario = self.scenario(600, freeze_from=150)
+        _, trace = freeze_trace(scenario)
+        flop = freeze_flop_edge(trace, 1)
+        scenario = self.scenario(600, freeze_from=150)
+        control_write(scenario, flop - 3, 0x02)
+        _, trace = freeze_trace(scenario)
+        self.assertEqual(freeze_flop_edge(trace, 1), flop)
+        self.assertEqual(acknowledge_edges(trace, 1), [])
+
+    def test_control_readback(self):
+        print("registers: CONTROL reads bit 5 as 1 out of reset, then as written; reset returns it to 1")
+        scenario = self.scenario(300, freeze_from=None)
+        block = model.Block(scenario)
+        for cycle in range(scenario.cycles):
+            block._drive_pins(cycle)
+            block.step(cycle)
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x22)
+        block.write_register(model.ADDRESS_CONTROL, 0x03)
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x03)
+        block.write_register(model.ADDRESS_CONTROL, 0x3F)
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x3F)
+        block.write_register(model.ADDRESS_CONTROL, 0xFFC0)
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x10)
+        block._reset_slow()
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x22)
+
+    def test_freeze_held_through_reset(self):
+        print("reset: a freeze held through the reset is acknowledged at R+22 with bit 5 back at 1")
+        scenario = self.scenario(1000, freeze_from=None)
+        control_write(scenario, 70, 0x02)
+        scenario.add(200, "SYNC")
+        scenario.add(300, "FRZ", 1)
+        scenario.add(500, "RST", 0)
+        scenario.add(560, "RST", 1)
+        block, trace = freeze_trace(scenario)
+        rises = acknowledge_edges(trace, 1)
+        falls = acknowledge_edges(trace, 0)
+        self.assertEqual(len(rises), 2)
+        self.assertEqual(len(falls), 1)
+        self.assertTrue(500 < falls[0] <= 501 + 6)
+        self.assertEqual(rises[1], 561 + 22)
+        self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x22)
 
 
 class StepTest(unittest.TestCase):
@@ -356,6 +602,60 @@ class GeneratorCheckTest(unittest.TestCase):
         correct, _ = gen_vectors.render(scenario)
         broken, _ = gen_vectors.render(scenario, mutant="no_forward")
         self.assertNotEqual(correct, broken)
+
+    def split_at_part(self, text, cycle):
+        """Event lines of a vector file before a cycle, and those from it on."""
+        events = [line for line in text.splitlines() if line.split()[0].isdigit()]
+        before = [line for line in events if int(line.split()[0]) < cycle]
+        after = [line for line in events if int(line.split()[0]) >= cycle]
+        return before, after
+
+    def test_appended_parts_keep_host_lines(self):
+        print("generator: the freeze and reset runs keep every line of their own scenario before the appended part")
+        import gen_vectors
+        for builder in (gen_vectors.build_freeze, gen_vectors.build_reset):
+            host = builder(with_part=False)
+            whole = builder()
+            self.assertEqual(whole.part_starts, [host.cycles])
+            alone, _ = gen_vectors.render(host)
+            joined, _ = gen_vectors.render(whole)
+            alone_before, alone_after = self.split_at_part(alone, host.cycles)
+            joined_before, _ = self.split_at_part(joined, host.cycles)
+            print("  %s: %d lines before cycle %d, equal" % (host.name, len(joined_before), host.cycles))
+            self.assertEqual(alone_after, ["%d END" % host.cycles])
+            self.assertEqual(alone_before, joined_before)
+
+    def test_freeze_run_sees_release20(self):
+        print("generator: the freeze run's early-freeze part changes under release 2.0's freeze rule and without the hold")
+        import gen_vectors
+        scenario = gen_vectors.build_freeze()
+        start = scenario.part_starts[0]
+        correct, _ = gen_vectors.render(scenario)
+        correct_before, correct_after = self.split_at_part(correct, start)
+        for mutant in ("release20", "no_ack_hold"):
+            broken, _ = gen_vectors.render(scenario, mutant=mutant)
+            broken_before, broken_after = self.split_at_part(broken, start)
+            self.assertEqual(correct_before, broken_before)
+            self.assertNotEqual(correct_after, broken_after)
+
+    def test_reset_run_sees_phase_reset(self):
+        print("generator: the reset run's appended part changes when a short reset resets the divider phase")
+        import gen_vectors
+        scenario = gen_vectors.build_reset()
+        start = scenario.part_starts[0]
+        correct, _ = gen_vectors.render(scenario)
+        broken, _ = gen_vectors.render(scenario, mutant="reset_phase")
+        correct_before, correct_after = self.split_at_part(correct, start)
+        broken_before, broken_after = self.split_at_part(broken, start)
+        self.assertEqual(correct_before, broken_before)
+        self.assertNotEqual(correct_after, broken_after)
+
+    def test_loose_span_needs_one_change(self):
+        print("generator: an unchecked eq_frz_ack span in which the model does not change the level is rejected")
+        import gen_vectors
+        scenario = gen_vectors.build_reset()
+        with self.assertRaisesRegex(model.ScenarioError, "not once"):
+            gen_vectors.render(scenario, mutant="release20")
 
 
 if __name__ == "__main__":

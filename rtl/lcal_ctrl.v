@@ -188,6 +188,11 @@ module lcal_ctrl (
         end
     end
 
+    // Acknowledge a freeze before the first sync pulse
+    // CONTROL bit 5 lets the acknowledge rise in WAIT_SYNC. Once high it
+    // falls only with the freeze flop, whatever is written to the bit.
+    reg ack_before_sync;
+
     // Update request
     wire update_entry = state == DUMP && dump_end;
     wire update_waiting = state == UPDATE && !eq_upd_req;
@@ -205,7 +210,7 @@ module lcal_ctrl (
                 eq_upd_req <= 1'b1;
             end
             load_issue <= eq_upd_req && ack_in && !load_issue;
-            eq_frz_ack <= freeze_in && !eq_upd_req && state != WAIT_SYNC;
+            eq_frz_ack <= freeze_in && !eq_upd_req && (state != WAIT_SYNC || ack_before_sync || eq_frz_ack);
         end
     end
 
@@ -345,10 +350,12 @@ module lcal_ctrl (
             adapt_enable <= 1'b0;
             gain <= 3'd1;
             load_request <= 1'b0;
+            ack_before_sync <= 1'b1;
         end else begin
             if (write_now && to_control) begin
                 adapt_enable <= command_data[0];
                 gain <= command_data[3:1];
+                ack_before_sync <= command_data[5];
             end
             if (write_now && to_control && command_data[4]) begin
                 load_request <= 1'b1;
@@ -471,7 +478,7 @@ module lcal_ctrl (
         if (to_table) begin
             read_value = {{8{field[7]}}, field};
         end else if (to_control) begin
-            read_value = {11'd0, load_request, gain, adapt_enable};
+            read_value = {10'd0, ack_before_sync, load_request, gain, adapt_enable};
         end else if (to_window) begin
             read_value = {8'd0, window_pending};
         end else if (to_delay) begin
