@@ -219,19 +219,11 @@ puts "clock_tree: [llength $spare_flops] spare flop clock pins detached"
 
 # Build the trees
 # One call builds clk_sym, both gated branches behind the divider's clock
-# gates, and clk_ring.
-# A BUFx24 root, BUFx16f in the trunk and clusters of up to 32 sinks over
-# 45 um took clk_sym's insertion at SS from 437 to 365 ps at this stage,
-# with the root at the pin; clusters of 24 over 30 um had 11 levels.
-# The trunk is SLVT like the rest of the tree.
-set tree_root_buffer BUFx24_ASAP7_75t_SL
-set tree_buffers [list BUFx16f_ASAP7_75t_SL {*}$clock_buffers]
-set tree_cluster_size 32
-set tree_cluster_diameter 45
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+# gates, and clk_ring. The trunk is SLVT like the rest of the tree.
+clock_tree_synthesis -buf_list [list $clock_trunk_buffer {*}$clock_buffers] -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew \
-    -sink_clustering_size $tree_cluster_size \
-    -sink_clustering_max_diameter $tree_cluster_diameter
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts
 
 # Move the clk_sym root to its pin
@@ -533,9 +525,6 @@ foreach entry $detached {
     lassign $entry iterm root_name
     dict lappend macro_pins [[$iterm getInst] getName] $entry
 }
-# Drive the two 25 fF clock pins of each macro from a BUFx12f; a BUFx8 put
-# the macros up to 85 ps behind their clock gate's net.
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set hung 0
 dict for {macro_name entries} $macro_pins {
     set root_name [lindex $entries 0 1]

@@ -225,22 +225,27 @@ proc corner_copy {lib macro corner} {
 }
 
 # Clock tree
-# A BUFx12 tree with wires estimated on M5 keeps insertion near 300 ps;
-# the skew bound leaves room to the 60 ps limit for routing and OCV.
+# A BUFx24 root, BUFx16f in the trunk and clusters of up to 32 sinks over
+# 45 um took clk_sym's insertion at SS from 437 to 365 ps at the clock-tree
+# stage, with the root at the pin; clusters of 24 over 30 um had 11 levels.
 # SLVT clock buffers took clk_sym's routed insertion at SS from 370.6 to
-# 324 ps against the 380 ps limit (runs M3 and W4).
+# 324 ps against the 380 ps limit (runs M3 and W4). The skew bound leaves
+# room to the 60 ps limit for routing and OCV.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
-set clock_cluster_size 24
-set clock_cluster_diameter 30
+set clock_cluster_size 32
+set clock_cluster_diameter 45
 set hold_margin 10
 # Setup repair at global and detailed route aims past zero, so that the
 # routed block keeps release 1.0's +17.0 ps at SS in sign-off; with no
 # margin release 2.0's trials ended at +4.5 to +14.1 ps (runs X1 to X8).
 set setup_margin 20
+# Each macro's two 25 fF clock pins hang on a BUFx12f; a BUFx8 put the
+# macros up to 85 ps behind their clock gate's net.
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_tolerance 12
 set macro_balance_rounds 4
 
