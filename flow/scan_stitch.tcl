@@ -60,10 +60,15 @@ proc fed_straight {inst} {
 }
 
 # Tell whether a flop may end a chain
-# Its output must not already drive a port.
+# Its output must not already drive a port. A first stage of the
+# synchroniser wrapper never ends one, also where a synchronous reset puts a
+# gate ahead of its D pin and hides it from the test above.
 proc may_end_chain {inst} {
     set net [[$inst findITerm QN] getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    if {[string match {*_sync/first_stage*} [$inst getName]]} {
         return 0
     }
     return [expr {![fed_straight $inst]}]

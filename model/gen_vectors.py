@@ -93,6 +93,10 @@ ACK_AFTER_WRITE_PS = (10800, 14200)
 # model, so that a window run on it checks the model's reset value as well as the design's
 DELAY_RESET = 20
 
+# Decoder latency, in clk_half edges, that no frame of a run reaches, so that the bench drives the idle
+# mask (all ones under IDLE_FLIPS 1) at every clk_half edge
+DECODER_SILENT = 1000000
+
 
 def control_word(enable, gain, load_request=0, ack_before_sync=0):
     return enable | (gain << 1) | (load_request << 4) | (ack_before_sync << 5)
@@ -132,8 +136,28 @@ def start_run(name, seed, enable, gain, delay=16, window=1, noise=6, cycles=2000
     return scenario
 
 
+class BenchBlock(model.Block):
+    """The model with the bench's silent decoder: a frame written while DEC is DECODER_SILENT meets the idle mask."""
+
+    def _pair(self, write_edge, pair_edge, counter, delay):
+        if self.decoder_latency(write_edge) != DECODER_SILENT:
+            super()._pair(write_edge, pair_edge, counter, delay)
+            return
+        flip = int(self.scenario.idle_flips)
+        self.window_pairs.append((write_edge, pair_edge, delay))
+        self.window_frames += 1
+        for lane in range(model.LANES):
+            symbol = model.LANE_SYMBOLS[lane][counter]
+            code = self.stimulus.codes[write_edge - 3 + symbol // 72][symbol % 72]
+            self._lane_update(lane, code, flip, flip)
+
+
+def run_model(scenario, ring_latency=model.RING_LATENCY, mutant=None):
+    return BenchBlock(scenario, ring_latency=ring_latency, mutant=mutant).run()
+
+
 def probe(scenario):
-    return model.run_scenario(scenario)
+    return run_model(scenario)
 
 
 def finish(scenario, end_cycle):
@@ -241,6 +265,11 @@ def build_freeze(with_part=True):
     # Append the early freeze after a full reset
     base = reset_for_next_part(scenario)
     add_early_freeze(scenario, base)
+
+    # Append the freezes in WAIT_SYNC in each pin phase after a full reset
+    base = reset_for_next_part(scenario)
+    changes = add_wait_sync_freezes(scenario, base)
+    check_wait_sync_acknowledge(scenario, base, changes)
     return scenario
 
 
@@ -554,7 +583,7 @@ def quiet_full_entry(phase, bit, segment):
     """Offset and slope of a fully seeded phase: the centre of the half with samples near 0.
 
     Middle segments, whose slopes the NOISE 6 runs also step, take a centre of 0 in every other
-    phase; a centre of 0 holds the slope in this run. Phase 7 MSB segment 6 gets a centre of +2.
+    phase, where the step takes the segment's Gray sign. Phase 7 MSB segment 6 gets a centre of +2.
     """
     half = 1 - segment % 2
     middle = (bit == 0 and segment in (3, 4)) or (bit == 1 and segment in (1, 2, 5, 6))
@@ -619,8 +648,9 @@ def seeds_run_value(phase, byte):
     return value
 
 
-def build_seeds():
-    scenario = start_run("seeds", 0x5EED5EED, enable=0, gain=1, sync=None)
+def build_seeds(with_part=True):
+    # NOISE 4 keeps every code inside its own level's 32 codes, so no symbol of the run flips
+    scenario = start_run("seeds", 0x5EED5EED, enable=0, gain=1, noise=4, sync=None)
 
     # Write every field of the seeds-run phases with adaptation off, before the first sync pulse
     writes = []
@@ -638,8 +668,107 @@ def build_seeds():
     updates = result.entries(UPDATE)
     finish(scenario, updates[0] + 2 * WINDOW_END_MARGIN)
     scenario.notes.append("every field of phases 0 to 5 seeded in a burst at the least frame spacing, "
-                          "then loaded by a ring request and checked on llr_out at NOISE 6")
+                          "then loaded by a ring request and checked on llr_out at NOISE 4")
+    if not with_part:
+        return scenario
+
+    # Append the LMS steps from LLR 0 after a full reset
+    base = reset_for_next_part(scenario)
+    reads = add_zero_llr_steps(scenario, base)
+    check_zero_llr_steps(scenario, reads)
     return scenario
+
+
+# LLR-0 part: phase 0 MSB segments seeded at offset 1, slope 0, so acc(4) = acc(12) = +4 and every code maps to LLR 0
+ZERO_LLR_SEED = (1, 0)
+ZERO_LLR_WINDOWS = 5
+
+# Window 1 (every flip 1, e = +1) steps offset 1 to 0; windows 2 to 5 (no flip, e = -1) each step it by G = 1
+# away from zero along the Gray sign, so 4 x -1 in segments 0 to 3 and 4 x +1 in 4 to 7, slopes staying 0
+ZERO_LLR_OFFSETS = (-4, -4, -4, -4, 4, 4, 4, 4)
+
+
+def add_zero_llr_steps(scenario, base):
+    """LMS steps from LLR 0 after the reset released at base + RESET_RELEASE; returns the table reads.
+
+    The decoder is silent in window 1, so every counted frame meets the idle mask of all ones, and the run's
+    NOISE 4 leaves windows 2 to 5 without a flip.
+    """
+    spacing = model.RING_WRITE_SPACING
+    scenario.idle_flips = True
+    scenario.add(base, "DEC", DECODER_SILENT)
+
+    # Seed phase 0 MSB with adaptation off, then CONTROL 0x0023, WINDOW 1, DELAY 20 and the sync pulse
+    writes = []
+    for segment in range(8):
+        writes.append((table_address(1, 0, 0, segment, 0), ZERO_LLR_SEED[0]))
+        writes.append((table_address(1, 0, 0, segment, 1), ZERO_LLR_SEED[1]))
+    cycle = seed_burst(scenario, base + CONFIGURE_START, writes)
+    scenario.ring_write(cycle, ADDRESS_CONTROL, control_word(1, 1, ack_before_sync=1))
+    scenario.ring_write(cycle + spacing, ADDRESS_WINDOW, 1)
+    scenario.ring_write(cycle + 2 * spacing, ADDRESS_DELAY, DELAY_RESET)
+    start = cycle + 2 * spacing + model.RING_LATENCY + 40
+    scenario.add(start, "SYNC")
+
+    # After each window's load, freeze in FLUSH and read both tables' entries of the eight segments
+    reads = []
+    for window in range(1, ZERO_LLR_WINDOWS + 1):
+        scenario.cycles = max(scenario.cycles, start + PART_CYCLES)
+        result = probe(scenario)
+        dump = [entry for entry in result.entries(DUMP) if entry > start][0]
+        update = [entry for entry in result.entries(UPDATE) if entry > dump][0]
+        sample = [entry for entry in result.entries(SAMPLE) if entry > update][0]
+        if window == 1:
+            scenario.add(dump + 200, "DEC", DELAY_RESET)
+        scenario.add(sample + 20, "FRZ", 1)
+        cycle = sample + 40
+        for shadow in (1, 0):
+            for segment in range(8):
+                for field in (0, 1):
+                    address = table_address(shadow, 0, 0, segment, field)
+                    scenario.ring_read(cycle, address)
+                    reads.append((window, shadow, segment, field, cycle, address))
+                    cycle += model.RING_READ_SPACING
+        start = cycle
+        if window < ZERO_LLR_WINDOWS:
+            scenario.add(start, "FRZ", 0)
+    finish(scenario, start + 100)
+    scenario.notes.append("then LMS steps from LLR 0: phase 0 MSB segments 0 to 7 seeded at offset 1, slope 0, "
+                          "CONTROL 0x0023, WINDOW 1, DELAY 20; window 1 with the decoder silent and the idle mask "
+                          "of all ones (offsets to 0), windows 2 to 5 without flips (offsets step away from 0, to "
+                          "-4 in segments 0 to 3 and +4 in 4 to 7); after each window's load a freeze holds FLUSH "
+                          "while the ring reads the eight entries of the shadow and active tables")
+    return reads
+
+
+def check_zero_llr_steps(scenario, reads):
+    """Raise unless the model's table reads of the LLR-0 part follow the step rule at LLR 0."""
+    result = probe(scenario)
+    replies = {}
+    for record in result.replies:
+        if record["kind"] == "RR" and "reply" in record:
+            replies[(record["cycle"], record["address"])] = record["reply"][1]
+    tables = {}
+    for window, shadow, segment, field, cycle, address in reads:
+        value = replies[(cycle, address)]
+        if value & 0x8000:
+            value -= 0x10000
+        tables.setdefault((window, shadow), [[None, None] for _ in range(8)])[segment][field] = value
+    stuck = [(0, 0)] * 8
+    final = [(offset, 0) for offset in ZERO_LLR_OFFSETS]
+    for (window, shadow), entries in sorted(tables.items()):
+        entries = [tuple(entry) for entry in entries]
+        table = "shadow" if shadow else "active"
+        if window == 1 and entries != stuck:
+            raise ScenarioError("%s: after window 1 the %s entries of phase 0 MSB read %s, not offset 0, slope 0"
+                                % (scenario.name, table, entries))
+        if window > 1 and entries == stuck:
+            raise ScenarioError("%s: after window %d the %s entries of phase 0 MSB segments 0 to 7 still read "
+                                "offset 0, slope 0; the LMS step does not leave LLR 0"
+                                % (scenario.name, window, table))
+        if window == ZERO_LLR_WINDOWS and entries != final:
+            raise ScenarioError("%s: after window %d the %s entries of phase 0 MSB read %s, not %s"
+                                % (scenario.name, window, table, entries, final))
 
 
 def pinned_ack_write(scenario, header, data):
@@ -754,8 +883,8 @@ def add_early_freeze(scenario, base):
     # Set the decoder to the DELAY reset value, which this part never writes
     scenario.add(base, "DEC", DELAY_RESET)
 
-    # Freeze from the divided-clock reset on: the flop takes it at R+18, acknowledged at R+22 with
-    # CONTROL bit 5 at its reset value
+    # Freeze from the divided-clock reset on: the synchroniser takes it at R+18 and the flop at R+26,
+    # acknowledged at R+30 with CONTROL bit 5 at its reset value
     scenario.add(base + RESET_RELEASE + 12, "FRZ", 1)
 
     # CONTROL and STATUS while frozen in WAIT_SYNC
@@ -797,11 +926,58 @@ def add_early_freeze(scenario, base):
     cycle += model.RING_WRITE_SPACING
     scenario.ring_read(cycle, ADDRESS_CONTROL)
     finish(scenario, max(cycle + read_gap, updates[0] + WINDOW_END_MARGIN))
-    scenario.notes.append("freeze from that reset, taken at R+18 and acknowledged at R+22 in WAIT_SYNC (CONTROL "
+    scenario.notes.append("freeze from that reset, taken at R+26 and acknowledged at R+30 in WAIT_SYNC (CONTROL "
                           "bit 5 at 1); bit 5 cleared with the acknowledge high, which holds; sync and resync "
                           "in the freeze (FLUSH held, STATUS synced and frozen); release at G, acknowledge "
                           "low at G+1, SAMPLE 64 clk_qtr cycles after G and its load; CONTROL read after reset "
                           "and after writes of 0 and 1")
+
+
+# First clk_qtr edge out of a full reset, R+18 (Hickory-LCAL specification, section 5.2)
+QTR_EDGE_AFTER_RESET = 18
+
+# In WAIT_SYNC the first clk_qtr edge that sees a change of eq_frz_req loads the first synchroniser flop,
+# the second edge the second flop, the third the freeze flop, and eq_frz_ack follows at the fourth
+WAIT_SYNC_ACK_EDGE = 4
+
+
+def add_wait_sync_freezes(scenario, base):
+    """Freezes in WAIT_SYNC after the reset released at base + RESET_RELEASE, one in each pin phase.
+
+    Returns the clk_sym edges, with the level, at which eq_frz_ack must change.
+    """
+    first_qtr = base + RESET_RELEASE + 1 + QTR_EDGE_AFTER_RESET
+    changes = []
+
+    # Drive the pin `phase` cycles before the clk_qtr edge Q1 that first samples it, rise and fall alike
+    for phase in range(4):
+        rise_edge = first_qtr + 4 * (40 + 50 * phase)
+        fall_edge = rise_edge + 4 * 25
+        for level, edge in ((1, rise_edge), (0, fall_edge)):
+            scenario.add(edge - phase - 1, "FRZ", level)
+            changes.append((edge + 4 * (WAIT_SYNC_ACK_EDGE - 1), level))
+    finish(scenario, changes[-1][0] + 100)
+    scenario.notes.append("then freezes in WAIT_SYNC (no sync pulse, CONTROL bit 5 at its reset value 1), "
+                          "eq_frz_req raised and released 0, 1, 2 and 3 clk_sym cycles before the clk_qtr "
+                          "edge Q1 that first samples it; eq_frz_ack rises and falls at Q1+12, the fourth "
+                          "clk_qtr edge from Q1, through the two synchroniser flops and the freeze flop")
+    return changes
+
+
+def check_wait_sync_acknowledge(scenario, base, changes):
+    """Raise unless the model's eq_frz_ack in the part changes exactly at the given edges."""
+    release = base + RESET_RELEASE
+    first_qtr = core_ready_after(scenario, release)
+    if first_qtr != release + 1 + QTR_EDGE_AFTER_RESET:
+        raise ScenarioError("%s: the model's first clk_qtr edge out of the reset released in cycle %d is %d, "
+                            "not R+%d" % (scenario.name, release, first_qtr, QTR_EDGE_AFTER_RESET))
+    result = probe(scenario)
+    seen = [(cycle, arguments[1]) for cycle, kind, arguments in result.lines
+            if kind == "EXPECT" and arguments[0] == "FACK" and cycle > release]
+    if seen != changes:
+        raise ScenarioError("%s: in WAIT_SYNC the model changes eq_frz_ack at (edge, level) %s, not at %s, "
+                            "the fourth clk_qtr edge from the first that samples eq_frz_req"
+                            % (scenario.name, seen, changes))
 
 
 def add_freeze_reset(scenario, base):
@@ -862,9 +1038,9 @@ def add_freeze_reset(scenario, base):
     finish(scenario, cycle)
     scenario.notes.append("CONTROL bit 5 at 0: no acknowledge in WAIT_SYNC, then one at the edge after FLUSH "
                           "entry; bit 5 set while frozen and unacknowledged; full reset (48 cycles) in a freeze "
-                          "held through it, acknowledged at R+22, first ring header at N0+5; core reset alone "
+                          "held through it, acknowledged at R+30, first ring header at N0+5; core reset alone "
                           "(8-cycle pulse between clk_ring edges) in a freeze in SAMPLE with bit 5 at 0, four "
-                          "times, divider phase kept, first clk_qtr edge out of reset at %s and acknowledge four "
+                          "times, divider phase kept, first clk_qtr edge out of reset at %s and acknowledge 12 "
                           "cycles later, first ring header once the node sees the core ready; CONTROL and STATUS "
                           "read after each reset" % ", ".join("R+%d" % ready for ready in readies))
 
@@ -891,7 +1067,8 @@ def core_reset_in_freeze(scenario, cycle, readies):
     cycle += 100 + spacing + 2 * model.RING_LATENCY
 
     # Core reset alone in the freeze: no clk_ring edge samples the pulse, and the dividers keep their
-    # phase, so the first clk_qtr edge out of reset falls at R+18 to R+21 and the acknowledge one clk_qtr edge later
+    # phase, so the first clk_qtr edge out of reset falls at R+18 to R+21 and the acknowledge, synchronised in
+    # WAIT_SYNC, three clk_qtr edges later
     start, end, ready = core_reset_in_new_phase(scenario, cycle, 8, readies)
     readies.append(ready)
 
@@ -927,7 +1104,9 @@ BUILDERS = [build_workload, build_forwarding, build_delay, build_freeze, build_s
 # Checks of a scenario against the bench's rules
 
 def check_alignment(scenario, result):
-    """Every counted frame must meet its own flips in the mask, as the bench drives them."""
+    """Every counted frame must meet its own flips in the mask, or the idle mask, as the bench drives them."""
+    if scenario.cycles >= DECODER_SILENT:
+        raise ScenarioError("%s: %d cycles reach the silent decoder's latency" % (scenario.name, scenario.cycles))
     block = model.Block(scenario)
     sync_edges = sorted(cycle + 1 for cycle, kind, _, _ in scenario.events if kind == "SYNC")
     reset_cycles = sorted(cycle for cycle, kind, arguments, _ in scenario.events
@@ -935,7 +1114,7 @@ def check_alignment(scenario, result):
     dec_cycles = [cycle for cycle, kind, _, _ in scenario.events if kind == "DEC" and cycle > 0]
     for write_edge, pair_edge, delay in result.valid_frames:
         for cycle in (write_edge - 1, write_edge):
-            if block.decoder_latency(cycle) != delay:
+            if block.decoder_latency(cycle) not in (delay, DECODER_SILENT):
                 raise ScenarioError("%s: frame at edge %d has DELAY %d but DEC %d"
                                     % (scenario.name, write_edge, delay, block.decoder_latency(cycle)))
         if pair_edge != write_edge + 2 * delay:
@@ -1209,7 +1388,7 @@ def loosen(scenario, model_lines):
 
 
 def render(scenario, ring_latency=model.RING_LATENCY, mutant=None):
-    result = model.run_scenario(scenario, ring_latency=ring_latency, mutant=mutant)
+    result = run_model(scenario, ring_latency=ring_latency, mutant=mutant)
     if result.unanswered and any(record["hop"] == 0 and record["effective"] is not None
                                  for record in result.unanswered):
         raise ScenarioError("%s: ring access after the end of the run" % scenario.name)

@@ -192,12 +192,29 @@ def lms_errors(phase_table, bit, counts, flips):
     return errors
 
 
-def lms_step_entry(offset, slope, error_low, error_high, gain):
+def gray_sign(bit, segment):
+    """Sign of the segment's LLR under the Gray map, as the default table carries it."""
+    if bit == 0:
+        negative = segment < 4
+    else:
+        negative = segment in (0, 1, 6, 7)
+    return -1 if negative else 1
+
+
+def step_direction(accumulator, bit, segment):
+    """Sign of acc, or the segment's Gray sign where acc is 0, so an LLR of 0 can still step."""
+    direction = signum(accumulator)
+    if direction == 0:
+        return gray_sign(bit, segment)
+    return direction
+
+
+def lms_step_entry(offset, slope, error_low, error_high, gain, bit, segment):
     """Step one segment; returns offset, slope and whether a clamp took place."""
     accumulator_low = 4 * offset + slope * 4
     accumulator_high = 4 * offset + slope * 12
-    step_low = -signum(accumulator_low) * error_low * gain
-    step_high = -signum(accumulator_high) * error_high * gain
+    step_low = -step_direction(accumulator_low, bit, segment) * error_low * gain
+    step_high = -step_direction(accumulator_high, bit, segment) * error_high * gain
     offset_sum = offset + step_low
     slope_sum = slope + signum(step_high - step_low) * gain
     saturated = offset_sum != clamp_byte(offset_sum) or slope_sum != clamp_byte(slope_sum)
@@ -217,7 +234,7 @@ def lms_step_tables(tables, counts, flips, gain):
                 index = entry_index(bit, segment)
                 offset, slope = entries[index]
                 new_offset, new_slope, clamped = lms_step_entry(
-                    offset, slope, errors[2 * segment], errors[2 * segment + 1], gain)
+                    offset, slope, errors[2 * segment], errors[2 * segment + 1], gain, bit, segment)
                 saturated = saturated or clamped
                 if (new_offset, new_slope) != (offset, slope):
                     changed = True
@@ -434,6 +451,8 @@ class Block:
     def _reset_slow(self):
         self.state = WAIT_SYNC
         self.count = 0
+        self.frz_first = 0
+        self.frz_synced = 0
         self.frz_q = 0
         self.ack_q = 0
         self.req = 0
@@ -727,7 +746,13 @@ class Block:
         ack_pin = self.ack_pin
         self._core_ready_edge(edge, not self.rst_slow)
         if self.rst_slow:
+            frz_first = self.frz_first
             self._reset_slow()
+
+            # Mutant: freeze synchroniser stages without reset
+            if self.mutant == "unreset_freeze_sync":
+                self.frz_first = frz_pin
+                self.frz_synced = frz_first
             while self.ring_pending and self.ring_pending[0]["effective"] is not None \
                     and self.ring_pending[0]["effective"] <= edge:
                 record = self.ring_pending.pop(0)
@@ -754,7 +779,11 @@ class Block:
         state = self.state
         count = self.count
 
-        self.frz_q = frz_pin
+        # Freeze synchroniser, used in WAIT_SYNC alone
+        frz_synced = self.frz_synced
+        self.frz_synced = self.frz_first
+        self.frz_first = frz_pin
+        self.frz_q = frz_synced if state == WAIT_SYNC else frz_pin
         self.ack_q = ack_pin
         if state == WAIT_SYNC:
             # Bit 5 lets the acknowledge rise before the first sync pulse; once high it holds

@@ -213,7 +213,7 @@ class ShortResetTest(unittest.TestCase):
         return release, trace, qtr, sym_release, slow_release, rise, ready
 
     def test_divider_keeps_phase(self):
-        print("short reset: an 8-cycle pulse keeps the divider phase; clk_qtr edges at R+18 to R+21, acknowledge at R+22 to R+25")
+        print("short reset: an 8-cycle pulse keeps the divider phase; clk_qtr edges at R+18 to R+21, acknowledge at R+30 to R+33")
         firsts = set()
         for pulse in range(600, 604):
             release, trace, qtr, sym_release, slow_release, rise, ready = self.edges(pulse)
@@ -237,10 +237,11 @@ class ShortResetTest(unittest.TestCase):
             for edge in range(release + 17, slow_release):
                 self.assertNotEqual(trace[edge][0], 3)
 
-            # First clk_qtr edge out of reset at the next common edge; the held freeze acknowledged one later
+            # First clk_qtr edge out of reset at the next common edge; the held freeze, synchronised in
+            # WAIT_SYNC, acknowledged three clk_qtr edges later
             self.assertEqual(ready, slow_release + 1)
             self.assertIn(ready, qtr)
-            self.assertEqual(rise, ready + 4)
+            self.assertEqual(rise, ready + 12)
             firsts.add(ready - release)
         self.assertEqual(firsts, {18, 19, 20, 21})
 
@@ -359,12 +360,12 @@ class FreezeBeforeSyncTest(unittest.TestCase):
         return scenario
 
     def test_acknowledge_at_first_edge_after_reset(self):
-        print("freeze in WAIT_SYNC: flop takes 1 at R+18, eq_frz_ack rises at R+22 and falls at G+1")
+        print("freeze in WAIT_SYNC: flop takes 1 at R+26, eq_frz_ack rises at R+30 and falls at G+1")
         scenario = self.scenario(400)
         scenario.add(200, "FRZ", 0)
         block, trace = freeze_trace(scenario)
-        self.assertEqual(freeze_flop_edge(trace, 1), RELEASE_EDGE + 18)
-        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        self.assertEqual(freeze_flop_edge(trace, 1), RELEASE_EDGE + 26)
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 30])
         fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
         self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
         self.assertEqual(block.result.state_entries, [])
@@ -381,7 +382,7 @@ class FreezeBeforeSyncTest(unittest.TestCase):
         self.assertEqual(flushes[0], 151 + model.SYNC_COMMON_EDGE)
         fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
         self.assertEqual(flushes, [edge for edge in qtr_edges(trace) if flushes[0] <= edge <= fall])
-        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 30])
         self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
         self.assertEqual(block.result.entries(SAMPLE)[0], fall + 4 * model.FLUSH_CYCLES)
 
@@ -393,7 +394,7 @@ class FreezeBeforeSyncTest(unittest.TestCase):
         scenario.add(600, "FRZ", 1)
         block, trace = freeze_trace(scenario)
         fall = freeze_flop_edge(trace, 0, RELEASE_EDGE + 18)
-        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 22])
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 30])
         self.assertEqual(acknowledge_edges(trace, 0), [fall + 4])
         self.assertEqual(trace[899][1:], (1, 0, model.WAIT_SYNC))
         self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x02)
@@ -458,7 +459,7 @@ class FreezeBeforeSyncTest(unittest.TestCase):
         self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x22)
 
     def test_freeze_held_through_reset(self):
-        print("reset: a freeze held through the reset is acknowledged at R+22 with bit 5 back at 1")
+        print("reset: a freeze held through the reset is acknowledged at R+30 with bit 5 back at 1")
         scenario = self.scenario(1000, freeze_from=None)
         control_write(scenario, 70, 0x02)
         scenario.add(200, "SYNC")
@@ -471,32 +472,87 @@ class FreezeBeforeSyncTest(unittest.TestCase):
         self.assertEqual(len(rises), 2)
         self.assertEqual(len(falls), 1)
         self.assertTrue(500 < falls[0] <= 501 + 6)
-        self.assertEqual(rises[1], 561 + 22)
+        self.assertEqual(rises[1], 561 + 30)
         self.assertEqual(block.read_register(model.ADDRESS_CONTROL), 0x22)
+
+    def test_synchroniser_latency(self):
+        print("freeze in WAIT_SYNC: the freeze flop follows the pin two clk_qtr edges after the first edge that sees it, "
+              "rise and fall")
+        scenario = self.scenario(400, freeze_from=None)
+        scenario.add(100, "FRZ", 1)
+        scenario.add(200, "FRZ", 0)
+        _, trace = freeze_trace(scenario)
+        qtr = qtr_edges(trace)
+        seen_high = [edge for edge in qtr if edge > 100][0]
+        seen_low = [edge for edge in qtr if edge > 200][0]
+        print("  pin seen at %d and %d, freeze flop at %d and %d"
+              % (seen_high, seen_low, freeze_flop_edge(trace, 1), freeze_flop_edge(trace, 0, seen_high)))
+        self.assertEqual(freeze_flop_edge(trace, 1), seen_high + 8)
+        self.assertEqual(freeze_flop_edge(trace, 0, seen_high), seen_low + 8)
+        self.assertEqual(acknowledge_edges(trace, 1), [seen_high + 12])
+        self.assertEqual(acknowledge_edges(trace, 0), [seen_low + 12])
+
+    def test_direct_from_flush_entry(self):
+        print("freeze at a sync pulse: a pin first seen at E0+4 is taken at E0+8, directly from FLUSH entry on")
+        scenario = self.scenario(600, freeze_from=None)
+        scenario.add(150, "SYNC")
+        flush = 151 + model.SYNC_COMMON_EDGE
+        scenario.add(flush - 1, "FRZ", 1)
+        scenario.add(400, "FRZ", 0)
+        block, trace = freeze_trace(scenario)
+        self.assertEqual(block.result.entries(FLUSH)[0], flush)
+        self.assertEqual(freeze_flop_edge(trace, 1), flush + 4)
+        self.assertEqual(acknowledge_edges(trace, 1), [flush + 8])
+        seen_low = [edge for edge in qtr_edges(trace) if edge > 400][0]
+        self.assertEqual(freeze_flop_edge(trace, 0, flush), seen_low)
+
+    def release_in_reset_trace(self, mutant=None):
+        """A freeze acknowledged in WAIT_SYNC, then a full reset; the pin falls before R+18 but after R+14."""
+        scenario = self.scenario(700, freeze_from=20)
+        scenario.add(300, "RST", 0)
+        scenario.add(400, "RST", 1)
+        scenario.add(401 + 14, "FRZ", 0)
+        return freeze_trace(scenario, mutant=mutant)
+
+    def test_release_in_reset(self):
+        print("reset: a freeze released in the reset, after its last clk_qtr edge but one, is not acknowledged after it")
+        _, trace = self.release_in_reset_trace()
+        self.assertEqual(acknowledge_edges(trace, 1), [RELEASE_EDGE + 30])
+        falls = acknowledge_edges(trace, 0)
+        self.assertEqual(len(falls), 1)
+        self.assertTrue(300 < falls[0] <= 301 + 6)
+        self.assertEqual([edge for edge in sorted(trace) if edge > 401 and trace[edge][1]], [])
+
+    def test_release_in_reset_unreset_is_seen(self):
+        print("reset: synchroniser stages without reset would acknowledge a freeze released in the reset")
+        _, trace = self.release_in_reset_trace(mutant="unreset_freeze_sync")
+        rises = acknowledge_edges(trace, 1)
+        self.assertEqual(len(rises), 2)
+        self.assertGreater(rises[1], 401 + 18)
 
 
 class StepTest(unittest.TestCase):
 
     def test_sign_below_code_64(self):
         print("LMS: MSB segment below code 64 with F > P moves toward zero (D7)")
-        offset, slope, _ = model.lms_step_entry(-64, 8, 1, 1, 1)
+        offset, slope, _ = model.lms_step_entry(-64, 8, 1, 1, 1, 0, 2)
         self.assertEqual(offset, -63)
-        offset, slope, _ = model.lms_step_entry(-64, 8, -1, -1, 1)
+        offset, slope, _ = model.lms_step_entry(-64, 8, -1, -1, 1, 0, 2)
         self.assertEqual(offset, -65)
 
     def test_sign_above_code_64(self):
         print("LMS: MSB segment above code 64 with F > P moves toward zero")
-        offset, slope, _ = model.lms_step_entry(64, 8, 1, 1, 1)
+        offset, slope, _ = model.lms_step_entry(64, 8, 1, 1, 1, 0, 6)
         self.assertEqual(offset, 63)
 
     def test_slope_rotation(self):
         print("LMS: slope steps by sgn(d_hi - d_lo) x G")
-        offset, slope, _ = model.lms_step_entry(0, 8, 1, -1, 2)
+        offset, slope, _ = model.lms_step_entry(0, 8, 1, -1, 2, 0, 4)
         self.assertEqual((offset, slope), (-2, 10))
 
     def test_saturation(self):
         print("LMS: a clamped step reports saturation")
-        offset, slope, saturated = model.lms_step_entry(-128, 8, -1, -1, 7)
+        offset, slope, saturated = model.lms_step_entry(-128, 8, -1, -1, 7, 0, 0)
         self.assertEqual(offset, -128)
         self.assertTrue(saturated)
 
@@ -516,6 +572,64 @@ class StepTest(unittest.TestCase):
         for code in range(32, 48):
             self.assertLessEqual(abs(model.llr_of_code(new_tables[0], 0, code)),
                                  abs(model.llr_of_code(tables[0], 0, code)))
+
+    # Gray sign of each segment's LLR, MSB then LSB
+    GRAY_SIGNS = ((-1, -1, -1, -1, 1, 1, 1, 1), (-1, -1, 1, 1, 1, 1, -1, -1))
+
+    def step_uniform(self, entry, codes, flip_share, gain):
+        """Step tables holding one entry everywhere, from 100 counts at each of the given fractions."""
+        tables = [tuple([entry] * 16) for _ in range(8)]
+        counts = [[0] * 128 for _ in range(8)]
+        flips = [[[0] * 128 for _ in range(2)] for _ in range(8)]
+        for phase in range(8):
+            for code in range(128):
+                if code & 15 in codes:
+                    counts[phase][code] = 100
+                    flips[phase][0][code] = flip_share
+                    flips[phase][1][code] = flip_share
+        new_tables, _, _ = model.lms_step_tables(tables, counts, flips, gain)
+        return new_tables
+
+    def assert_entries(self, new_tables, expected):
+        for phase in range(8):
+            for bit in range(2):
+                for segment in range(8):
+                    sign = self.GRAY_SIGNS[bit][segment]
+                    self.assertEqual(new_tables[phase][model.entry_index(bit, segment)], expected(sign),
+                                     "phase %d bit %d segment %d" % (phase, bit, segment))
+
+    def test_gray_signs(self):
+        print("LMS: Gray sign of each segment equals the default table's sign of acc(4) and acc(12)")
+        table = model.default_phase_table()
+        for bit in range(2):
+            for segment in range(8):
+                offset, slope = table[model.entry_index(bit, segment)]
+                sign = self.GRAY_SIGNS[bit][segment]
+                self.assertEqual(model.signum(4 * offset + 4 * slope), sign)
+                self.assertEqual(model.signum(4 * offset + 12 * slope), sign)
+                self.assertEqual(model.gray_sign(bit, segment), sign)
+
+    def test_zero_centre_fewer_flips(self):
+        print("LMS: offset 0, slope 0 with F = 0 < P steps the offset by G along the Gray sign")
+        for gain in (1, 3):
+            new_tables = self.step_uniform((0, 0), range(16), 0, gain)
+            self.assert_entries(new_tables, lambda sign: (sign * gain, 0))
+
+    def test_zero_centre_more_flips(self):
+        print("LMS: offset 0, slope 0 with F = count > P steps the offset by G against the Gray sign")
+        for gain in (1, 3):
+            new_tables = self.step_uniform((0, 0), range(16), 100, gain)
+            self.assert_entries(new_tables, lambda sign: (-sign * gain, 0))
+
+    def test_zero_lower_centre_keeps_error(self):
+        print("LMS: acc(4) = 0, acc(12) = +64 keeps the lower error: offset +G and slope -G along the Gray sign")
+        new_tables = self.step_uniform((-8, 8), range(8), 0, 2)
+        self.assert_entries(new_tables, lambda sign: (-8 + 2 * sign, 8 - 2 * sign))
+
+    def test_zero_upper_centre_keeps_error(self):
+        print("LMS: acc(4) = -64, acc(12) = 0 keeps the upper error: slope +G along the Gray sign")
+        new_tables = self.step_uniform((-24, 8), range(8, 16), 0, 2)
+        self.assert_entries(new_tables, lambda sign: (-24, 8 + 2 * sign))
 
 
 class ConvergenceTest(unittest.TestCase):
@@ -611,12 +725,12 @@ class GeneratorCheckTest(unittest.TestCase):
         return before, after
 
     def test_appended_parts_keep_host_lines(self):
-        print("generator: the freeze and reset runs keep every line of their own scenario before the appended part")
+        print("generator: the freeze, reset and seeds runs keep every line of their own scenario before the appended parts")
         import gen_vectors
-        for builder in (gen_vectors.build_freeze, gen_vectors.build_reset):
+        for builder in (gen_vectors.build_freeze, gen_vectors.build_reset, gen_vectors.build_seeds):
             host = builder(with_part=False)
             whole = builder()
-            self.assertEqual(whole.part_starts, [host.cycles])
+            self.assertEqual(whole.part_starts[0], host.cycles)
             alone, _ = gen_vectors.render(host)
             joined, _ = gen_vectors.render(whole)
             alone_before, alone_after = self.split_at_part(alone, host.cycles)

@@ -60,16 +60,6 @@ module lcal_ctrl (
     reg freeze_in;
     reg ack_in;
 
-    always @(posedge clk_qtr) begin
-        if (rst_qtr) begin
-            freeze_in <= 1'b0;
-            ack_in <= 1'b0;
-        end else begin
-            freeze_in <= eq_frz_req;
-            ack_in <= eq_upd_ack;
-        end
-    end
-
     // Sequencer state
     reg  [2:0]  state;
     reg  [14:0] count;
@@ -82,6 +72,32 @@ module lcal_ctrl (
     reg         load_request;
     wire        restart_event = sync_event | freeze_in;
     wire        load_due = lms_changed | load_request;
+
+    // Take the equalizer pins
+    // Before the first sync pulse the equalizer's clk_qtr phase is unknown,
+    // so in WAIT_SYNC the freeze flop takes eq_frz_req through the
+    // synchroniser. FLUSH starts at E0+4, the first common clk_qtr edge after
+    // a sync pulse, and the selection changes at that edge, so from the next
+    // edge on the pin is sampled only on edges common with the equalizer's.
+    // ack_in stays direct: eq_upd_req is low in WAIT_SYNC and masks it.
+    wire freeze_synced;
+
+    lcal_sync u_freeze_sync (
+        .clk (clk_qtr),
+        .rst (rst_qtr),
+        .d   (eq_frz_req),
+        .q   (freeze_synced)
+    );
+
+    always @(posedge clk_qtr) begin
+        if (rst_qtr) begin
+            freeze_in <= 1'b0;
+            ack_in <= 1'b0;
+        end else begin
+            freeze_in <= (state == WAIT_SYNC) ? freeze_synced : eq_frz_req;
+            ack_in <= eq_upd_ack;
+        end
+    end
 
     // End of each state
     wire flush_end = count[5:0] == 6'd63;

@@ -169,7 +169,8 @@ module lcal_lms #(
                 lcal_lms_channel #(
                     .COUNT_BITS (COUNT_BITS),
                     .FLIP_BITS  (FLIP_BITS),
-                    .SUM_BITS   (SUM_BITS)
+                    .SUM_BITS   (SUM_BITS),
+                    .BIT_INDEX  (bit_index)
                 ) u_channel (
                     .clk_qtr       (clk_qtr),
                     .clk_take      (phase_clk),

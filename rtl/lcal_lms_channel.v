@@ -3,7 +3,8 @@
 module lcal_lms_channel #(
     parameter COUNT_BITS = 26,
     parameter FLIP_BITS = 22,
-    parameter SUM_BITS = 45
+    parameter SUM_BITS = 45,
+    parameter BIT_INDEX = 0
 ) (
     input  wire                  clk_qtr,
     input  wire                  clk_take,
@@ -168,21 +169,28 @@ module lcal_lms_channel #(
         end
     end
 
-    // Hold the unstepped entry of the segment
+    // Hold the unstepped entry of the segment and its Gray sign
+    // MSB LLRs are negative below code 64, LSB LLRs below 32 and from 96 up.
+    wire       gray_negative = BIT_INDEX == 0 ? ~code[6] : ~(code[6] ^ code[5]);
     reg [15:0] held_entry;
+    reg        held_negative;
 
     always @(posedge clk_hold) begin
         held_entry <= entry;
+        held_negative <= gray_negative;
     end
 
-    // Find the signs of acc(4) and acc(12) of the held entry
-    // acc(4) = 4 * (offset + slope) and acc(12) = 4 * (offset + 3 * slope).
+    // Find the directions of acc(4) and acc(12) of the held entry
+    // acc(4) = 4 * (offset + slope) and acc(12) = 4 * (offset + 3 * slope). A zero
+    // centre takes the Gray sign, so that an entry at LLR 0 can still step.
     wire signed [9:0] held_slope = {{2{held_entry[15]}}, held_entry[15:8]};
     wire signed [9:0] held_offset = {{2{held_entry[7]}}, held_entry[7:0]};
     wire signed [9:0] lower_centre = held_offset + held_slope;
     wire signed [9:0] upper_centre = held_offset + 10'sd3 * held_slope;
-    wire signed [1:0] lower_direction = sign_of(lower_centre[9], lower_centre == 10'sd0);
-    wire signed [1:0] upper_direction = sign_of(upper_centre[9], upper_centre == 10'sd0);
+    wire              lower_negative = lower_centre == 10'sd0 ? held_negative : lower_centre[9];
+    wire              upper_negative = upper_centre == 10'sd0 ? held_negative : upper_centre[9];
+    wire signed [1:0] lower_direction = sign_of(lower_negative, 1'b0);
+    wire signed [1:0] upper_direction = sign_of(upper_negative, 1'b0);
 
     // Find the unit steps, d / G
     wire signed [1:0] lower_step = -(lower_direction * lower_error);

@@ -83,3 +83,16 @@ reason = "core-out-of-reset level from clk_qtr, through the two-flop u_ring.u_re
 scheme = "qualified"
 from = ["u_ctrl.ring_rsp_data"]
 reason = "read data held by the core from the reply toggle edge until the next request; the node sends it only after the synchronised reply toggle has matched its request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["eq_frz_req"]
+to = ["u_ctrl.u_freeze_sync.first_stage"]
+gated_by = ["u_clkgen.rst_qtr"]
+reason = "freeze request from the equalizer, whose clk_qtr phase is unknown until the first sync pulse (Hickory-LCAL specification, section 7.3); through the two-flop u_ctrl.u_freeze_sync into clk_qtr, whose output the freeze flop takes in WAIT_SYNC; both stages clear with the clk_qtr reset, so a freeze released during a reset is not acknowledged after it"
+
+[[crossing]]
+scheme = "other"
+from = ["eq_frz_req"]
+to = ["u_ctrl.freeze_in"]
+reason = "the freeze flop takes the pin directly only from the first common clk_qtr edge after a sync pulse, where FLUSH starts and the equalizer has the block's clk_qtr phase, and takes the synchroniser's output before it (Hickory-LCAL specification, sections 5.2 and 7.3)"
