@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading only, against the Hickory-LCAL requirements.
 A second review of the plan added six cases (R1 to R6).
-Rows P1 onwards are faults that the project's own runs found later.
+Rows P1 onwards are faults found later, by the project's own runs or by cases worked through the design.
 Rows W1 to W10 come from the review of the release 2.1 change (a freeze acknowledged before the first sync pulse, with CONTROL bit 5), held before its patch was written by a reviewer who had no part in the change and read only the requirements, the interface description and the change's plan.
 Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or layout run that shows it.
 Bench runs are named by their ``+test`` argument.
@@ -167,3 +167,13 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - The interface description (section 6) and the specification (7.4) state the rule, and the model follows the divider through a short reset.
      - ``reset`` (release 2.1 part: a core-only reset in each of the four divider phases, first clk_qtr edge at ``R+21``, ``R+18``, ``R+20`` and ``R+19``, acknowledge four clk_sym cycles later); model unit test of the four phases
+   * - P4
+     - A segment at offset 0, slope 0 is never stepped again. Its ``acc(4)`` and ``acc(12)`` are 0, so both steps are 0 whatever the error. The LMS steps onto that entry by itself (offset ``+-G``, slope 0, more flips than predicted), and a seed of zeros starts there.
+     - high
+     - The segment's Gray sign gives a zero ``acc(4)`` or ``acc(12)`` its direction (specification 6.2).
+     - ``seeds`` (added part: segments stepped onto offset 0, slope 0 step away again); model unit tests of the step rule
+   * - P5
+     - Before the first sync pulse after a reset, the block's clk_qtr phase comes from its reset release and the equalizer's from an earlier pulse or its own reset, 0 to 3 clk_sym cycles apart, and no pin shows it. A freeze acknowledged in WAIT_SYNC then has the single freeze flop sample ``eq_frz_req`` while it changes, or the equalizer's capture flop sample ``eq_frz_ack`` while it changes.
+     - high
+     - In WAIT_SYNC ``eq_frz_req`` reaches the freeze flop through a two-flop clk_qtr synchroniser, and the equalizer synchronises ``eq_frz_ack`` until the first common clk_qtr edge after the first sync pulse (specification 6.4, 7.2). A freeze held through a reset is acknowledged at ``R+30``.
+     - ``freeze`` (added part: freezes in WAIT_SYNC); sign-off's crossings check

@@ -19,7 +19,7 @@ Clock         Source              Period    What you provide
 ============  ==================  ========  ================================================
 
 - The block takes the phase of clk_half and clk_qtr from the sync pulse. Let ``E0`` be the clk_sym edge at which its sync port flop takes a 1. The first common rising edge of clk_half and clk_qtr is then ``E0+4``, and every fourth clk_sym edge after it (Hickory-LCAL specification, section 7.3).
-- The decoder and the equalizer must make their own clk_half and clk_qtr from the same clk_sym and the same sync pulse by this rule. ``dec_flip`` and the ``eq_*`` pins are then single-cycle synchronous paths.
+- The decoder and the equalizer must make their own clk_half and clk_qtr from the same clk_sym and the same sync pulse by this rule. ``dec_flip`` and the ``eq_*`` pins are then single-cycle synchronous paths. Before the first common edge after the first sync pulse that follows a reset, the freeze pair is asynchronous (section 5).
 - Deliver ``sync_pulse`` to the block, the decoder and the equalizer so that all three take it on the same clk_sym edge.
 - The port budgets count from the mean clock arrival at the block's port registers. Balance the clock at the neighbours' port flops to that arrival.
 - The block's targets are at most 380 ps of insertion delay for clk_sym and clk_ring, at most 450 ps for clk_half and clk_qtr, and at most 60 ps of skew within a domain and between clk_sym and each divided clock at crossing registers.
@@ -43,7 +43,7 @@ Clock         SS             FF
 - ``rst_n`` is active low. It may assert at any time, and the block synchronises it into clk_sym and clk_ring.
 - Hold it low for at least 48 clk_sym cycles with both clocks running (interface description, section 6).
 - One pin resets every domain. The block has no reset of one domain alone at its ports.
-- After every reset, send a sync pulse. Until then the block ignores ``dec_flip``, ``eq_frz_req`` and ``eq_upd_ack`` and holds ``eq_frz_ack`` and ``eq_upd_req`` low.
+- After every reset, send a sync pulse. Until then the block ignores ``dec_flip`` and ``eq_upd_ack``, holds ``eq_upd_req`` low, and treats the freeze pair as asynchronous (section 5).
 - Start ring traffic to the block no earlier than 5 clk_ring cycles after ``rst_n`` rises. The node drops every word until the core is out of reset and an idle word has passed, so an earlier frame is lost without a reply.
 
 3. Placement and pins
@@ -89,7 +89,7 @@ Interface description, section 5, gives the cycle rules and timing diagrams.
 - Raise ``eq_frz_req`` to stop table changes. Once ``eq_frz_ack`` is high, no load takes place until you lower ``eq_frz_req``.
 - A freeze that arrives while the block samples discards that window, so the next adaptation uses counts taken after the release. A window that has finished sampling is still dumped and stepped, and its load waits for the release.
 - Always acknowledge a pending update, even while you freeze. The block withholds ``eq_frz_ack`` until that update is done, so an engine that waits for ``eq_frz_ack`` first stops both handshakes.
-- Before the first sync pulse after reset, release 2.1 acknowledges a freeze while CONTROL bit 5 is 1, its reset value. An engine that freezes during lane bring-up and waits for the acknowledge then gets it one clk_qtr edge after the block captures the freeze, and no window starts until the sync pulse. Release 2.0 does not answer a freeze before the first sync pulse.
+- Before the first sync pulse after a reset, the block acknowledges a freeze while CONTROL bit 5 is 1, its reset value, and no window starts until the sync pulse. Until the first common clk_qtr edge after that pulse (``E0+4``) your clk_qtr phase need not be the block's, so the freeze pair is asynchronous. The block takes ``eq_frz_req`` through a two-flop synchroniser and changes ``eq_frz_ack`` three of its clk_qtr edges after the synchroniser's first stage takes the change. Synchronise ``eq_frz_ack`` on your side during that time. From ``E0+4`` on both pins are single-cycle clk_qtr paths. A core-only reset returns the block to WAIT_SYNC, and the same holds until the next sync pulse.
 - ``eq_upd_req`` never rises before the first sync pulse.
 - Hold a request until its acknowledge has risen. The core's reset drops both acknowledges, even with your requests high.
 
@@ -103,12 +103,13 @@ Leave two idle words between a write frame and the next frame to the same node (
 
 1. Release ``rst_n`` and wait 5 clk_ring cycles.
 2. Read STATUS until the reply has op 10. Bit 14 (synced) reads 0.
-3. If you seed the tables, write the shadow fields now, while the enable is still 0 (interface description, section 8).
-4. Write CONTROL with the enable, the gain ``G``, bit 5 at 1 and, after seeding, bit 4 to load the seeds at the first UPDATE. For example, 0x0023 enables adaptation with ``G`` = 1 and keeps the freeze acknowledge before sync. A write of 0x0003, as release 2.0's firmware wrote it, turns that acknowledge off in release 2.1.
+3. If you seed the tables, write the shadow fields now, while the enable is still 0 (interface description, section 8). Then write CONTROL with the enable at 0, bit 4 and bit 5 at 1 (0x0032 for ``G`` = 1), so that the first UPDATE loads the seeds, and go on at step 5.
+4. Without seeds, write CONTROL with the enable, the gain ``G`` and bit 5 at 1. For example, 0x0023 enables adaptation with ``G`` = 1 and keeps the freeze acknowledge before sync. A write of 0x0003 turns that acknowledge off.
 5. Write WINDOW with the window length.
 6. Write DELAY as section 4 derives it.
 7. Send the lane sync pulse to the block, the decoder and the equalizer.
 8. Read STATUS. Bit 14 reads 1 and bit 10 (write pending) reads 0. Bits 7 to 0 then count the finished windows.
+9. After seeding, read CONTROL until bit 4 reads 0, and only then write it with the enable (0x0023), so that the first window that steps compares the seeds' prediction with flips measured under the seeds.
 
 7. Scan
 -------

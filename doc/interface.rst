@@ -23,8 +23,8 @@ Port                            Dir      Bits  Clock     Delay outside    Regist
 ``sync_pulse``                  in       1     clk_sym   340 ps           sync port flop
 ``eq_frz_req eq_upd_ack``       in       2     clk_qtr   1,355 ps         freeze and acknowledge flops
 ``eq_frz_ack eq_upd_req``       out      2     clk_qtr   1,355 ps         handshake registers
-``ring_i_vld ring_i_dat``       in       17    clk_ring  4.0 ns           node registers
-``ring_o_vld ring_o_dat``       out      17    clk_ring  4.0 ns           node output registers
+``ring_i_vld ring_i_dat``       in       17    clk_ring  4.0 ns           node output and state registers
+``ring_o_vld ring_o_dat``       out      17    clk_ring  4.0 ns           the same node output registers
 ``scan_mode``                   in       1     none      static           clock muxes
 ``scan_en``                     in       1     none      static           scan flops, clock gates, macro enables
 ``scan_in[14:0]``               in       15    clk_sym   40% of period    chains 0 to 14
@@ -79,8 +79,8 @@ The example below has the divider one state ahead of the new phase.
 
 - A frame is the word captured at a clk_half edge ``K`` (``w`` = 0) and the word captured at ``K+1`` (``w`` = 1). Frame symbol ``s = 72w + i``.
 - The slicer word on the pins in the same clk_sym cycle as ``sync_pulse`` is a ``w`` = 0 word.
-- The frame enters the delay line at the clk_half edge ``K+2``, and its mask must be on ``dec_flip`` in the clk_half cycle that ends at clk_sym edge ``K + 2 + 2D`` (``D`` clk_half cycles later, ``D`` from DELAY).
-- Measured from the edge that launches the frame's first word on ``llr_out`` (``K+4``), the mask is captured ``2D - 2`` clk_sym cycles later.
+- The frame enters the delay line at the clk_half edge ``K+2``, and its mask must be on ``dec_flip`` in the clk_half cycle that ends at the ``D``-th clk_half edge after ``K+2`` (``D`` from DELAY), as a decoder on the same sync pulse counts them. Without a sync pulse that stretches a clk_half cycle in between, that is clk_sym edge ``K + 2 + 2D``.
+- Measured from the edge that launches the frame's first word on ``llr_out`` (``K+4``), the mask is then captured ``2D - 2`` clk_sym cycles later.
 - ``dec_flip[2s+1]`` is the MSB flip and ``dec_flip[2s]`` the LSB flip of frame symbol ``s``. A 1 means the decoder corrected that bit's hard decision.
 - The mask flops capture ``dec_flip`` at every clk_half edge, and the lanes use it only for frames of a window. Keep the alignment at all times, since no port shows which frames are sampled.
 
@@ -88,7 +88,7 @@ The example below has the divider one state ahead of the new phase.
 -----------------------
 
 Both handshakes are four-phase on clk_qtr: the request rises, the acknowledge rises, the request falls, the acknowledge falls.
-The block acts on its two input flops, which take ``eq_frz_req`` and ``eq_upd_ack`` at every clk_qtr edge.
+The block acts on its two input flops, which take ``eq_frz_req`` and ``eq_upd_ack`` at every clk_qtr edge (``eq_frz_req`` through a synchroniser in WAIT_SYNC, section 5.2).
 The equalizer must hold a request until its acknowledge has risen. A request that falls before that can still see the acknowledge high for one clk_qtr cycle, from the edge at which the flop takes 0 to the next.
 The core's reset drops both handshakes: the acknowledges fall at the first clk_qtr edge in reset even with the requests high (section 6).
 In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin is drawn at the edge that launches it in the equalizer.
@@ -119,10 +119,11 @@ In the diagrams each clk_qtr cycle is four clk_sym cycles wide, and an input pin
 - In DRAIN, DUMP or UPDATE the dump completes and the LMS engine steps. A load that falls due waits with ``eq_upd_req`` low until the freeze ends, and FLUSH follows when UPDATE ends.
 - Let ``G`` be the edge at which the freeze flop takes 0. ``eq_frz_ack`` falls at ``G+1``, and SAMPLE starts 64 clk_qtr cycles after ``G``.
 - While ``eq_frz_ack`` is high no request rises and the active tables do not change.
-- In WAIT_SYNC, before the first sync pulse, the freeze is acknowledged as in FLUSH while CONTROL bit 5 is 1, its reset value: ``eq_frz_ack`` rises at ``F+1``. ``eq_upd_req`` is always low in WAIT_SYNC.
+- In WAIT_SYNC, before the first sync pulse, the freeze flop takes ``eq_frz_req`` through a two-flop clk_qtr synchroniser. A pin change that its first stage takes at edge ``Q`` reaches the freeze flop at ``Q+2`` (``F`` or ``G``), and ``eq_frz_ack`` follows at ``Q+3``, two edges later than from FLUSH on. The acknowledge rises there only while CONTROL bit 5 is 1, its reset value. ``eq_upd_req`` is always low in WAIT_SYNC.
+- Until the first common clk_qtr edge after the first sync pulse that follows a reset (``E0+4``, section 3), your clk_qtr phase need not be the block's, so the freeze pair is asynchronous: the block synchronises ``eq_frz_req``, and you must synchronise ``eq_frz_ack``. From ``E0+4`` on both are single-cycle clk_qtr paths. A core-only reset (section 6) returns the sequencer to WAIT_SYNC, and the same holds until the next sync pulse.
 - The sequencer stays in WAIT_SYNC through such a freeze. A freeze that ends in WAIT_SYNC starts no FLUSH, and SAMPLE waits for a sync pulse.
 - A sync pulse during such a freeze moves the sequencer to FLUSH at ``E0+4`` (section 3). FLUSH then starts again at every edge while the freeze flop holds 1, ``eq_frz_ack`` falls at ``G+1``, and SAMPLE starts 64 clk_qtr cycles after ``G``.
-- With CONTROL bit 5 at 0 the acknowledge does not rise in WAIT_SYNC, and ``eq_frz_ack`` can rise from the clk_qtr edge after the one that enters FLUSH. Release 2.0 always behaves so.
+- With CONTROL bit 5 at 0 the acknowledge does not rise in WAIT_SYNC, and ``eq_frz_ack`` can rise from the clk_qtr edge after the one that enters FLUSH.
 - Bit 5 decides only whether ``eq_frz_ack`` can rise in WAIT_SYNC. An acknowledge that is high falls only at ``G+1``, whatever is written to the bit, so an acknowledge that rose while the bit was 1 stays high in WAIT_SYNC after a write of 0.
 - A CONTROL write that the core executes at clk_qtr edge ``W`` changes bit 5 at ``W``, and ``eq_frz_ack`` follows the new value from ``W+1``. In ring terms, ``W`` lies 8.1 to 11.5 ns after ``N`` (section 7.3), so with the freeze flop at 1 in WAIT_SYNC a write of 1 raises ``eq_frz_ack`` 10.8 to 14.2 ns after ``N``.
 
@@ -175,8 +176,8 @@ Edge       Event
 ``R+2``    the clk_sym reset releases, and S1 takes ``slc_soft`` from ``R+3``
 ``R+3``    the dividers leave ``s`` = 0, so clk_half and clk_qtr rise together at ``R+6`` and every fourth edge after it
 ``R+17``   the clk_half and clk_qtr resets release, on an edge that is no divided clock edge
-``R+18``   first clk_half and clk_qtr edge out of reset, with the sequencer in WAIT_SYNC; the freeze and acknowledge flops, held at 0 in reset, take ``eq_frz_req`` and ``eq_upd_ack``
-``R+22``   earliest rise of ``eq_frz_ack``, for a freeze flop at 1 from ``R+18`` (release 2.1, CONTROL bit 5 at its reset value 1)
+``R+18``   first clk_half and clk_qtr edge out of reset, with the sequencer in WAIT_SYNC; the freeze synchroniser and the acknowledge flop, held at 0 in reset, take ``eq_frz_req`` and ``eq_upd_ack``
+``R+30``   earliest rise of ``eq_frz_ack``, for ``eq_frz_req`` high at ``R+18`` (CONTROL bit 5 at its reset value 1)
 =========  ====================================================================================
 
 =============================  =============================================  ===========================================
@@ -187,13 +188,13 @@ Port                           While the logic behind it is in reset          Fi
 ``dec_flip``                   ignored                                        used from the first window's frames
 ``sync_pulse``                 ignored, no re-phase                           pulse captured at ``R+18``
 ``eq_frz_req eq_upd_ack``      ignored, both flops hold 0                     flops take them at ``R+18``
-``eq_frz_ack eq_upd_req``      0                                              ``eq_frz_ack`` at ``R+22`` for a freeze flop at 1 from ``R+18``; ``eq_upd_req`` low until the sequencer leaves WAIT_SYNC
+``eq_frz_ack eq_upd_req``      0                                              ``eq_frz_ack`` at ``R+30`` for ``eq_frz_req`` high at ``R+18``; ``eq_upd_req`` low until the sequencer leaves WAIT_SYNC
 ``ring_i_* ring_o_*``          by span, in the ring table below               header taken at ``N0+5`` at the earliest
 =============================  =============================================  ===========================================
 
 - ``0x830`` is the LLR pair of code 0 in the default table (MSB -32, LSB -16). The word captured at ``R+3`` is the first on ``llr_out``, from ``R+7``.
 - After reset the sequencer waits in WAIT_SYNC, as FLUSH, with ``dec_flip`` and ``eq_upd_ack`` ignored, until a sync pulse (section 3). A freeze is acknowledged there while CONTROL bit 5 is 1 (section 5.2), and ignored otherwise.
-- A freeze held through the core's reset is taken by the freeze flop at ``R+18`` and acknowledged at ``R+22``, the next clk_qtr edge.
+- A freeze held through the core's reset is taken by the synchroniser at ``R+18`` and by the freeze flop at ``R+26``, and acknowledged at ``R+30``.
 - Registers, tables and counters take the reset values of section 8. The banks and the delay line are cleared by FLUSH before the first window.
 
 The ring node has a reset synchroniser of its own on clk_ring, so its reset starts and ends later than the core's (the clk_sym, clk_half and clk_qtr logic).
@@ -232,7 +233,7 @@ A pulse on ``rst_n`` shorter than 48 cycles is outside the specification.
 One that no clk_ring edge samples resets the core alone.
 Such a pulse is at most 14 clk_sym cycles long, and the dividers park only after 16 cycles of the clk_sym reset, so they keep running in their phase.
 The clk_sym reset then releases at ``R+2`` as after a long reset, but the clk_half and clk_qtr resets release at the first clk_sym edge from ``R+17`` on that enters divider state ``s`` = 3.
-The first clk_half and clk_qtr edge out of reset is therefore the first common edge from ``R+18`` on, at ``R+18`` to ``R+21``, and a freeze held through the pulse is acknowledged one clk_qtr edge later, at ``R+22`` to ``R+25``.
+The first clk_half and clk_qtr edge out of reset is therefore the first common edge from ``R+18`` on, at ``R+18`` to ``R+21``, and a freeze held through the pulse is acknowledged three clk_qtr edges later, at ``R+30`` to ``R+33``.
 The node behaves as follows:
 
 - The node keeps its state, the overrun flag included.
@@ -261,8 +262,8 @@ data    [15:0]   write data, reply data, or 0 in a read (ignored)
 7.2 Node
 ~~~~~~~~
 
-- Every word leaves one clk_ring cycle after it enters. An idle word leaves with ``ring_o_vld`` = 0 and data 0.
-- A write or read with a hop count above 0 passes with the count lowered by one. A reply passes unchanged.
+- A word on ``ring_i_*`` in the clk_ring cycle that ends at edge ``m`` is on ``ring_o_*`` from edge ``m``. An idle word leaves with ``ring_o_vld`` = 0 and data 0.
+- A write or read with a hop count above 0 passes with the count lowered by one. A reply passes unchanged. A frame with op 11 passes unchanged, as a reply does.
 - A write or read with a hop count of 0 is taken, and both of its words leave as idle words.
 - A header that is not followed at once by a data word starts no request. If it is passing, it leaves alone.
 - The node decides on a taken request at its data word. If a request is still with the core, a read waits for its reply, or a reply is not yet sent, the request is dropped and the overrun flag (STATUS bit 15) is set.
@@ -289,7 +290,9 @@ Address         Name           Field           Bits   Reset    Access
 ==============  =============  ==============  =====  =======  ================================================================
 0x000           CONTROL        enable          [0]    0        read/write, taken by the LMS engine in the first cycle of DUMP
 0x000           CONTROL        gain ``G``      [3:1]  1        read/write, taken with the enable, 0 steps nothing
-0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until ``eq_upd_req`` falls
+0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until
+                                                               ``eq_upd_req`` falls, a write of 0 has no effect, and a
+                                                               requested load cannot be withdrawn
 0x000           CONTROL        ack before      [5]    1        read/write, 1 acknowledges a freeze in WAIT_SYNC (section 5.2), release 2.1 on
                                sync
 0x001           WINDOW         length          [7:0]  1        read/write, pending, in units of 256 frames, 0 acts as 1
@@ -299,7 +302,8 @@ Address         Name           Field           Bits   Reset    Access
 0x003           STATUS         saturation      [9]    0        read, sticky, write 1 to clear
 0x003           STATUS         write pending   [10]   0        read, 1 from a WINDOW or DELAY write until it is taken
 0x003           STATUS         seed refused    [11]   0        read, sticky, write 1 to clear
-0x003           STATUS         load pending    [12]   0        read, 1 from the point a load is due until ``eq_upd_req`` falls
+0x003           STATUS         load pending    [12]   0        read, 1 from the CONTROL write that sets bit 4, or from UPDATE
+                                                               entry when the LMS changed an entry, until ``eq_upd_req`` falls
 0x003           STATUS         update request  [13]   0        read, equal to ``eq_upd_req``
 0x003           STATUS         synced          [14]   0        read, set by the first sync pulse after reset
 0x003           STATUS         ring overrun    [15]   0        read, sticky, write 1 to clear, held in the ring node
@@ -309,7 +313,7 @@ Address         Name           Field           Bits   Reset    Access
 ==============  =============  ==============  =====  =======  ================================================================
 
 - Bits not listed read 0 and are ignored on a write.
-- A CONTROL write sets every field of the register. To change bit 5 alone, write the enable and gain in force with bit 4 at 0, since bit 4 at 1 asks for another load.
+- A CONTROL write sets the enable, the gain and bit 5. To change bit 5 alone, write the enable and gain in force with bit 4 at 0, since bit 4 at 1 asks for another load.
 - DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on. Releases 1.0, 1.1 and 2.0 differ in nothing else at the ports and registers.
 - Release 2.1 adds CONTROL bit 5 and the acknowledge of a freeze in WAIT_SYNC (section 5.2), and differs from release 2.0 in nothing else. In release 2.0, bit 5 reads 0 and a write to it is ignored.
 - A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
@@ -324,12 +328,12 @@ Address         Name           Field           Bits   Reset    Access
 They never meet, because a seed write is refused while the enable is 1 and during DUMP, and the LMS engine writes the shadow tables only in DUMP.
 
 **Seed write against a load.**
-A seed write is refused from the point a load is due until ``eq_upd_req`` falls, and the active tables change before that edge.
-A seed write that was accepted before the load fell due is in the load.
+A seed write is refused while STATUS bit 12 is 1 (section 8), and the active tables change before bit 12 falls with ``eq_upd_req``.
+A seed write that was accepted before bit 12 rose is in the load.
 
 **Ring load request against an LMS load in the same UPDATE.**
 One request and one load serve both.
-A CONTROL write with bit 4 set that the core executes in the clk_qtr cycle after the load starts (``A+1`` to ``A+2``) keeps bit 4 at 1, and the next UPDATE loads again.
+A CONTROL write with bit 4 set that the core executes at ``A+1`` or earlier is served by the load that starts at ``A+1``. One executed at ``A+2`` keeps bit 4 at 1, and the next UPDATE loads again.
 
 **Freeze and acknowledge on the same clk_qtr edge.**
 The load starts at ``A+1`` as usual, ``eq_upd_req`` falls at ``A+2``, ``eq_frz_ack`` rises at ``A+3`` and FLUSH starts at ``A+2``.
@@ -387,4 +391,4 @@ The ring timing places ``W`` within 3.4 ns (section 7.3), so a write whose windo
 
 **Reset against any request.**
 Reset wins. A load, a handshake or a ring request in progress is dropped, and the sequencer restarts in WAIT_SYNC.
-CONTROL bit 5 returns to 1, so a freeze that is held through the reset is acknowledged at ``R+22``.
+CONTROL bit 5 returns to 1, so a freeze that is held through the reset is acknowledged at ``R+30``.

@@ -300,7 +300,7 @@ Its counts below are clk_qtr cycles; a state change takes effect at a clk_qtr ed
      - Work
    * - WAIT_SYNC
      - until the first sync pulse after reset
-     - as FLUSH; ``eq_upd_req`` is held low; a freeze is acknowledged while CONTROL bit 5 is 1 and starts no FLUSH (section 6.4); ``eq_upd_ack`` and ``dec_flip`` are ignored
+     - as FLUSH; ``eq_upd_req`` is held low; ``eq_frz_req`` reaches the freeze flop through a synchroniser, and a freeze is acknowledged while CONTROL bit 5 is 1 and starts no FLUSH (section 6.4); ``eq_upd_ack`` and ``dec_flip`` are ignored
    * - FLUSH
      - 64
      - writes 0 to bank entries 0 to 127 of every lane, two per cycle, with reads off; takes pending DELAY and WINDOW
@@ -357,7 +357,7 @@ A sync pulse during WAIT_SYNC leads to FLUSH once the dividers have the new phas
    * - SAMPLE entry at ``Q`` to first valid frame
      - written at the clk_half edge ``Q+2`` clk_sym cycles; the last is written at the edge that enters DRAIN
    * - UPDATE entry to ``eq_upd_req``
-     - rises at the entry edge when a load is due and the freeze and acknowledge input flops are 0; otherwise one clk_qtr edge after both read 0
+     - rises at the entry edge when a load is due and the freeze and acknowledge input flops are 0; otherwise one clk_qtr edge after both read 0. A CONTROL write with bit 4 that the core executes at the entry edge raises it one clk_qtr edge later, and UPDATE waits for that load
    * - ``A`` to the active-table change
      - load issued at ``A+1``; ``load_strobe`` high from clk_sym edge ``(A+1)+1`` to ``(A+1)+2``; tables change at ``(A+1)+2``
    * - ``A`` to ``eq_upd_req`` falling
@@ -405,12 +405,29 @@ For phase ``p``, bit ``b`` and half-segment ``h`` (codes ``8h`` to ``8h+7``, so 
 Once the dump has passed the 16 codes of segment ``g``, the engine steps that segment of every phase and bit in the shadow table.
 With gain ``G`` (CONTROL), ``acc(f)`` the unrounded sum of section 3.2 for the segment's unstepped entry, and ``sgn`` giving -1, 0 or +1:
 
-- ``d_lo = -sgn(acc(4)) * e_(2g) * G``
-- ``d_hi = -sgn(acc(12)) * e_(2g+1) * G``
+- ``s_lo = sgn(acc(4))`` and ``s_hi = sgn(acc(12))``, where a zero is replaced by the segment's Gray sign
+- ``d_lo = -s_lo * e_(2g) * G``
+- ``d_hi = -s_hi * e_(2g+1) * G``
 - ``offset' = clamp(offset + d_lo, -128, 127)``
 - ``slope' = clamp(slope + sgn(d_hi - d_lo) * G, -128, 127)``
 
+The Gray sign is the sign that the Gray map of section 3.2 gives the segment's LLRs. It equals the sign of ``acc(4)`` and ``acc(12)`` in the default table of section 3.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Gray sign -1
+     - Gray sign +1
+   * - MSB
+     - segments 0 to 3 (codes 0 to 63)
+     - segments 4 to 7 (codes 64 to 127)
+   * - LSB
+     - segments 0, 1, 6 and 7 (codes 0 to 31 and 96 to 127)
+     - segments 2 to 5 (codes 32 to 95)
+
 An LLR whose segment sees more flips than it predicts moves toward zero, and one that sees fewer moves away from it.
+Where ``acc(4)`` or ``acc(12)`` is 0, that half's ``d`` points along the Gray sign when the half sees fewer flips than it predicts, and against it when it sees more.
 Predictions use the unstepped entries, since a segment is stepped only after its own codes.
 The engine steps nothing when CONTROL's enable is 0 or ``G`` is 0; both are taken at the start of DUMP.
 A step whose unclamped result lies outside -128 to 127 sets the sticky saturation flag, even where the field was already at its limit and does not change.
@@ -427,13 +444,14 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 - The first word that uses the new table is the one captured into S1 at that clk_sym edge.
 - ``eq_upd_req`` falls at clk_qtr edge ``A+2``, and UPDATE ends there.
 - An acknowledged update always loads, whether a freeze arrived or not.
-- The shadow and active tables are therefore equal at the start of every window.
+- The shadow and active tables are therefore equal at the start of every window, except after a seed write, which changes the shadow alone until the next load.
 
 6.4 Freeze
 ~~~~~~~~~~
 
-- ``eq_frz_ack`` is high when the ``eq_frz_req`` input flop is high, ``eq_upd_req`` is low, and no acknowledged load is pending. It is a registered output.
-- In WAIT_SYNC the acknowledge can rise only while CONTROL bit 5 is 1, its reset value. Once high, it stays high until the freeze flop falls, whatever bit 5 then holds, so the next state is ``freeze & !eq_upd_req & (state != WAIT_SYNC | bit5 | eq_frz_ack)``. Release 2.0 has no bit 5 and never acknowledges in WAIT_SYNC.
+- ``eq_frz_ack`` is high when the freeze flop is high, ``eq_upd_req`` is low, and no acknowledged load is pending. It is a registered output.
+- The freeze flop takes ``eq_frz_req`` directly, except in WAIT_SYNC, where it takes it through a two-flop clk_qtr synchroniser. There a pin change that the synchroniser's first stage takes at clk_qtr edge ``Q`` reaches the freeze flop at ``Q+2``, and ``eq_frz_ack`` follows at ``Q+3``, two edges later than from FLUSH on. The first edge that takes the pin directly is the one after FLUSH entry.
+- In WAIT_SYNC the acknowledge can rise only while CONTROL bit 5 is 1, its reset value. Once high, it stays high until the freeze flop falls, whatever bit 5 then holds, so the next state is ``freeze & !eq_upd_req & (state != WAIT_SYNC | bit5 | eq_frz_ack)``.
 - A CONTROL write that the core executes at clk_qtr edge ``W`` sets bit 5 at ``W``, and the acknowledge follows it from ``W+1``.
 - A freeze discards the window in progress (section 5.1) and blocks a new request. It never blocks an acknowledged load.
 - Both handshakes are four-phase: req rises, ack rises, req falls, ack falls.
@@ -481,6 +499,7 @@ A load copies all eight shadow tables into the active tables on one clk_sym edge
 - clk_sym, clk_half and clk_qtr are synchronous and every path between them is timed in a single cycle of the faster clock.
 - The shadow-to-active load is a single-cycle path from clk_qtr to about 2,048 clk_sym flops.
 - clk_ring is asynchronous to the others. Requests cross by a held word and a toggle through a two-flop synchroniser, and so do replies.
+- Until the first common clk_qtr edge after the first sync pulse that follows a reset (``E0+4``, where FLUSH starts), the equalizer's clk_qtr phase need not be the block's, so ``eq_frz_req`` and ``eq_frz_ack`` are asynchronous. ``eq_frz_req`` then enters through the two-flop synchroniser ``u_ctrl.u_freeze_sync`` (section 6.4), and the equalizer must synchronise ``eq_frz_ack``. From that edge on both are single-cycle clk_qtr paths. A core-only reset (section 7.4) returns the sequencer to WAIT_SYNC, and the same holds until the next sync pulse.
 - ``rst_n`` enters through two-flop synchronisers into clk_sym and clk_ring.
 
 7.3 Sync pulse and divider phase
@@ -502,7 +521,7 @@ Four of its lines, from the routed netlist of the release layout (run D1 has the
    3 in-phase resync        E0 = edge 145, first common edge E0+4 | cycles clk_half 2, clk_qtr 4 | PASS
    4c resync 3 cycles off   E0 = edge 271, first common edge E0+4 | cycles clk_half 2 to 5, clk_qtr 4 to 7 | PASS
 
-After reset with no pulse, the first common edge is ``R+6``, where ``R`` is the clk_sym edge at which the clk_sym reset is released.
+After reset with no pulse, the first common edge is ``R+6``, with ``R`` as in section 5.2.
 
 7.4 Reset
 ~~~~~~~~~
@@ -576,7 +595,7 @@ From release 2.1 on, the ``freeze`` and ``reset`` runs each end with a part that
      - A pulse captured at ``R+17`` is ignored, so no window starts and STATUS bit 14 reads 0. A pulse captured at ``R+18`` starts FLUSH at ``R+22``.
      - ``reset``
    * - eq and mask inputs in the first divided cycle
-     - A freeze held across the release is acknowledged at ``R+22``, with CONTROL bit 5 at its reset value (release 2.0: at ``R+26``, the first edge after FLUSH entry). An acknowledge captured only at ``R+18`` has no effect. ``dec_flip`` is all ones from the reset until the first frame after the sync pulse is due, and the windows that follow match the model.
+     - A freeze held across the release is taken by the synchroniser at ``R+18`` and acknowledged at ``R+30``, with CONTROL bit 5 at its reset value. An acknowledge captured only at ``R+18`` has no effect. ``dec_flip`` is all ones from the reset until the first frame after the sync pulse is due, and the windows that follow match the model.
      - ``reset``
    * - Ring node entering reset in mid-traffic
      - A frame for the next node with its header at ``L0`` passes while the core alone is in reset. A read whose data word enters at ``L0-2`` gets no reply. ``ring_o_*`` is idle from ``L0+2``, and a frame inside the reset is dropped.
@@ -631,15 +650,15 @@ A frame is two consecutive words with ``ring_i_vld`` high.
      - [15:0]
      - write data, reply data, or 0 in a read
 
-- The node registers every word, so a word leaves one clk_ring cycle after it enters.
-- A write or read with a hop count above 0 passes with the count lowered by one. Replies pass unchanged.
+- A word on ``ring_i_*`` in the clk_ring cycle that ends at edge ``m`` is on ``ring_o_*`` from edge ``m``.
+- A write or read with a hop count above 0 passes with the count lowered by one. Replies pass unchanged, and so does a frame with op 11.
 - A write or read with a hop count of 0 is taken: both words leave as idle (``ring_o_vld`` = 0, data 0).
 - The reply to a read (op 10, hop count 0, the same address) leaves as two words once the core has answered.
 - The controller keeps one read outstanding on the whole ring: after a read it sends nothing until the reply has come back. A word that arrives while the node sends a reply is lost, and the sticky overrun flag is set.
 - The node takes no frame while the core is in reset. It drops every word then, and after its own reset or the core's it drops words until an idle word has passed, so that a frame cut by a reset is never read from its data word. A controller sends frames once the reset has ended.
 - The node decides on a taken request at its data word, and takes at most one request at a time. A request that arrives while the previous one is still with the core is dropped and sets the overrun flag.
 - A reply starts only at a frame boundary. A frame that arrives during a reply is lost whole and sets the overrun flag.
-- Frames to one node need at least one idle word between them, since a write is acknowledged by the core through the synchronisers.
+- Frames to one node need two idle words after a write frame, since a write is acknowledged by the core through the synchronisers.
 
 8.2 Register map
 ~~~~~~~~~~~~~~~~
