@@ -11,8 +11,6 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/tests.mk
-include eco/source.mk
-include flow/eco.mk
 
 .PHONY: help lint lock function early ci signoff own-checks
 
@@ -21,8 +19,7 @@ help:
 	@echo "make signoff    the flow to GDS, the project's own checks and the whole sign-off"
 	@echo "make bench      the top-level testbench, every run"
 	@echo "make place      synthesis, floorplan, scan and placement"
-	@echo "make eco        release 2.1: the freeze acknowledge ECO on the release 2.0 routed database"
-	@echo "make views      hand-off views of release 2.0 and of the ECO"
+	@echo "make views      hand-off views of the final layout"
 
 # Lint the RTL as the bench builds it
 lint:
@@ -54,12 +51,12 @@ own-checks: final checks $(REPORTS)/check_router_drc.txt $(REPORTS)/check_routed
 	$(MAKE) scan-flush TEST_DATABASE=$(FLOW_BUILD)/final.odb
 	$(MAKE) divider-phase TEST_DATABASE=$(FLOW_BUILD)/final.odb
 
-# Every stage to GDS, the ECO, every own check and the whole sign-off
-# Each configuration's checks run even when another fails; one summary line
-# each, and the exit status is non-zero if any failed. SIGNOFF_ARGS may hold
-# --release or --record; SIGNOFF_NAMES may name one configuration.
+# Every stage to GDS, every own check and the whole sign-off
+# Every check runs even when another fails; one summary line each, and the
+# exit status is non-zero if any failed. SIGNOFF_ARGS may hold --release or
+# --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_NAMES ?= lcal lcal_eco2
+SIGNOFF_NAMES ?= lcal
 signoff:
 	SIGNOFF_NAMES="$(SIGNOFF_NAMES)" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	    FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) bash checks/signoff_all.sh
+	    FLOW_BUILD=$(FLOW_BUILD) bash checks/signoff_all.sh

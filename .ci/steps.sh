@@ -79,27 +79,13 @@ flow_lane() {
     step scan_flush make scan-flush TEST_DATABASE=build/lcal/final.odb
     step divider_phase make divider-phase TEST_DATABASE=build/lcal/final.odb
 
-    # Release 2.1: the ECO on the routed release database, after every
-    # release step, since its make rules also check the release's stages
-    step eco make eco
-    step eco_function signoff_verdict build/ci/eco_function.signoff \
-        signoff run signoff/lcal_eco2.toml --only lock,design,bench -j 4 --out build/signoff/eco2_function &
-    local eco_function_pid=$!
-    step eco_router_drc make eco-router-drc
-    step eco_held_nets make eco-held-nets
-    step eco_spare_cells make eco-spare-cells
-    step eco_routed_slack make eco-slack
-    step eco_bench_release make eco-bench-release
-
     wait $early_pid
-    wait $eco_function_pid
 }
 
 STEPS="lock model vectors lint check_library_lists function synth place check_floorplan_start
 check_floorplan_placed check_density early timing route check_slvt
 check_router_drc check_spare_cells check_footprint check_routed_slack check_clock_tree_slow check_clock_tree_fast
-equivalence four_state scan_flush divider_phase
-eco eco_function eco_router_drc eco_held_nets eco_spare_cells eco_routed_slack eco_bench_release"
+equivalence four_state scan_flush divider_phase"
 
 source_lane &
 source_pid=$!

@@ -1,15 +1,14 @@
 #!/bin/bash
 # Own checks and the whole sign-off
 # Every check runs even when an earlier one fails, so that every failure of
-# a rebuild is seen at once. SIGNOFF_NAMES lists the configurations (lcal,
-# lcal_eco2); SIGNOFF_ARGS may add --release or --record.
+# a rebuild is seen at once. SIGNOFF_NAMES lists the configurations (lcal);
+# SIGNOFF_ARGS may add --release or --record.
 set -u
-SIGNOFF_NAMES=${SIGNOFF_NAMES:-lcal lcal_eco2}
+SIGNOFF_NAMES=${SIGNOFF_NAMES:-lcal}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff}
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 LOG_ROOT=${LOG_DIR:-build/signoff_all}
 FLOW_BUILD=${FLOW_BUILD:-build/lcal}
-ECO_BUILD=${ECO_BUILD:-build/eco2}
 REPORTS=$FLOW_BUILD/reports
 mkdir -p "$LOG_ROOT"
 : > "$LOG_ROOT/summary.txt"
@@ -48,7 +47,7 @@ check() {
     echo "signoff-all: $config: $name $verdict in $(( $(date +%s) - start )) s"
 }
 
-# Release 2.0: the layout to GDS, its checks and its sign-off
+# The layout to GDS, its checks and its sign-off
 checks_lcal() {
     STAGE_DIR=$FLOW_BUILD
 
@@ -82,44 +81,8 @@ checks_lcal() {
     check signoff '^SIGNOFF ' signoff run signoff/lcal.toml -j 4 --out "$SIGNOFF_OUT/lcal" $SIGNOFF_ARGS
 
     # Hand-off views, and their port timing against this sign-off run
-    check views 'lcal' make release-views
+    check views 'lcal' make views
     check liberty_test 'LIBERTY-TEST (PASS|FAIL)' make liberty-test LIBERTY_TEST_SIGNOFF="$SIGNOFF_OUT/lcal"
-}
-
-# Release 2.1: the ECO on the release 2.0 database, its checks and its sign-off
-checks_lcal_eco2() {
-    STAGE_DIR=$ECO_BUILD
-
-    # Patched sources, their model and bench, and the ECO's layout
-    check eco 'eco: ' make eco
-    check eco_model_test '^(OK|FAILED)' make eco-model-test
-    check eco_vectors_check 'equal the model' make eco-vectors-check
-    check eco_bench 'passed' make eco-bench
-    check eco_bench_release 'eco-bench-release' make eco-bench-release
-
-    # Routed layout: router violations, spare cells, masks, slack, clock trees, SLVT share
-    check check_router_drc 'router violations' make eco-router-drc
-    check check_held_nets 'other_nets_kept: (PASS|FAIL)' make eco-held-nets
-    check check_spare_cells 'spare cell check' make eco-spare-cells
-    check check_masks 'eco-masks' make eco-masks
-    check check_routed_slack 'worst' make eco-slack
-    check check_clock_tree_slow 'clk_sym insertion' make eco-clock-tree-slow
-    check check_clock_tree_fast 'clk_sym insertion' make eco-clock-tree-fast
-    check check_slvt 'SLVT share' make eco-slvt
-
-    # Netlist checks of the ECO's layout
-    check eco_equivalence 'equivalence' make eco-equivalence
-    check equivalence_release 'equivalence-release: (PASS|FAIL)' make eco-equivalence-release
-    check four_state 'FOUR-STATE' make eco-four-state
-    check scan_flush 'SCAN-FLUSH' make eco-scan-flush
-    check divider_phase 'DIVIDER-PHASE' make eco-divider-phase
-
-    # The whole sign-off
-    check signoff '^SIGNOFF ' signoff run signoff/lcal_eco2.toml -j 4 --out "$SIGNOFF_OUT/lcal_eco2" $SIGNOFF_ARGS
-
-    # Hand-off views of both releases compared, and the ECO's port timing against its sign-off run
-    check views 'views_alike|PASS|FAIL' make views
-    check liberty_test 'LIBERTY-TEST (PASS|FAIL)' make eco-liberty-test LIBERTY_TEST_SIGNOFF="$SIGNOFF_OUT/lcal_eco2"
 }
 
 # Run each configuration's checks
