@@ -50,7 +50,7 @@ Bench runs are named by their ``+test`` argument.
    * - D7
      - A slope step that ignores the LLR's sign drives segment 1 or 6 to a rail every window.
      - high
-     - Each half-segment's step carries ``-sgn(acc)`` (6.2).
+     - Each half-segment's step carries ``-sgn(acc)``, and a zero centre takes the segment's Gray sign (6.2, row P4).
      - model unit test (convergence); ``workload``
    * - D8
      - Forwarding without valid adds the last count of the previous window to the first update of the next.
@@ -115,47 +115,47 @@ Bench runs are named by their ``+test`` argument.
    * - W1
      - Firmware written for release 2.0 writes CONTROL with bit 5 at 0 (for example 0x0003 to enable adaptation). From then on a freeze in WAIT_SYNC is not acknowledged, and the bring-up stall that the change removes comes back.
      - high
-     - Bit 5 keeps the polarity that the change asks for (reset value 1, 0 gives release 2.0's behaviour), since firmware that wants release 2.0's behaviour must be able to select it. The interface description (section 8) states that a CONTROL write sets every field, and the integration notes (section 11) tell firmware to write bit 5 as 1, for example 0x0023.
-     - ``reset`` (release 2.1 part: a configuration write of 0x0003 turns the acknowledge off in WAIT_SYNC); ``freeze`` (release 2.1 part: 0x0023 reads back)
+     - Bit 5 keeps the polarity that the change asks for (reset value 1, 0 gives release 2.0's behaviour), since firmware that wants release 2.0's behaviour must be able to select it. The interface description (section 8) states that a CONTROL write sets every field, and the integration notes (section 6) tell firmware to write bit 5 as 1, for example 0x0023.
+     - ``reset`` (part after a full reset: a configuration write of 0x0003 turns the acknowledge off in WAIT_SYNC); ``freeze`` (part after a full reset: 0x0023 reads back)
    * - W2
-     - The core's reset drops ``eq_frz_ack`` while the request is still high, and a freeze held through the reset is acknowledged again at ``R+22`` without a new request. A request withdrawn before its acknowledge can still see the acknowledge for one clk_qtr cycle.
+     - The core's reset drops ``eq_frz_ack`` while the request is still high, and a freeze held through the reset is acknowledged again at ``R+30`` without a new request. A request withdrawn before its acknowledge can still see the acknowledge for one clk_qtr cycle.
      - medium
      - The interface description (section 5) states both: reset drops the acknowledges, and the equalizer must hold a request until its acknowledge rises. Release 2.0 behaves the same for a withdrawn request.
-     - ``reset`` (freeze held through the reset, acknowledge low in reset and high at ``R+22``); ``reset`` (release 2.1 part)
+     - ``reset`` (freeze held through the reset, acknowledge low in reset and high at ``R+30``); ``reset`` (part after a full reset)
    * - W3
-     - The interface description did not say whether the freeze flop is cleared in reset, so the first acknowledge after reset could be read as ``R+18`` or ``R+22``.
+     - The interface description did not say whether the freeze flop is cleared in reset, so the first acknowledge after reset could be read as ``R+18`` or ``R+30``.
      - medium
-     - Section 6 states that both equalizer input flops hold 0 in reset and take the pins at ``R+18``, and that a held freeze is acknowledged at ``R+22``.
-     - ``freeze`` (release 2.1 part: freeze pin high from before the release, acknowledge at ``R+22``); ``reset``
+     - Section 6 states that the equalizer input flops and the freeze synchroniser hold 0 in reset, that the synchroniser and the acknowledge flop take the pins at ``R+18``, and that a held freeze is acknowledged at ``R+30``.
+     - ``freeze`` (part after a full reset: freeze pin high from before the release, acknowledge at ``R+30``); ``reset``
    * - W4
      - "At 0 the block behaves in WAIT_SYNC as release 2.0" is false for an acknowledge that rose while bit 5 was 1: it stays high in WAIT_SYNC after a write of 0, until ``G+1``.
      - medium
      - Section 5.2 says that at 0 the acknowledge does not rise in WAIT_SYNC, and that one already high stays high until ``G+1``.
-     - ``freeze`` (release 2.1 part: CONTROL written 0x0003 while the acknowledge is high; it stays high until ``G+1``)
+     - ``freeze`` (part after a full reset: CONTROL written 0x0003 while the acknowledge is high; it stays high until ``G+1``)
    * - W5
      - A bit 5 write whose edge ``W`` lies near the freeze edge ``F`` has no stated outcome, and the ring timing places ``W`` only within 3.4 ns.
      - medium
      - Section 9 gives the outcome by edge: a write of 0 at or before ``F`` keeps the acknowledge low, one at ``F+1`` or later leaves it high until ``G+1``, and a write of 1 with the freeze flop at 1 raises it at ``W+1``.
-     - ``reset`` (release 2.1 part: a write of 1 while frozen and unacknowledged, checked from 14.2 ns after ``N`` and left unchecked from 10.8 ns); no run places a write of 0 within the 3.4 ns around ``F``
+     - ``reset`` (part after a full reset: a write of 1 while frozen and unacknowledged, checked from 14.2 ns after ``N`` and left unchecked from 10.8 ns); no run places a write of 0 within the 3.4 ns around ``F``
    * - W6
      - The write and read windows of the ring timing (8.1 to 11.5 ns, 10.8 to 14.2 ns) do not hold when a sync pulse stretches the clk_qtr cycle in which the write lands.
      - medium
-     - Section 7.3 states that each bound that spans a stretched clk_qtr cycle grows by up to 2.03 ns. The text was release 2.0's and is now corrected.
+     - Section 7.3 states that each bound that spans a stretched clk_qtr cycle grows by up to 2.03 ns.
      - no run places a ring write across a re-phase
    * - W7
      - A freeze that starts and ends in WAIT_SYNC was not described: section 5.2 had SAMPLE start 64 clk_qtr cycles after ``G``, which cannot happen before a sync pulse. Section 9 covered a sync pulse and a freeze only in FLUSH or SAMPLE.
      - medium
      - Section 5.2 says the sequencer stays in WAIT_SYNC through such a freeze and SAMPLE waits for a pulse. Section 9 covers WAIT_SYNC, FLUSH and SAMPLE.
-     - ``reset`` (release 2.1 part: a freeze that rises and falls in WAIT_SYNC); ``freeze`` (release 2.1 part: a sync pulse and a second pulse during the freeze, SAMPLE 64 clk_qtr cycles after ``G``)
+     - ``reset`` (part after a full reset: a freeze that rises and falls in WAIT_SYNC); ``freeze`` (part after a full reset: a sync pulse and a second pulse during the freeze, SAMPLE 64 clk_qtr cycles after ``G``)
    * - W8
-     - The spare flop that holds bit 5 is in no scan chain, so the bit and its gates are not scan-tested, and in capture the flop holds whatever its functional input gave it.
+     - In release 2.1's ECO, the spare flop that holds bit 5 is in no scan chain, so the bit and its gates are not scan-tested, and in capture the flop holds whatever its functional input gave it.
      - medium
-     - Accepted: the chains of release 2.0 stay as the chip's test patterns know them. The integration notes (section 11) count 1 flop of 17,267 outside every chain.
-     - scan flush on the ECO's routed netlist (chains of release 2.0 unchanged); spare-cell check
+     - Accepted for release 2.1's ECO: the chains of release 2.0 stay as the chip's test patterns know them. Release 3.0 has the change in its RTL, and bit 5 is a register flop on a chain like every functional flop (specification 7.5).
+     - release 2.1: scan flush on the ECO's routed netlist (chains of release 2.0 unchanged); spare-cell check. Release 3.0: scan flush through every chain of the routed netlist
    * - W9
-     - A proof that the ECO differs from release 2.0 only at the three changed registers does not show that the ECO is right: a wrong reset polarity through the QN-only spare flop, or a dropped hold term, would pass it. A clock gate on the spare flop's clock would let it miss writes and reset edges.
+     - A proof that release 2.1's ECO differs from release 2.0 only at the three changed registers does not show that the ECO is right: a wrong reset polarity through the QN-only spare flop, or a dropped hold term, would pass it. A clock gate on the spare flop's clock would let it miss writes and reset edges.
      - medium
-     - The ECO's netlist is compared with the release 2.1 RTL by sign-off's rtl check, and with its resynthesis by sign-off's equiv check, whose proof of 345 sum registers of the LMS engine is still open (the resynthesis maps the multipliers anew). The bench runs on the ECO's routed netlist in sign-off's gate-level simulation. The ECO stage stops if a clock gate lies between the spare flop and clk_qtr's source.
+     - The ECO's netlist is compared with the release 2.1 RTL by sign-off's rtl check, and with its resynthesis by sign-off's equiv check, whose proof of 345 sum registers of the LMS engine is still open (the resynthesis maps the multipliers anew). The bench runs on the ECO's routed netlist in sign-off's gate-level simulation. The ECO stage stops if a clock gate lies between the spare flop and clk_qtr's source. Release 3.0 has the change in its RTL and uses no spare cell, so sign-off checks it as the rest of the block.
      - sign-off's rtl (7 of 7) and gatesim (28 of 28) checks of ``lcal_eco2`` (run E2); the ECO stage's clock path check; four-state reset on the ECO's netlist; equiv open
    * - W10
      - A CONTROL write that changes bit 5 also rewrites the enable, the gain and bit 4, so a read-modify-write with bit 4 read as 1 asks for a second load.
@@ -166,14 +166,14 @@ Bench runs are named by their ``+test`` argument.
      - After a core reset shorter than 16 clk_sym cycles, the dividers keep their phase, so the first clk_qtr edge out of reset lies at ``R+18`` to ``R+21``. The documents gave no rule, and the reference model put it at ``R+18``; the first version of the bench run that checks it failed with 7 errors against the RTL.
      - medium
      - The interface description (section 6) and the specification (7.4) state the rule, and the model follows the divider through a short reset.
-     - ``reset`` (release 2.1 part: a core-only reset in each of the four divider phases, first clk_qtr edge at ``R+21``, ``R+18``, ``R+20`` and ``R+19``, acknowledge four clk_sym cycles later); model unit test of the four phases
+     - ``reset`` (part after a full reset: a core-only reset in each of the four divider phases, first clk_qtr edge at ``R+21``, ``R+18``, ``R+20`` and ``R+19``, acknowledge twelve clk_sym cycles later); model unit test of the four phases
    * - P4
      - A segment at offset 0, slope 0 is never stepped again. Its ``acc(4)`` and ``acc(12)`` are 0, so both steps are 0 whatever the error. The LMS steps onto that entry by itself (offset ``+-G``, slope 0, more flips than predicted), and a seed of zeros starts there.
      - high
      - The segment's Gray sign gives a zero ``acc(4)`` or ``acc(12)`` its direction (specification 6.2).
-     - ``seeds`` (added part: segments stepped onto offset 0, slope 0 step away again); model unit tests of the step rule
+     - ``seeds`` (part after a full reset: segments stepped onto offset 0, slope 0 step away again); model unit tests of the step rule
    * - P5
      - Before the first sync pulse after a reset, the block's clk_qtr phase comes from its reset release and the equalizer's from an earlier pulse or its own reset, 0 to 3 clk_sym cycles apart, and no pin shows it. A freeze acknowledged in WAIT_SYNC then has the single freeze flop sample ``eq_frz_req`` while it changes, or the equalizer's capture flop sample ``eq_frz_ack`` while it changes.
      - high
      - In WAIT_SYNC ``eq_frz_req`` reaches the freeze flop through a two-flop clk_qtr synchroniser, and the equalizer synchronises ``eq_frz_ack`` until the first common clk_qtr edge after the first sync pulse (specification 6.4, 7.2). A freeze held through a reset is acknowledged at ``R+30``.
-     - ``freeze`` (added part: freezes in WAIT_SYNC); sign-off's crossings check
+     - ``freeze`` (part after the second full reset: freezes in WAIT_SYNC raised and released 0 to 3 clk_sym cycles before a clk_qtr edge); sign-off's crossings check

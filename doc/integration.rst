@@ -66,7 +66,7 @@ The decoder returns masks for every frame, and the block picks those of its wind
 - Flip bit ``2s+1`` of the mask is the MSB correction and bit ``2s`` the LSB correction of frame symbol ``s = 72w + i``.
 - Let ``Ld`` be the decoder's latency in clk_half cycles, from the clk_half edge at which it captures a frame's ``w`` = 1 word to the clk_half edge at which it launches that frame's mask on ``dec_flip``.
 - Write DELAY = ``Ld`` + 3 over the ring. DELAY runs from 1 to 64, so ``Ld`` can be at most 61 clk_half cycles.
-- For example, the reset value of DELAY suits a decoder with ``Ld`` = 13 in release 1.0 (16) and ``Ld`` = 17 in release 1.1 (20).
+- For example, the reset value of DELAY, 20, suits a decoder with ``Ld`` = 17.
 - Launch ``dec_flip`` from a clk_half flop within the 610 ps input budget.
 - A new DELAY takes effect at the next FLUSH or window start, and a window in progress keeps its value.
 - The decoder re-frames its masks on every sync pulse, as the block does.
@@ -134,7 +134,7 @@ capture                 1              0            clk_sym and clk_ring at 100 
 - Every flip-flop is a scan flop. The 16 chains each stay within one clock tree. Chain 15 holds the clk_ring flops, and chains 0 to 14 shift on clk_sym.
 - The flow stitches the chains by placement, so their lengths are known only after the placement run. In the RTL ``scan_out`` is tied to 0.
 - No chain ends on the first stage of a synchroniser.
-- Release 2.1 holds CONTROL bit 5 in a spare flop that is on no chain, so 1 of the 17,267 functional flops is not scan-tested. Its scan input and scan enable are tied low, so in shift and capture it takes its functional input. The chains and their lengths are those of release 2.0, and the 159 unused spare flops are on no chain either.
+- Every functional flop is on a chain. The spare flops of the islands (section 10) are on none, since their D, SI and SE inputs are tied low.
 - The macros keep their contents through shift and are not on any chain. The block has no memory test of its own.
 - In shift mode every scan pin has 4.0 ns of the 10 ns period on each side, and transfers between clk_ring and clk_sym are bounded to one shift period.
 
@@ -234,35 +234,44 @@ total                                                   252.7 mW
 10. Release 2.0
 ---------------
 
-Release 2.0 is a re-spin of the block for the chip's next tape-out, on release 1.0's footprint.
+Release 2.0 is a re-spin of the block on release 1.0's footprint.
 
 - Ports: none changed. Names, directions, pin shapes, pin order and the outline are those of release 1.0. The LEF abstract equals release 1.0's (run REL2.0), and the flow holds the die, rows and pins to release 1.0's by its footprint check.
-- Registers: DELAY (register 0x002) resets to 20, as in release 1.1; it was 16 in release 1.0. The change is in the RTL now, in ``u_ctrl.delay_pending`` and ``u_ctrl.delay_value``. Every other register keeps its reset value.
+- Registers: DELAY (register 0x002) resets to 20, as in release 1.1; it was 16 in release 1.0. Every other register keeps its reset value.
 - Spare cells: 80 islands of 14 cells, named ``spare_NNN_ROLE``, stand on a 24 um checkerboard with more in the south strip and next to the ring node, the control and status registers, the LMS step logic and the histogram lanes' control (Hickory-LCAL specification, section 9.1). Every logic cell lies within 25 um of an island.
 - Views: one SPEF, ``lcal.spef``, sign-off's extraction of the layout, serves every corner, and every model carries the 5% derate on its arcs as on its checks (section 8). The models match sign-off's port slacks within 0.36 ps (run V3).
 
-A metal-only ECO on release 2.0 uses the islands as follows:
+A metal-only ECO on the release layout uses the islands as follows:
 
 1. Pick an island within 25 um of the registers that the change touches; ``spare_islands.txt`` among the flow's reports lists each island with its place, its flops' clock domain and why it stands there.
 2. Disconnect the chosen cells' inputs from the island's tie net and connect them to the nets of the change. Keep the tie net on every input that the change leaves unused.
 3. Connect the outputs. A spare flop is already on a clock leaf of its island's domain; its SI and SE stay tied low, so it is not in a scan chain, and the ECO's record must say so.
-4. Route the touched nets again in metal only: incremental global route, the wires of each touched net destroyed, detailed route. The base layers (cells and their places) must not change, which sign-off's frozen check (``base_layers``) proves against the release 2.0 database.
+4. Route the touched nets again in metal only: incremental global route, the wires of each touched net destroyed, detailed route. The base layers (cells and their places) must not change, which sign-off's frozen check (``base_layers``) proves against the database that the ECO starts from.
 
 11. Release 2.1
 ---------------
 
 Release 2.1 acknowledges a freeze before the first sync pulse, and CONTROL bit 5 turns that off (interface description, sections 5.2 and 8).
-It is a metal-only ECO on release 2.0's routed layout.
+It is a metal-only ECO on release 2.0's routed layout, in 9 spare cells of 3 islands.
 
-- Ports, pins, pin order, the outline and the LEF abstract are release 2.0's. The frozen check of the ECO's sign-off keeps ports, pins, pin order, outline, clock tree, placement and base layers, and M8, M9 and their vias.
+- Ports, pins, pin order, the outline and the LEF abstract are release 2.0's.
 - Registers: CONTROL bit 5 is new, read/write, reset value 1. Every other register is release 2.0's.
 - Firmware: write CONTROL with bit 5 at 1 (section 6), or the acknowledge before sync is off.
-- Cells: 9 spare cells of 3 islands take the change, and no cell is added, removed, moved or resized. ``eco_spares.txt`` among the ECO's reports lists them.
-- Masks: ``lcal_masks.txt`` among release 2.1's views lists the metal and via masks whose shapes differ from release 2.0's GDS; base layers are unchanged.
-- Scan: 1 flop is not scan-tested (section 7).
-- Views: ``make views`` builds release 2.1's views into ``build/eco2/handoff`` beside release 2.0's, and checks that the LEF and SDC views are equal and that the Liberty models differ only in their figures.
 
-12. Open items
+12. Release 3.0
+---------------
+
+Release 3.0 is a re-spin of the block from its RTL on release 1.0's footprint, with the spare-cell islands placed by the flow as in release 2.0.
+
+- Ports: the ports, pins, pin order and outline are those of releases 1.0 to 2.1. The flow's footprint check compares them with release 1.0's.
+- Registers: CONTROL bit 5 is as in release 2.1, read/write, reset value 1. Release 2.0 reads it as 0 and ignores a write to it. Every other register is release 2.1's.
+- Freeze before the first sync pulse: ``eq_frz_req`` reaches the freeze flop through a two-flop synchroniser in WAIT_SYNC, so you must synchronise ``eq_frz_ack`` until the first common clk_qtr edge after the first sync pulse (section 5). Release 2.1's single freeze flop took ``eq_frz_req`` directly in WAIT_SYNC.
+- The acknowledge in WAIT_SYNC rises and falls two clk_qtr edges later than in release 2.1. A freeze held through a reset is acknowledged at ``R+30`` (release 2.1: ``R+22``), and after a core-only reset 12 clk_sym cycles after the first clk_qtr edge out of reset (release 2.1: 4).
+- LMS: where ``acc(4)`` or ``acc(12)`` of a segment is 0, the step takes the segment's Gray sign (Hickory-LCAL specification, section 6.2). In earlier releases a zero ``acc(4)`` or ``acc(12)`` dropped that half's error, so an entry at offset 0, slope 0 was never stepped again.
+- Scan: every functional flop is on a chain, CONTROL bit 5 included (section 7). The flow stitches the chains on the new placement.
+- Layout: the layout is new, so every view is new, the timing models, SPEF and GDS included (section 8). Section 1 gives the release layout's insertion delays and section 9 its power and IR drop.
+
+13. Open items
 --------------
 
 - The macros have no layout, so the chip must close their DRC and LVS as black boxes.

@@ -240,7 +240,7 @@ The node behaves as follows:
 - Let ``C0`` be the first clk_ring edge at which the node's second synchroniser samples the core in reset, after the core's first clk_qtr edge in reset. From ``C0+3`` the node takes and passes no header until its view of the core is set again and an idle word has entered. Those words are dropped, frames for other nodes and replies included, and ``ring_o_*`` is idle for them.
 - A read in flight is answered, because the core acknowledges it in reset. The reply data word holds the value of the last read that the core completed before the reset, not the register, and the reply header can leave at ``N+4``.
 
-The release 2.1 part of bench run ``reset`` drives an 8-cycle pulse between two clk_ring edges during a freeze and checks the divided clocks, the acknowledge and the first access after it. No run drives such a pulse during a read.
+The last part of bench run ``reset`` drives an 8-cycle pulse between two clk_ring edges during a freeze, once in each divider phase, and checks the divided clocks, the acknowledge and the first access after it. No run drives such a pulse during a read.
 
 7. Ring
 -------
@@ -293,7 +293,7 @@ Address         Name           Field           Bits   Reset    Access
 0x000           CONTROL        load request    [4]    0        write 1 to ask for a load at the next UPDATE, reads 1 until
                                                                ``eq_upd_req`` falls, a write of 0 has no effect, and a
                                                                requested load cannot be withdrawn
-0x000           CONTROL        ack before      [5]    1        read/write, 1 acknowledges a freeze in WAIT_SYNC (section 5.2), release 2.1 on
+0x000           CONTROL        ack before      [5]    1        read/write, 1 acknowledges a freeze in WAIT_SYNC (section 5.2)
                                sync
 0x001           WINDOW         length          [7:0]  1        read/write, pending, in units of 256 frames, 0 acts as 1
 0x002           DELAY          ``D``           [6:0]  20       read/write, pending, 0 acts as 1, above 64 acts as 64
@@ -314,8 +314,7 @@ Address         Name           Field           Bits   Reset    Access
 
 - Bits not listed read 0 and are ignored on a write.
 - A CONTROL write sets the enable, the gain and bit 5. To change bit 5 alone, write the enable and gain in force with bit 4 at 0, since bit 4 at 1 asks for another load.
-- DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on. Releases 1.0, 1.1 and 2.0 differ in nothing else at the ports and registers.
-- Release 2.1 adds CONTROL bit 5 and the acknowledge of a freeze in WAIT_SYNC (section 5.2), and differs from release 2.0 in nothing else. In release 2.0, bit 5 reads 0 and a write to it is ignored.
+- The Hickory-LCAL integration notes, sections 10 to 12, give how the releases differ at the ports and registers.
 - A table address holds ``[8]`` 1 for shadow and 0 for active, ``[7:5]`` the phase, ``[4]`` the bit (0 MSB), ``[3:1]`` the segment and ``[0]`` the field (0 offset, 1 slope). A read returns the 8-bit field sign-extended to 16 bits. The default table is given in the Hickory-LCAL specification, section 3.3.
 - WINDOW and DELAY writes wait in pending registers, which the sequencer takes on entry to FLUSH and to SAMPLE. A read returns the last value written, as written.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, and STATUS bit 12 is 0. Otherwise it is refused and sets STATUS bit 11. A seed write raises no request, so the seeded table reaches the mappers with the next load.

@@ -574,7 +574,10 @@ The node then keeps its state, the overrun flag included, and a read in flight i
 
 The ``reset`` and ``reset_reply`` testbench runs check the cases below against the reference model.
 Every run also checks ``llr_out`` and ``ring_o_*`` through its first reset.
-From release 2.1 on, the ``freeze`` and ``reset`` runs each end with a part that follows a full reset and checks the freeze cases of release 2.1, and ``reset``'s part is the only bench run that drives a reset shorter than 48 clk_sym cycles.
+The ``freeze``, ``reset`` and ``seeds`` runs go on with parts that each start with a full reset.
+``freeze`` holds a freeze from that reset into WAIT_SYNC, and after a second full reset raises and releases freezes in WAIT_SYNC 0 to 3 clk_sym cycles before a clk_qtr edge.
+``reset`` checks CONTROL bit 5 against freezes in WAIT_SYNC, a full reset in a freeze and a core-only reset in a freeze in each divider phase. Its part is the only bench run that drives a reset shorter than 48 clk_sym cycles.
+``seeds`` steps the eight MSB segments of phase 0 from LLR 0 (section 6.2).
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +619,7 @@ From release 2.1 on, the ``freeze`` and ``reset`` runs each end with a part that
 7.5 Scan
 ~~~~~~~~
 
-- Every flip-flop is a scan flop, in 16 chains, each within one clock tree.
-- Release 2.1 holds CONTROL bit 5 in a spare flop of the metal-only ECO, which is on no chain: 1 of 17,267 functional flops is not scan-tested. The unused spare flops are on no chain either.
+- Every flip-flop is a scan flop. Every functional flop is in one of 16 chains, each within one clock tree, and the spare flops of section 9.1 are in none.
 - Clock gates are ICG cells with the test enable on ``scan_en``.
 - Macro read and write enables are held off while ``scan_en`` is 1.
 - No chain ends on a synchroniser's first stage.
@@ -673,7 +675,7 @@ A frame is two consecutive words with ``ring_i_vld`` high.
      - Access
    * - 0x000
      - CONTROL
-     - [0] adaptation enable, [3:1] gain G, [4] load request, [5] acknowledge before sync (release 2.1 on)
+     - [0] adaptation enable, [3:1] gain G, [4] load request, [5] acknowledge before sync
      - enable 0, G 1, bit 5 1
      - read/write; bit 4 reads 1 until the requested load is done
    * - 0x001
@@ -701,14 +703,13 @@ A frame is two consecutive words with ``ring_i_vld`` high.
 - Other addresses read 0 and ignore writes.
 - A seed write is accepted only while the enable is 0, the sequencer is not in DUMP, ``eq_upd_req`` is low, and no load is pending or in progress. Otherwise it is refused and sets the seed-refused flag. A seed write raises no request.
 - Writing 1 to the load request asks for a load of the shadow tables at the next UPDATE, through the same handshake.
-- DELAY resets to 16 in release 1.0 and to 20 from release 1.1 on, which suits a decoder four clk_half cycles slower (integration notes, sections 4 and 10).
-- CONTROL bit 5 exists from release 2.1 on. Release 2.0 reads it as 0 and ignores it on a write.
+- DELAY's reset value of 20 suits a decoder with a latency of 17 clk_half cycles (integration notes, section 4).
 
 9. Floorplan
 ------------
 
 The outline is a rectangle, north-south 1.2 times east-west, sized to 63% utilisation of cells and macros over the core at the start of placement, with every flop counted at its scan flop's area.
-It was derived from release 1.0's synthesised netlist, and from release 2.0 on the floorplan takes it as fixed: a die of 185.382 x 222.21 um, a core of 3,393 sites by 815 rows (183.222 x 220.05 um) and a 1.08 um margin.
+It was derived from release 1.0's synthesised netlist, and the floorplan takes it as fixed: a die of 185.382 x 222.21 um, a core of 3,393 sites by 815 rows (183.222 x 220.05 um) and a 1.08 um margin.
 The chip's floorplan, pins and pin order therefore stay those of release 1.0, and the spare-cell islands of section 9.1 take their room from the outline's whitespace.
 The derivation below is the original one, from the flow of commit ``7a6748e``; release 1.0's final netlist gave a core 0.43 um narrower and 0.54 um shorter, which is the fixed outline.
 
@@ -756,7 +757,7 @@ The derivation below is the original one, from the flow of commit ``7a6748e``; r
 9.1 Spare-cell islands
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From release 2.0 on, the block holds islands of spare cells, so that a later change can be made in metal only.
+The block holds islands of spare cells, so that a later change can be made in metal only.
 Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and every cell of it is named ``spare_NNN_ROLE``:
 
 .. list-table::
@@ -798,12 +799,12 @@ Each island holds one fixed mix in two abutted rows, about 3.5 x 0.54 um, and ev
 - The stage finds every place by query (macros, port-strip regions, the clock root region, rows, taps and register groups), after global placement and scan stitching and before detailed placement, and writes the islands with their clock and reason to ``spare_islands.txt`` among the flow's reports.
 - The flow's checks count the spare cells apart from the logic cells: the floorplan check gives utilisation with and without them, and the SLVT check its share both ways.
 
-- Release 2.1, the first metal-only ECO, takes 9 cells of islands ``spare_010``, ``spare_067`` and ``spare_072`` in the south strip, 4.5 to 14.4 um from the registers it changes (run E2).
+- A metal-only change takes free cells of islands within 25 um of the registers that it changes. It moves their inputs from the tie net to its own nets, connects their outputs, and routes the touched nets again in metal only, so that no cell is added, moved or resized (integration notes, section 10).
 
 .. figure:: images/spare_cells.png
    :width: 60%
 
-   Spare-cell islands (highlighted) over the placed cells and macros of release 2.0.
+   Spare-cell islands (highlighted) over the placed cells and macros of the release layout.
 
 10. Budgets
 -----------
