@@ -26,15 +26,15 @@ Clock         Source              Period    What you provide
 - In shift mode you run both clock pins at 100 MHz, and the block's clock muxes pass clk_sym to every domain except clk_ring.
 - The dividers stop with both divided clocks high during a reset longer than 19 clk_sym cycles, and start again at the reset release.
 
-Insertion delay to the latest sink, from the flow's clock check with the 5% derate on the release layout (run REL1):
+Insertion delay to the latest sink, from the flow's clock check with the 5% derate on the release 3.0 layout (run REL3.0):
 
 ============  =============  =============
 Clock         SS             FF
 ============  =============  =============
-``clk_sym``   318.7 ps       210.0 ps
-``clk_half``  339.7 ps       210.4 ps
-``clk_qtr``   328.3 ps       207.3 ps
-``clk_ring``  145.3 ps       81.7 ps
+``clk_sym``   293.6 ps       189.2 ps
+``clk_half``  331.1 ps       213.6 ps
+``clk_qtr``   325.1 ps       202.0 ps
+``clk_ring``  157.3 ps       96.1 ps
 ============  =============  =============
 
 2. Reset
@@ -209,27 +209,26 @@ all macros                                48.4 mW
 
 Sign-off computes the power of the routed database at TT from the activity of the testbench's workload run.
 It takes each macro's internal power from the kit's typical Liberty and adds the assumed figure above on top.
-The split of run REL1 (release layout, layout inputs of commit ``1d5e129``) is:
+The split of run REL3.0 (release 3.0 layout, commit ``c346ce7``) is:
 
 ======================================================  ==========
 Part                                                    Power
 ======================================================  ==========
-standard cells outside the clock tree                   48.1 mW
-clock tree (tree buffers and clock gates)               9.1 mW
+standard cells outside the clock tree                   49.4 mW
+clock tree                                              9.3 mW
 macros, internal power of the typical Liberty           147.0 mW
 macros, the requirements' assumption (added on top)     48.4 mW
-total                                                   252.7 mW
+total                                                   254.2 mW
 ======================================================  ==========
 
-- The split sums sign-off's per-instance power report of the record run before REL1 (``signoff run --only ... --record``, same layout); the total equals sign-off's power figure of REL1, 252.7 mW.
-- The clock tree is counted as the instances that the tree builder named and the clock gates.
-- The IR-drop check uses the total, 252.7 mW, with each macro at its Liberty power plus its assumed power. The requirements ask for the assumed power alone, so the check counts the macros about four times over and is conservative.
-- Budget 105.6 mW for each block (cells, clock tree and the assumed macro power) if the real register files meet the requirements' assumption, and 252.7 mW as the upper bound for sizing the chip grid. The eight blocks of the chip then take 0.84 W and 2.02 W.
-- Leakage is taken at TT: 0.2 mW for the cells and 4.6 mW for the macros' Liberty. Leakage at SS was not computed.
+- The split is sign-off's figures of REL3.0: clock power 9.307 mW, sequential and combinational power 25.533 and 23.901 mW, macro power 195.445 mW (Liberty and assumption together), total 254.187 mW.
+- The clock tree row is sign-off's clock power figure, and the cells outside it are its sequential and combinational power.
+- The IR-drop check uses the total, 254.2 mW, with each macro at its Liberty power plus its assumed power. The requirements ask for the assumed power alone, so the check counts the macros about four times over and is conservative.
+- Budget 107.1 mW for each block (cells, clock tree and the assumed macro power) if the real register files meet the requirements' assumption, and 254.2 mW as the upper bound for sizing the chip grid. The eight blocks of the chip then take 0.86 W and 2.03 W.
+- Leakage is taken at TT: 4.9 mW in all (run REL3.0), most of it the macros' Liberty. Leakage at SS was not computed.
 - The block's grid runs M1 and M2 rails, M5 and M6 straps (also over the macros), and M7 to M9 straps. You connect the chip grid to the M9 straps.
 - Static IR drop must be at most 2% of the supply per rail. The drop of the chip grid down to the M9 straps and the drop inside the block add, so the 2% is shared between the two levels.
-- The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 252.7 mW, and checks it against the whole 2%. The block's drop is 0.94% (6.57 mV on VSS; VDD 0.82%, 5.72 mV; run REL1), which leaves 1.06% for the chip grid down to the M9 pins.
-- Run W2 (layout of commit ``7a6748e``) gave 48.4 mW of cells, 8.6 mW of clock tree and 252.4 mW in total; the SLVT clock tree of the release layout costs 0.5 mW more.
+- The block's sign-off feeds each supply net at its 17 M9 pins, computes the drop inside the block at 254.2 mW, and checks it against the whole 2%. The block's drop is 0.94% (6.59 mV on VSS; VDD 0.82%, 5.75 mV; run REL3.0), which leaves 1.06% for the chip grid down to the M9 pins.
 
 10. Release 2.0
 ---------------
@@ -269,6 +268,7 @@ Release 3.0 is a re-spin of the block from its RTL on release 1.0's footprint, w
 - The acknowledge in WAIT_SYNC rises and falls two clk_qtr edges later than in release 2.1. A freeze held through a reset is acknowledged at ``R+30`` (release 2.1: ``R+22``), and after a core-only reset 12 clk_sym cycles after the first clk_qtr edge out of reset (release 2.1: 4).
 - LMS: where ``acc(4)`` or ``acc(12)`` of a segment is 0, the step takes the segment's Gray sign (Hickory-LCAL specification, section 6.2). In earlier releases a zero ``acc(4)`` or ``acc(12)`` dropped that half's error, so an entry at offset 0, slope 0 was never stepped again.
 - Scan: every functional flop is on a chain, CONTROL bit 5 included (section 7). The flow stitches the chains on the new placement.
+- Spare cells: 82 islands with 1,148 cells, 0.97% of the logic cells, placed by the rules of release 2.0 (Hickory-LCAL specification, section 9.1; run REL3.0).
 - Layout: the layout is new, so every view is new, the timing models, SPEF and GDS included (section 8). Section 1 gives the release layout's insertion delays and section 9 its power and IR drop.
 
 13. Open items

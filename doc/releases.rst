@@ -1,11 +1,12 @@
 Hickory-LCAL releases
 =====================
 
-Hickory-LCAL has had four releases of its one flat level ``lcal``.
+Hickory-LCAL has had five releases of its one flat level ``lcal``.
 Release 1.0 is the first routed and signed-off layout.
 Release 1.1 is an ECO of release 1.0's routed layout in which DELAY (register 0x002) resets to 20 instead of 16.
 Release 2.0 is a re-spin on release 1.0's footprint with spare-cell islands.
 Release 2.1 is a metal-only ECO of release 2.0's routed layout that acknowledges a freeze before the first sync pulse.
+Release 3.0 is a re-spin from the RTL on the same footprint, with release 2.1's change, a fault of the LMS step at LLR 0 and a fault of the freeze pair before the first sync pulse fixed in the RTL.
 Each release is a commit, named below by its full id, and you rebuild it from a checkout of that commit.
 The repository carries no tags, so a clone holds none of the names ``v1.0``, ``v1.1`` or ``v2.0`` that older records use; check out the commit id instead.
 The table of runs is in ``runs/runs.rst``, each run that decided something has a record in ``runs/``, and ``runs/signoff.csv`` holds the recorded sign-off figures.
@@ -259,7 +260,7 @@ Its release run is REL2.0D (``runs/rel2_0d_release.rst``), and the README of tha
    git checkout 2847bea8cb3d7ded5b17abcd0ba49404f5d29e35
    make signoff SIGNOFF_ARGS=--release
 
-Release 2.0's RTL, constraints and flow scripts are also those of every later commit of main, so ``make final`` on main builds release 2.0's routed database.
+Release 2.0's RTL, constraints and flow scripts are those of every commit of main up to ``a01c2a4``, so ``make final`` there builds release 2.0's routed database.
 
 4. Release 2.1
 --------------
@@ -272,10 +273,114 @@ The README gives release 2.1's targets and results, ``runs/e2_freeze_ack_eco.rst
 Release 2.1 is not signed off: its sign-off fails on the equivalence check alone, with 209 registers of the LMS engine undecided (runs E3 and REL2.1D; cause in run E4).
 The bench that drives the core-only reset in all four divider phases (run E5) came after the release commit; it runs on the same layout.
 
+4.1 Targets and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run REL2.1; run REL2.1D built the same routed DEFs and gave the same sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (Hickory-LCAL requirements)
+     - Limit
+     - Release 2.1 (REL2.1)
+   * - Setup, func, SS
+     - positive; within 1 ps of release 2.0 or better
+     - +20.1 ps (``slc_soft[183]``; release 2.0 +18.5 ps)
+   * - Hold, FF, func / shift
+     - positive; within 1 ps of release 2.0
+     - +10.2 / +10.2 ps
+   * - Skew clk_sym to clk_half / clk_qtr at crossing registers
+     - 60 ps
+     - 15.2 / 24.0 ps
+   * - SLVT share
+     - at most 35%
+     - 14.57%
+   * - Static IR drop per rail
+     - 2%
+     - 0.95% (VSS, 6.63 mV), VDD 0.83% (5.78 mV); 254.2 mW
+   * - DRC, LVS
+     - none
+     - DRC 3 of 3, LVS 7 of 7
+   * - Equivalence, structure, crossings
+     - proved
+     - equiv 5 of 6 (209 registers undecided; 345 in run E2), rtl 7 of 7, structure 6 of 6, crossings 11 of 11, frozen 15 of 15
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 98.5% / 97.0%; 28 of 30, 20 of 20
+
+The ECO's own targets (sign-off's frozen check against release 2.0's routed layout, and the project's ECO checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1
+   * - Cells added, removed, moved, resized (fill included)
+     - 0
+     - 0, 0, 0, 0 (frozen check)
+   * - Ports, pins, pin order, outline, clock tree, placement, base layers
+     - unchanged
+     - unchanged (frozen check, 15 of 15 items)
+   * - Layers V5 to M9
+     - unchanged
+     - unchanged (frozen check); M6 and M7 held by routing the ECO's nets on M2 to M5
+   * - Nets rerouted
+     - at most 22
+     - 22 (the nets whose pins changed); every other net keeps release 2.0's wiring
+   * - Spare cells used
+     - from the islands
+     - 9 cells of islands spare_010, spare_067 and spare_072
+   * - Masks changed
+     - metal and via only
+     - M2 to M5, V1 to V4 (``eco/freeze_ack_masks.txt``)
+   * - Difference from release 2.0
+     - exactly the changed registers
+     - the acknowledge, reply data bit 5 and the spare flop of CONTROL bit 5 (``runs/e2_difference_proof.rst``)
+   * - Bench on release 2.0's RTL
+     - must fail
+     - fails in ``freeze`` and ``reset`` on mismatches (``runs/e2_bench_on_release_2_0.rst``)
+   * - Flops not scan-tested
+     - stated
+     - 1 of 17,267 (the spare flop of CONTROL bit 5)
+
+4.2 Open items
+~~~~~~~~~~~~~~
+
+- Sign-off's equivalence check of ``lcal_eco2``: 209 of 17,262 registers' next states undecided, the sums of 6 of the LMS engine's 16 channels (runs E3 and REL2.1D). The resynthesis of the patched RTL maps the table logic in front of them anew, and their inputs arrive 21 to 47 ps earlier than in release 2.0's synthesis (run E4). The project's own proof of the ECO against the release 2.1 RTL ends undecided for the same cause. Both stood in ``signoff/pending`` until commit ``c346ce7``.
+- The spare flop of CONTROL bit 5 is on no scan chain.
+- The release 2.1 bench drives the core-only reset in all four divider phases since run E5, after the release commit.
+- Release 3.0 has release 2.1's change in its RTL and two faults of release 2.1 fixed (section 5).
+
+4.3 Rebuilding
+~~~~~~~~~~~~~~
+
 .. code-block:: sh
 
    git checkout 04fa507172f69d7631b03635b7fe14e1a3172775
    make signoff SIGNOFF_ARGS=--release
 
-``make signoff`` rebuilds release 2.0 in ``build/lcal``, then the ECO in ``build/eco2``, and runs every own check and the whole sign-off of both configurations.
-``make eco`` builds the ECO alone, ``make eco-checks`` runs the ECO's own checks, and ``make views`` builds the views of both releases, release 2.1's into ``build/eco2/handoff`` with the mask list ``lcal_masks.txt``.
+At that commit ``make signoff`` rebuilds release 2.0 in ``build/lcal``, then the ECO in ``build/eco2``, and runs every own check and the whole sign-off of both configurations.
+There ``make eco`` builds the ECO alone, ``make eco-checks`` runs the ECO's own checks, and ``make views`` builds the views of both releases, release 2.1's into ``build/eco2/handoff`` with the mask list ``lcal_masks.txt``.
+The ECO's patch, scripts and sign-off configuration stay in the tree after release 3.0 (``eco/``, ``flow/eco*.tcl``, ``flow/eco.mk``, ``signoff/lcal_eco2.toml``), but the sources hold the patch from commit ``056a021`` on, so they run only at commit ``a01c2a4`` or earlier.
+
+5. Release 3.0
+--------------
+
+Release 3.0 is a re-spin of the block from its RTL on release 1.0's footprint.
+It holds release 2.1's change (a freeze acknowledged before the first sync pulse, CONTROL bit 5) in the RTL, with bit 5 in an ordinary scan flop, and fixes two faults of release 2.1:
+
+- The LMS step takes a segment's Gray sign where ``acc(4)`` or ``acc(12)`` is 0, so an entry at offset 0, slope 0 steps again (run B2).
+- In WAIT_SYNC ``eq_frz_req`` reaches the freeze flop through a two-flop synchroniser, and the equalizer synchronises ``eq_frz_ack`` until the first common clk_qtr edge after the first sync pulse (run B3).
+
+Release 3.0 is commit ``c346ce722c11e05990183d1387b32e75e89bfde6``.
+Its release run is REL3.0 (``runs/rel3_0_release.rst``): SIGNOFF PASS with ``--release`` (29 checks, lock and record included) and 19 of 19 own checks.
+The README gives its targets and results.
+
+.. code-block:: sh
+
+   git checkout c346ce722c11e05990183d1387b32e75e89bfde6
+   make signoff SIGNOFF_ARGS=--release
+
+``make signoff`` builds release 3.0 in ``build/lcal`` and runs every own check and the whole sign-off of ``signoff/lcal.toml``; ``make views`` builds its views into ``build/lcal/handoff``.

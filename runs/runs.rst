@@ -580,3 +580,47 @@ TNS, overflow and DRC count are blank where the stage did not produce them.
      - as REL2.1
      - as REL2.1
      - ``rel2_1d_release.rst``
+   * - B2
+     - ``e07f203``
+     - testbench on the RTL: LMS steps from offset 0, slope 0 (``seeds`` part); 12 of 12 pass; release 2.1's LMS files fail ``seeds`` (462,227 errors) and ``quiet``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b2_lms_zero_centre.rst``
+   * - B3
+     - ``e07f203``
+     - testbench on the RTL: freezes in WAIT_SYNC 0 to 3 clk_sym cycles before a clk_qtr edge (``freeze`` part); 12 of 12 pass; release 2.1's ``lcal_ctrl.v`` fails ``freeze`` and ``reset``; sign-off crossings 13 of 13
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b3_freeze_pair_wait_sync.rst``
+   * - T2
+     - ``7aa880b``
+     - trial layout of release 2.1's RTL with ``e07f203``'s chain-end rule, to GDS; every flow check passes; skew at crossing registers 18.0 / 19.6 ps at SS
+     - +17.7
+     -
+     - +10.1
+     - 1
+     - 0
+     - 106,361 (units)
+     -
+     - ``rel3_0_release.rst``
+   * - REL3.0
+     - ``c346ce7``
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone beside the locked limits: SIGNOFF PASS (29 checks, lock and record included), own checks 19 of 19; skew at crossing registers 47.4 / 43.0 ps at SS
+     - +20.2
+     -
+     - +9.4
+     - 3
+     - 0
+     - 100,936
+     - 17,308.5 (cells)
+     - ``rel3_0_release.rst``
