@@ -55,6 +55,7 @@ The release 2.1 ECO's patch, scripts and sign-off configuration (`eco/`, `flow/e
 
 - Skew between clk_sym and the divided clocks at crossing registers is 47.4 ps (clk_half) and 43.0 ps (clk_qtr) at SS, within the 60 ps limit but above release 2.0's 15.5 and 24.3 ps. The clock-tree stage built clk_sym's tree with 263 leaves (321 for release 2.1's RTL in run T2), and it can delay a divided domain to meet clk_sym but not the reverse (`runs/rel3_0_release.rst`, section 3).
 - Hold at FF is +9.4 ps in sign-off against the flow's 10 ps margin (release 2.0: +10.2 ps).
+- The reference model differs from the RTL at three ring-write edges that no bench run drives: a CONTROL write with bit 4 executed at the UPDATE entry edge raises `eq_upd_req` at that edge in the model and one clk_qtr edge later in the RTL; one executed at `A+2` is lost in the model and kept in the RTL; a WINDOW or DELAY write at the edge that takes the pending values is taken at once in the model and stays pending in the RTL. The interface description follows the RTL. Found by reading the model against the RTL, and for the first two by short runs of the model and of the sequencer alone; no bench run drives them.
 - Release 2.1 stays not signed off (`doc/releases.rst`, section 4.2); release 3.0 replaces it.
 - Sign-off's frozen check stops on a start DEF that holds only die, rows and pins (run F1), so the footprint against release 1.0 is proved by the project's own footprint check.
 - The synchroniser's settling and the freeze flop's direct path are not simulated (run B3, section 4); the crossing entry for the direct path rests on its reason.
